@@ -1,0 +1,177 @@
+..
+   ------------------------------------------------------------------
+   interface.rst    Toliman-FEC ports, registers and ordering rules
+   ------------------------------------------------------------------
+
+=====================================
+Toliman-FEC interface
+=====================================
+
+1 Ports
+=======
+
+Every data port is synchronous to the rising edge of clk_core. The ports
+are listed by edge in the following table. Directions are seen from the
+block.
+
+=================  =====  ======  ===========  ===============================================
+Port               Dir    Width   Clock        Function
+=================  =====  ======  ===========  ===============================================
+clk_core           in     1       (clock)      1.0625 GHz link clock, south edge centre
+clk_aon            in     1       (clock)      100 MHz always-on clock, west edge
+clk_scan           in     1       (clock)      200 MHz scan shift clock, west edge
+rst_core_n         in     1       async        reset of the clk_core domain, active low
+rst_aon_n          in     1       async        reset of the clk_aon domain, active low
+pcs_rx_data        in     640     clk_core     received beat
+pcs_rx_valid       in     1       clk_core     pcs_rx_data holds a beat
+pcs_rx_early       in     1       clk_core     high exactly one cycle before each beat 0
+pcs_tx_data        out    640     clk_core     transmitted beat
+pcs_tx_valid       out    1       clk_core     pcs_tx_data holds a beat
+pcs_tx_first       out    1       clk_core     the beat is beat 0 of a codeword
+pcs_tx_ready       in     1       clk_core     the PCS takes the beat in this cycle
+tl_tx_data         in     640     clk_core     beat from the local transmit path
+tl_tx_valid        in     1       clk_core     tl_tx_data holds a beat
+tl_tx_first        in     1       clk_core     the beat is beat 0 of a transfer
+tl_tx_kind         in     2       clk_core     0 sequenced, 1 control, 2 configuration,
+                                               3 reserved; valid with beat 0
+tl_tx_ready        out    1       clk_core     the block takes the beat in this cycle
+tl_tx_open         out    1       clk_core     the window has room for a sequenced codeword
+tl_tx_seq          out    12      clk_core     number for the next sequenced codeword
+tl_rx_data         out    640     clk_core     corrected beat of a good in-order flit
+tl_rx_valid        out    1       clk_core     tl_rx_data holds a beat
+tl_rx_first        out    1       clk_core     the beat is beat 0
+tl_ack_valid       out    1       clk_core     an acknowledgment for the transmit path to send
+tl_ack_kind        out    2       clk_core     0 ACK, 1 NAK, 2 initialization request,
+                                               3 initialization answer
+tl_ack_seq         out    12      clk_core     number that the flit carries
+pm_idle            out    1       clk_aon      the regional gates are closed after the idle
+                                               timer
+pm_wake_req        in     1       clk_aon      the power manager asks the block to stay awake
+pm_wake_ack        out    1       clk_aon      every regional gate is held open
+scan_mode          in     1       static       selects clk_scan at both clock roots
+scan_en            in     1       clk_scan     shift enable, and test enable of the gates
+scan_in            in     32      clk_scan     scan chain inputs
+scan_out           out    32      clk_scan     scan chain outputs
+=================  =====  ======  ===========  ===============================================
+
+Every output is driven from a register, except ``scan_out``, which is the
+last flop of each chain.
+
+2 Receive interface (pcs_rx)
+============================
+
+The PCS drives a codeword as two beats on consecutive cycles, with
+``pcs_rx_early`` high in the cycle before beat 0. There is no flow control.
+Codewords may follow each other with no gap, so ``pcs_rx_early`` can be
+high in the cycle of beat 1. The framing rules and the handling of a
+missing beat are given in the specification, section 3.2.
+
+3 Transaction-layer receive interface (tl_rx)
+=============================================
+
+Only good, in-order sequenced flits appear on ``tl_rx``. Beat 0, with
+``tl_rx_first`` high, leaves 12 cycles after the cycle in which beat 1 was
+on ``pcs_rx_data``, and beat 1 follows in the next cycle. The data is the
+corrected codeword, parity included. There is no flow control.
+
+4 Transmit input (tl_tx)
+========================
+
+A transfer is two beats. Beat 0 has ``tl_tx_first`` high and carries the
+kind on ``tl_tx_kind``. A beat moves when ``tl_tx_valid`` and
+``tl_tx_ready`` are both high. Beat 1 must be offered in the cycle after
+beat 0 has moved, and ``tl_tx_ready`` never falls between the two beats of
+a transfer.
+
+``tl_tx_ready``, ``tl_tx_open`` and ``tl_tx_seq`` are registered and do
+not depend on the beat offered. ``tl_tx_ready`` is low while the replay
+gate is closed, during reset, during a replay, and when the transmit
+buffers are full. After ``tl_tx_valid`` rises while the replay gate is
+closed, ``tl_tx_ready`` rises in the second cycle.
+
+``tl_tx_open`` must be sampled with beat 0 of a sequenced codeword. The
+transaction layer puts ``tl_tx_seq`` into that codeword's header, and
+computes the CRC and the parity. ``tl_tx_seq`` changes in the cycle after
+beat 0 of a stored sequenced codeword moves.
+
+5 Transmit output (pcs_tx)
+==========================
+
+A beat moves when ``pcs_tx_valid`` and ``pcs_tx_ready`` are both high. The
+beats of one codeword leave in order, beat 0 with ``pcs_tx_first`` high,
+and codewords never interleave. ``pcs_tx_ready`` may fall in any cycle,
+also between the beats of a codeword, and paces the block to the link
+rate. New codewords leave in the order in which they were accepted on
+``tl_tx``. A replay sends its codewords in sequence order, after the
+codeword in progress.
+
+6 Acknowledgment output (tl_ack)
+================================
+
+``tl_ack_valid`` is high for one cycle for each acknowledgment, and the
+transmit path must take it, as there is no flow control. For ACK and NAK
+it sends a control flit with that acknowledgment kind and
+``tl_ack_seq`` as the acknowledged number. For the initialization kinds it
+sends a flit of that kind with ``tl_ack_seq`` in its sequence number
+field. The transmit path may merge ACKs that wait for a slot, keeping the
+latest, but must send every NAK and initialization flit.
+
+7 Configuration registers
+=========================
+
+The configuration registers are written only by configuration packets on
+``tl_tx`` (specification, section 5) and cannot be read. Their reset
+values and ranges are in that section.
+
+8 Power-state sideband (pm)
+===========================
+
+The signals follow a four-phase handshake on clk_aon, given in the
+specification, section 6.3. ``pm_wake_ack`` rises within 8 clk_aon cycles
+of ``pm_wake_req`` and falls within 8 cycles of its fall. ``pm_idle``
+follows the core's idle state within 3 clk_aon cycles.
+
+9 Requests that meet
+====================
+
+Where two requests can meet on one resource in one cycle, the outcome is
+given by the following table.
+
+============================================  =============================================
+Case                                          Outcome
+============================================  =============================================
+ACK and NAK in one cycle                      cannot happen, since one flit carries at
+                                              most one acknowledgment and verdicts are
+                                              at least two cycles apart
+ACK, NAK and initialization kinds due on      one per cycle, by the priority of the
+tl_ack together                               specification's section 4.5; none is lost,
+                                              except an ACK replaced by a newer ACK
+NAK during a replay                           retires entries before its number and
+                                              starts no second replay
+ACK during a replay                           retires entries; the replay goes on
+retry timeout and an ACK in one cycle         the ACK is applied first; if it retires an
+                                              entry the timer restarts and no replay
+                                              starts
+retry timeout and a NAK in one cycle          one replay, from the oldest entry after the
+                                              NAK's retirement
+NAK with the timer stopped by a replay        as NAK during a replay
+configuration packet during traffic           applies in the cycle after its beat 0 moves;
+                                              a codeword in progress is not affected
+window limit lowered below the count          tl_tx_open stays low until the count is
+outstanding                                   below the new limit
+sequenced codeword offered while the window   accepted and discarded, next unchanged
+is full (tl_tx_open low)
+control codeword while the window is full     accepted and sent
+tl_tx_valid and idle-timer close in one       the open request wins, the gates stay open
+cycle
+pcs_rx_early and idle-timer close in one      the open request wins
+cycle
+initialization request received while         answered; the wait goes on until an
+waiting                                       answer arrives
+initialization answer while not waiting       ignored
+reset of clk_core during a transfer           the transfer is lost; outputs fall when the
+                                              synchronized reset asserts
+reset of clk_aon during the wake handshake    pm_wake_ack falls; the core releases the
+                                              gates when the request falls through the
+                                              synchronizer
+============================================  =============================================

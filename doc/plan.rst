@@ -1,0 +1,418 @@
+..
+   ------------------------------------------------------------------
+   plan.rst    Toliman-FEC block specification
+   ------------------------------------------------------------------
+
+=====================================
+Toliman-FEC block specification
+=====================================
+
+1 Design
+========
+
+Toliman-FEC terminates one x2 link of the accelerator's scale-up fabric.
+On the receive side it decodes RS(128,124) flits from the PCS, corrects up
+to two symbol errors, checks the CRC-32 and the sequence number, forwards
+good in-order flits to the transaction layer, and asks the local transmit
+path to send acknowledgments. On the transmit side it stores every
+sequenced codeword in a replay window of 256 codewords, forwards new and
+replayed codewords to the PCS, and resends from the oldest unacknowledged
+codeword on a NAK or a retry timeout.
+
+The block is one hardened level, ``toliman_fec``, implemented flat on
+ASAP7 with ten ``fakeram_256x128`` SRAMs. Its clock, ``clk_core``, runs at
+1.0625 GHz (0.941 ns). Every received and transmitted beat is 640 bits
+(64 symbols), and the decoder accepts one codeword every two cycles, which
+is 531 M codewords/s against the link's 332 M codewords/s.
+
+The reference model in ``model/`` is bit-exact with this document and is
+the arbiter wherever a table below leaves a bit open.
+
+2 Flit format
+=============
+
+2.1 Symbols and beats
+---------------------
+
+A flit is one codeword of 128 ten-bit symbols, 1,280 bits. Flit bit ``b``
+is bit ``b mod 10`` of symbol ``b / 10``. Beat 0 carries flit bits 0 to
+639 (symbols 0 to 63) and beat 1 carries bits 640 to 1279 (symbols 64 to
+127). Bit ``k`` of a beat's data bus is flit bit ``640 * beat + k``.
+
+The fields of a flit are listed in the following table.
+
+===========  ============  ====================================================
+Flit bits    Symbols       Field
+===========  ============  ====================================================
+1:0          0             flit kind
+13:2         0 to 1        sequence number
+15:14        1             acknowledgment kind
+27:16        1 to 2        acknowledged sequence number
+29:28        2             reserved, sent as 0, ignored on receipt
+1207:30      3 to 120      payload
+1239:1208    120 to 123    CRC-32
+1279:1240    124 to 127    RS parity
+===========  ============  ====================================================
+
+The flit kinds are given below.
+
+=====  ======================  ===============================================
+Code   Kind                    Sequence number field
+=====  ======================  ===============================================
+0      sequenced               the flit's own number
+1      control                 0, ignored
+2      initialization request  the sender's next sequence number
+3      initialization answer   the sender's oldest unacknowledged number
+=====  ======================  ===============================================
+
+Acknowledgment kinds are 0 (none), 1 (ACK), 2 (NAK) and 3 (reserved,
+treated as none). Only control flits carry an acknowledgment. Sequenced and
+initialization flits are sent with acknowledgment kind none, and their
+acknowledgment fields are ignored on receipt. This keeps a replayed
+codeword from carrying a stale acknowledgment, because the window stores
+whole codewords and nothing rewrites them.
+
+Sequence numbers are 12 bits and wrap. A number ``a`` is behind ``b`` when
+``(b - a) mod 4096`` lies in 1 to 2047, and ahead of ``b`` when
+``(a - b) mod 4096`` lies in 1 to 2047.
+
+2.2 Galois field and code
+-------------------------
+
+Symbols are elements of GF(2^10) with the primitive polynomial
+``p(x) = x^10 + x^3 + 1``. Symbol bit ``k`` is the coefficient of
+``alpha^k``, where ``alpha`` is a root of ``p(x)`` (``alpha = 0x002``).
+
+Symbol ``i`` of a flit is the coefficient of ``x^(127 - i)`` in the
+codeword polynomial ``c(x)``, so symbol 0 has the highest degree. The
+generator polynomial is
+
+    ``g(x) = (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3)``
+
+and the code is systematic. The parity symbols 124 to 127 are the
+coefficients of ``x^3`` to ``x^0`` of ``m(x) x^4 mod g(x)``, where ``m(x)``
+holds symbols 0 to 123 as coefficients of ``x^127`` to ``x^4``.
+
+The syndromes of a received word ``r(x)`` are
+
+    ``S_j = r(alpha^j) = sum over i of r_i alpha^(j (127 - i))``,
+    for ``j`` = 0 to 3.
+
+An error of value ``Y`` in symbol ``i`` has the locator
+``X = alpha^(127 - i)``, whose logarithm ``127 - i`` is called its
+position.
+
+2.3 CRC-32
+----------
+
+The CRC uses the polynomial 0x04C11DB7, not reflected. The register starts
+at 0xFFFFFFFF, and flit bits 0 to 1207 enter it one at a time in
+ascending order, each shifted in at the most significant end. The result
+is inverted, and bit ``31 - t`` of it is sent in flit bit ``1208 + t``, so
+the CRC goes out most significant bit first.
+
+With this placement the received message bits 0 to 1239 form one
+polynomial ``M(x) = sum of f_b x^(1239 - b)``. A flit is good when the CRC
+recomputed over bits 0 to 1207 equals the received field. The difference
+of the two, called the CRC residue below, is linear in the error pattern.
+An error of value ``v`` in message symbol ``i`` (0 to 123) adds
+``v'(x) x^(1230 - 10 i) mod G(x)`` to the residue, where ``v'(x)`` holds
+symbol bit ``k`` as the coefficient of ``x^(9 - k)``. Errors in parity
+symbols do not change it. This lets the verdict use the residue of the
+received message and the error values, without waiting for the corrected
+beats.
+
+3 Decoder
+=========
+
+3.1 Closed-form solver
+----------------------
+
+With two errors ``(X1, Y1)`` and ``(X2, Y2)`` the syndromes give
+
+    ``D = S1^2 + S0 S2``, ``N1 = S0 S3 + S1 S2``, ``N2 = S1 S3 + S2^2``,
+
+    ``sigma1 = N1 / D``, ``sigma2 = N2 / D``.
+
+The locators are the roots of ``x^2 + sigma1 x + sigma2``. With
+``x = sigma1 z`` this becomes ``z^2 + z = c``, ``c = N2 D / N1^2``. A
+1,024-entry table gives one root ``z0`` for each ``c`` of trace 0, and no
+root otherwise. Then
+
+    ``X1 = sigma1 z0``, ``X2 = X1 + sigma1``,
+    ``Y1 = S0 (z0 + 1) + S1 / sigma1``, ``Y2 = S0 + Y1``.
+
+The decoder classifies each codeword as follows.
+
+==========================================  =============================
+Condition                                   Outcome
+==========================================  =============================
+S0 = S1 = S2 = S3 = 0                       no error
+D = 0, N1 = 0, S0 /= 0, S1 /= 0             one error, X = S1 / S0,
+                                            Y = S0
+D /= 0, N1 /= 0, N2 /= 0, trace(c) = 0      two errors as above
+any other syndrome                          uncorrectable
+==========================================  =============================
+
+A corrected codeword is also uncorrectable if a position is above 127 (a
+locator outside the shortened code) or, for two errors, if the two
+positions are equal. An uncorrectable codeword is dropped whatever its CRC.
+A codeword with three or more symbol errors may be miscorrected into
+another codeword, and the CRC-32 then catches it.
+
+3.2 Pipeline
+------------
+
+Cycle counts below start at the cycle in which the last beat of a codeword
+is on ``pcs_rx_data``. The register stage ``n`` holds its result in cycle
+``n`` after that cycle. The first corrected beat is on ``tl_rx_data`` with
+``tl_rx_valid`` in cycle 12, which is the latency limit. The second beat
+follows in cycle 13.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+1      last beat captured in the input registers
+2      partial syndromes and raw CRC of the beat
+3      accumulated syndromes S0 to S3, CRC residue of the message
+4      D, N1, N2, and the single-error terms
+5      inverses of D, N1 and S0 by table, N2 D, S1 D
+6      sigma1, c, S1 / sigma1, single-error locator
+7      z0 from the quadratic-root table, trace check
+8      X1, X2, Y1, Y2
+9      positions by logarithm table, range and distinctness checks
+10     corrected beat 0 and header, CRC term of the errors
+11     CRC and sequence verdict, acknowledgment decision
+12     tl_rx output register, beat 0
+=====  ==============================================================
+
+Beat 0 enters the delay line one cycle before beat 1, so one 640-bit line
+of 11 stages holds every beat in flight. The solver is pipelined at one
+codeword per cycle, so back-to-back codewords never queue.
+
+A codeword's beats arrive on consecutive cycles. ``pcs_rx_early`` is high
+exactly one cycle before each beat 0, and may coincide with beat 1 of the
+previous codeword. Beat 0 is the beat with ``pcs_rx_valid`` high in the
+cycle after ``pcs_rx_early``, and beat 1 the beat with ``pcs_rx_valid``
+high in the cycle after beat 0. If ``pcs_rx_valid`` is low in either of
+these cycles the codeword is discarded and handled as an uncorrectable
+flit. A valid beat outside this framing is ignored.
+
+4 Link protocol
+===============
+
+4.1 Receive verdicts
+--------------------
+
+A received flit is good when it is decodable and its CRC residue after
+correction is zero. The receiver keeps an expected sequence number and a
+NAK-sent flag. While the link is initialized the verdicts are as follows.
+
+============================================  ===============================
+Flit                                          Action
+============================================  ===============================
+good sequenced, number = expected             forward on tl_rx, expected + 1,
+                                              clear NAK-sent, raise ACK of
+                                              its number
+good sequenced, number behind expected        drop, raise ACK of expected - 1
+good sequenced, number ahead of expected      drop, raise NAK of expected
+                                              unless NAK-sent, set NAK-sent
+good control, ACK n                           pass ACK n to the transmit side
+good control, NAK n                           pass NAK n to the transmit side
+good control, kind none or reserved           no action
+good initialization request, number n         expected = n, clear NAK-sent,
+                                              raise initialization answer
+                                              with the oldest unacknowledged
+                                              number
+good initialization answer                    ignored unless waiting
+                                              (section 4.4)
+uncorrectable, CRC residue not 0, or a        drop, raise NAK of expected
+framing error                                 unless NAK-sent, set NAK-sent
+============================================  ===============================
+
+Answering a duplicate with an ACK keeps a lost ACK from causing an endless
+replay. Only one NAK is raised for each gap, and the far end's retry timer
+covers a lost NAK.
+
+4.2 Transmit window
+-------------------
+
+The transmit side keeps the next sequence number ``next`` and the oldest
+unacknowledged number ``oldest``. Entries ``oldest`` to ``next - 1`` are
+outstanding. A sequenced codeword accepted on ``tl_tx`` while
+``tl_tx_open`` was high is written into window slot ``next mod 256`` and
+sent, and ``next`` advances. The transaction layer must put
+``tl_tx_seq`` into the header. ``tl_tx_open`` is high when fewer than the
+window limit are outstanding and the link is not waiting for
+initialization. A sequenced codeword offered while ``tl_tx_open`` is low
+is accepted and discarded.
+
+Control codewords are sent and never stored. They are admitted while the
+window is full, so two ends with full windows cannot deadlock.
+Configuration packets are neither sent nor stored.
+
+An ACK ``n`` with ``n`` in ``oldest`` to ``next - 1`` retires every entry
+up to and including ``n``. A NAK ``n`` with ``n`` in ``oldest`` to
+``next`` retires every entry before ``n`` and, if entries remain, starts
+a replay. Acknowledgments outside these ranges are stale and ignored.
+
+4.3 Replay and retry timer
+--------------------------
+
+The retry timer runs while entries are outstanding, no replay is in
+progress and the link is not waiting for initialization. It restarts from
+zero when an acknowledgment retires an entry and when a replay ends. When
+it reaches the retry timeout a replay starts.
+
+A replay begins at the next codeword boundary on ``tl_tx``. It drops
+``tl_tx_ready``, reads the window from ``oldest`` to the value of
+``next - 1`` at its start, and sends each codeword again. Acknowledgments
+that arrive during a replay retire entries but do not change the replay,
+and a NAK during a replay starts no second one. New beats are refused
+during a replay, so no SRAM is read and written in one cycle.
+
+After a replay ends, ``tl_tx_ready`` stays high, and no new replay may
+begin, until the transaction layer has either completed one codeword or
+left ``tl_tx_valid`` low for one cycle with ready high. A control flit
+waiting in the transaction layer therefore always goes out between two
+replays, and two ends that replay together still exchange their ACKs.
+
+4.4 Link initialization
+-----------------------
+
+After a reset of ``clk_core``'s domain the block is waiting for
+initialization. It raises an initialization request carrying its next
+sequence number on ``tl_ack``, and raises it again each time the retry
+timeout passes without an answer. While waiting, ``tl_tx_open`` is low,
+received sequenced flits are dropped without acknowledgment, received
+ACK and NAK are ignored, and no NAK is raised.
+
+A good initialization answer received while waiting sets the expected
+number to the answer's number and ends the wait. An answer received at any
+other time is ignored. A request is always answered, whether waiting or
+not. Because the link delivers in order, a repeated request always reaches
+the far end before the first sequenced flit that follows the answer.
+
+Flits in flight at the reset are lost, and the far end resends them from
+its window.
+
+4.5 Acknowledgment output
+-------------------------
+
+At most one acknowledgment leaves on ``tl_ack`` in a cycle. Each kind has
+its own pending register, and the highest pending one goes out first:
+initialization answer, initialization request, NAK, then ACK. A newer ACK
+replaces a pending one, since ACKs are cumulative.
+
+5 Configuration
+===============
+
+A configuration packet is a two-beat transfer on ``tl_tx`` with
+``tl_tx_kind`` = 2. Its fields are in beat 0 as the following table
+gives, and beat 1 is ignored. A field of value 0, and a window limit above
+256, leaves its register unchanged.
+
+=========  ==============  ==========  =========================================
+Bits       Field           Reset       Use
+=========  ==============  ==========  =========================================
+8:0        window_limit    256         most outstanding codewords, 1 to 256
+31:16      retry_timeout   2048        cycles of clk_core before a replay or a
+                                       repeated initialization request
+47:32      idle_timer      64          idle cycles of clk_core before the
+                                       regional gates close and pm_idle rises
+=========  ==============  ==========  =========================================
+
+A new value takes effect in the cycle after beat 0 is accepted. A window
+limit below the number outstanding holds ``tl_tx_open`` low until
+acknowledgments bring the count below it. The configuration registers sit
+on the ungated clock.
+
+6 Clocks, gating and resets
+===========================
+
+6.1 Clocks
+----------
+
+The block has three clocks, listed below.
+
+=========  ==========  ========================  ================================
+Clock      Period      Source                    Registers
+=========  ==========  ========================  ================================
+clk_core   0.941 ns    link PLL, south centre    every data interface, decoder,
+                                                 replay, transmit
+clk_aon    10 ns       reference oscillator,     power-state sideband
+                       west edge
+clk_scan   5 ns        tester, west edge         every register in scan shift
+=========  ==========  ========================  ================================
+
+clk_aon is asynchronous to clk_core. A clock mux at each root selects
+clk_scan while ``scan_mode`` is high.
+
+6.2 Regional clock gates
+------------------------
+
+Three regional gates sit right after the clk_core mux and drive the
+receive path (``rx``: input registers, decoder, verdict, tl_rx and tl_ack
+registers), the replay path (``replay``: tl_tx input registers, window
+control, SRAM clocks) and the transmit mux (``tx``). The configuration
+registers, gate control, reset synchronizer and the captures of
+``pcs_rx_early``, ``tl_tx_valid`` and the wake request stay on the ungated
+branch. Each gate's test enable is ``scan_en``.
+
+The gate control counts cycles in which no region holds work. When the
+count reaches the idle timer, each region first drops its valid, ready and
+acknowledgment outputs, and its gate closes in the following cycle. The
+gates reopen as follows:
+
+- the registered ``pcs_rx_early`` opens the rx gate, so the input registers
+  get the edge that captures beat 0;
+- the registered ``tl_tx_valid`` opens the replay and tx gates, and
+  ``tl_tx_ready`` rises one cycle later, so a quiet transmit side costs one
+  cycle to wake;
+- the synchronized ``pm_wake_req`` and the synchronized core reset hold
+  all three gates open.
+
+A region holds work while any of its pipeline stages is valid, an
+acknowledgment is pending, entries are outstanding in the window, a replay
+or a wait for initialization is in progress, or a beat waits for
+``pcs_tx_ready``. ``tl_tx_ready`` is low while the replay gate is closed.
+``tl_tx_open`` keeps its true value, which is high, because the window is
+empty then.
+
+6.3 Power-state sideband
+------------------------
+
+``pm_idle`` is high while the gates are closed after the idle timer. The
+power manager can hold the block awake with a four-phase handshake:
+it raises ``pm_wake_req``, the block opens every gate and raises
+``pm_wake_ack``, the power manager lowers the request, and the block
+lowers the acknowledgment and lets the gates follow their own rules. All
+three signals are on clk_aon, and each crossing is a level through a
+two-flop synchronizer.
+
+6.4 Resets
+----------
+
+``rst_core_n`` and ``rst_aon_n`` are asynchronous, active low. Each passes
+a two-flop synchronizer in its own domain and then acts as a synchronous
+reset, because the kit's scan flops have no asynchronous reset. Datapath
+registers have no reset. The minimum lengths are:
+
+- ``rst_core_n``: 16 cycles of clk_core. This covers the synchronizer, the
+  gate-enable register and two edges through every regional gate, which
+  the synchronized reset holds open.
+- ``rst_aon_n``: 4 cycles of clk_aon, with clk_aon running.
+
+The core leaves reset at the third rising edge of clk_core after
+``rst_core_n`` rises. While a domain is in reset its ports accept nothing
+and its valid, ready and acknowledgment outputs are low.
+
+A reset of clk_core's domain alone empties the window, discards every flit
+in flight, sets ``next`` and ``oldest`` to 0, loads the configuration reset
+values and starts link initialization. ``pm_idle`` and ``pm_wake_ack``
+fall within three cycles of clk_aon, and ``pm_wake_ack`` rises again after
+the reset if ``pm_wake_req`` is still high.
+
+A reset of clk_aon's domain alone lowers ``pm_idle`` and ``pm_wake_ack``
+and drops any wake request. The core sees the request fall through its
+synchronizer and continues to move traffic.
