@@ -74,7 +74,8 @@ whole codewords and nothing rewrites them.
 
 Sequence numbers are 12 bits and wrap. A number ``a`` is behind ``b`` when
 ``(b - a) mod 4096`` lies in 1 to 2047, and ahead of ``b`` when
-``(a - b) mod 4096`` lies in 1 to 2047.
+``(a - b) mod 4096`` lies in 1 to 2047. A number that is neither equal to
+``b`` nor behind it is handled as ahead of ``b``.
 
 2.2 Galois field and code
 -------------------------
@@ -106,19 +107,27 @@ position.
 ----------
 
 The CRC uses the polynomial 0x04C11DB7, not reflected. The register starts
-at 0xFFFFFFFF, and flit bits 0 to 1207 enter it one at a time in
-ascending order, each shifted in at the most significant end. The result
-is inverted, and bit ``31 - t`` of it is sent in flit bit ``1208 + t``, so
-the CRC goes out most significant bit first.
+at 0xFFFFFFFF. For each flit bit from 0 to 1207 in ascending order, the bit
+is XORed with register bit 31, the register shifts one place towards bit
+31, and 0x04C11DB7 is XORed into it when that XOR was 1. The result is
+inverted, and bit ``31 - t`` of it is sent in flit bit ``1208 + t``, so the
+CRC goes out most significant bit first. This is CRC-32/BZIP2 of the 151
+bytes formed by flit bits ``8j`` to ``8j + 7``, with flit bit ``8j`` as the
+most significant bit of byte ``j`` (check value 0xFC891918 for the ASCII
+string 123456789).
 
 With this placement the received message bits 0 to 1239 form one
-polynomial ``M(x) = sum of f_b x^(1239 - b)``. A flit is good when the CRC
-recomputed over bits 0 to 1207 equals the received field. The difference
-of the two, called the CRC residue below, is linear in the error pattern.
+polynomial ``M(x) = sum of f_b x^(1239 - b)``. The received field is read
+back with flit bit ``1208 + t`` as bit ``31 - t``. The XOR of the
+recomputed CRC and this value is the CRC residue, whose bit ``k`` is the
+coefficient of ``x^k``. It equals ``(M(x) mod G(x))`` XOR 0x1D576223, so it
+is zero for a good flit and linear in the error pattern.
 An error of value ``v`` in message symbol ``i`` (0 to 123) adds
 ``v'(x) x^(1230 - 10 i) mod G(x)`` to the residue, where ``v'(x)`` holds
-symbol bit ``k`` as the coefficient of ``x^(9 - k)``. Errors in parity
-symbols do not change it. This lets the verdict use the residue of the
+symbol bit ``k`` as the coefficient of ``x^(9 - k)``. Note that this
+reverses the symbol's bits against its GF(2^10) reading. Errors in parity
+symbols do not change it. The residue table ``T(i) = x^(1230 - 10 i) mod
+G(x)`` for ``i`` = 0 to 123 gives each term by one carry-less multiply. This lets the verdict use the residue of the
 received message and the error values, without waiting for the corrected
 beats.
 
@@ -136,8 +145,9 @@ With two errors ``(X1, Y1)`` and ``(X2, Y2)`` the syndromes give
 
 The locators are the roots of ``x^2 + sigma1 x + sigma2``. With
 ``x = sigma1 z`` this becomes ``z^2 + z = c``, ``c = N2 D / N1^2``. A
-1,024-entry table gives one root ``z0`` for each ``c`` of trace 0, and no
-root otherwise. Then
+1,024-entry table gives one root ``z0`` for each ``c`` of trace 0, the one
+whose bit 0 is 0, and holds 0 for ``c`` of trace 1. With this field the
+trace of ``c`` equals bit 7 of ``c``. Then
 
     ``X1 = sigma1 z0``, ``X2 = X1 + sigma1``,
     ``Y1 = S0 (z0 + 1) + S1 / sigma1``, ``Y2 = S0 + Y1``.
@@ -155,8 +165,10 @@ any other syndrome                          uncorrectable
 ==========================================  =============================
 
 A corrected codeword is also uncorrectable if a position is above 127 (a
-locator outside the shortened code) or, for two errors, if the two
-positions are equal. An uncorrectable codeword is dropped whatever its CRC.
+locator outside the shortened code). The two positions of a two-error
+solution always differ, because ``X1 + X2 = sigma1`` is not zero. An
+uncorrectable codeword is dropped whatever its CRC. No correction is
+applied to it, so its beats and CRC residue are those received.
 A codeword with three or more symbol errors may be miscorrected into
 another codeword, and the CRC-32 then catches it.
 
@@ -185,6 +197,11 @@ Stage  Work
 11     CRC and sequence verdict, acknowledgment decision
 12     tl_rx output register, beat 0
 =====  ==============================================================
+
+The inverse table holds 0 for 0, and the logarithm table holds 1023 for 0,
+which the range check rejects. Stages 6 to 8 compute the two-error
+formulas for every codeword, with ``S1 / sigma1`` formed as
+``(S1 D) / N1``, so their values are defined in every class.
 
 Beat 0 enters the delay line one cycle before beat 1, so one 640-bit line
 of 11 stages holds every beat in flight. The solver is pipelined at one
@@ -249,7 +266,9 @@ is accepted and discarded.
 
 Control codewords are sent and never stored. They are admitted while the
 window is full, so two ends with full windows cannot deadlock.
-Configuration packets are neither sent nor stored.
+Configuration packets are neither sent nor stored. Initialization flits are
+offered as control codewords (``tl_tx_kind`` = 1). A transfer of kind 3 is
+accepted and discarded.
 
 An ACK ``n`` with ``n`` in ``oldest`` to ``next - 1`` retires every entry
 up to and including ``n``. A NAK ``n`` with ``n`` in ``oldest`` to
@@ -275,7 +294,11 @@ After a replay ends, ``tl_tx_ready`` stays high, and no new replay may
 begin, until the transaction layer has either completed one codeword or
 left ``tl_tx_valid`` low for one cycle with ready high. A control flit
 waiting in the transaction layer therefore always goes out between two
-replays, and two ends that replay together still exchange their ACKs.
+replays, and two ends that replay together still exchange their ACKs. A
+NAK or retry timeout that falls in this interval is held, and its replay
+begins when the interval ends, unless acknowledgments have retired every
+entry by then. Every accepted transfer ends the interval, configuration
+packets included.
 
 4.4 Link initialization
 -----------------------
@@ -289,8 +312,8 @@ ACK and NAK are ignored, and no NAK is raised.
 
 A good initialization answer received while waiting sets the expected
 number to the answer's number and ends the wait. An answer received at any
-other time is ignored. A request is always answered, whether waiting or
-not. Because the link delivers in order, a repeated request always reaches
+other time is ignored. A request is handled by its row of the table in
+section 4.1 whether waiting or not, and does not end the wait. Because the link delivers in order, a repeated request always reaches
 the far end before the first sequenced flit that follows the answer.
 
 Flits in flight at the reset are lost, and the far end resends them from

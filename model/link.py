@@ -1,0 +1,333 @@
+# ------------------------------------------------------------------
+# link.py    link end at flit level, receive and transmit
+# ------------------------------------------------------------------
+
+from collections import deque
+from dataclasses import dataclass, field
+
+from . import flit as flits
+from .decoder import decode_flit
+
+SEQUENCE_MODULUS = 4096
+WINDOW_SLOTS = 256
+
+# tl_tx_kind
+TX_SEQUENCED = 0
+TX_CONTROL = 1
+TX_CONFIG = 2
+
+# tl_ack_kind, which is not the coding of the flit fields
+TL_ACK = 0
+TL_NAK = 1
+TL_INIT_REQUEST = 2
+TL_INIT_ANSWER = 3
+ACK_PRIORITY = (TL_INIT_ANSWER, TL_INIT_REQUEST, TL_NAK, TL_ACK)
+
+# offer outcomes
+ACCEPTED = "accepted"
+DISCARDED = "discarded"
+CONFIGURED = "configured"
+REFUSED = "refused"
+
+# configuration reset values
+RESET_WINDOW_LIMIT = 256
+RESET_RETRY_TIMEOUT = 2048
+RESET_IDLE_TIMER = 64
+
+
+def behind(a, b):
+    return 1 <= (b - a) % SEQUENCE_MODULUS <= 2047
+
+
+# ------------------------------------------------------------------
+# Transfers on tl_tx
+# ------------------------------------------------------------------
+
+def data_flit(seq, payload=0):
+    return flits.make_flit(flits.SEQUENCED, seq, payload=payload)
+
+
+def acknowledgment_flit(kind, seq):
+    if kind == TL_ACK:
+        return flits.make_flit(flits.CONTROL, 0, flits.ACK, seq)
+    if kind == TL_NAK:
+        return flits.make_flit(flits.CONTROL, 0, flits.NAK, seq)
+    if kind == TL_INIT_REQUEST:
+        return flits.make_flit(flits.INIT_REQUEST, seq)
+    return flits.make_flit(flits.INIT_ANSWER, seq)
+
+
+def config_beat(window_limit=0, retry_timeout=0, idle_timer=0):
+    return (window_limit & 0x1FF) | ((retry_timeout & 0xFFFF) << 16) | ((idle_timer & 0xFFFF) << 32)
+
+
+@dataclass
+class Sent:
+    source: str
+    seq: object
+    flit: int
+
+
+@dataclass
+class Verdict:
+    action: str
+    reason: str
+    flit: object = None
+    raised: list = field(default_factory=list)
+
+
+# ------------------------------------------------------------------
+# Link end
+# ------------------------------------------------------------------
+
+class LinkEnd:
+
+    def __init__(self):
+        self.forwarded = []
+        self.raised = []
+        self.sent = []
+        self.reset()
+
+    def reset(self):
+        self.window_limit = RESET_WINDOW_LIMIT
+        self.retry_timeout = RESET_RETRY_TIMEOUT
+        self.idle_timer = RESET_IDLE_TIMER
+
+        self.next = 0
+        self.oldest = 0
+        self.window = [None] * WINDOW_SLOTS
+        self.timer = 0
+        self.replay_left = 0
+        self.replay_request = False
+        self.replay_hold = False
+        self.pcs = deque()
+
+        self.expected = 0
+        self.nak_sent = False
+        self.waiting = True
+        self.init_timer = 0
+
+        self.pending = {}
+        self._raise(TL_INIT_REQUEST, self.next)
+
+    # --------------------------------------------------------------
+    # Status
+    # --------------------------------------------------------------
+
+    @property
+    def outstanding(self):
+        return (self.next - self.oldest) % SEQUENCE_MODULUS
+
+    @property
+    def replaying(self):
+        return self.replay_left > 0
+
+    @property
+    def tx_ready(self):
+        return not self.replaying
+
+    @property
+    def tx_open(self):
+        return not self.waiting and self.outstanding < self.window_limit
+
+    @property
+    def tx_seq(self):
+        return self.next
+
+    # --------------------------------------------------------------
+    # Acknowledgment output
+    # --------------------------------------------------------------
+
+    def _raise(self, kind, seq):
+        seq %= SEQUENCE_MODULUS
+        self.pending[kind] = seq
+        self.raised.append((kind, seq))
+        return kind, seq
+
+    def ack_take(self):
+        for kind in ACK_PRIORITY:
+            if kind in self.pending:
+                return kind, self.pending.pop(kind)
+        return None
+
+    def _nak(self, raised):
+        if not self.nak_sent:
+            raised.append(self._raise(TL_NAK, self.expected))
+        self.nak_sent = True
+
+    # --------------------------------------------------------------
+    # Receive
+    # --------------------------------------------------------------
+
+    def receive(self, received, framing_ok=True):
+        raised = []
+        decoded = decode_flit(received) if framing_ok else None
+        if decoded is None or not decoded.good:
+            if not self.waiting:
+                self._nak(raised)
+            return Verdict("drop", "bad", raised=raised)
+
+        corrected = decoded.flit
+        header = flits.header(corrected)
+
+        # A request is answered in every state.
+        if header.kind == flits.INIT_REQUEST:
+            self.expected = header.seq
+            self.nak_sent = False
+            raised.append(self._raise(TL_INIT_ANSWER, self.oldest))
+            return Verdict("drop", "init request", corrected, raised)
+
+        if header.kind == flits.INIT_ANSWER:
+            if not self.waiting:
+                return Verdict("drop", "ignored", corrected, raised)
+            self.expected = header.seq
+            self.waiting = False
+            self.init_timer = 0
+            return Verdict("drop", "init answer", corrected, raised)
+
+        if self.waiting:
+            return Verdict("drop", "waiting", corrected, raised)
+
+        if header.kind == flits.CONTROL:
+            if header.ack_kind == flits.ACK:
+                self.acknowledge(header.ack_seq)
+            elif header.ack_kind == flits.NAK:
+                self.negative_acknowledge(header.ack_seq)
+            return Verdict("drop", "control", corrected, raised)
+
+        return self._on_sequenced(header.seq, corrected, raised)
+
+    def _on_sequenced(self, seq, corrected, raised):
+        if seq == self.expected:
+            self.forwarded.append(corrected)
+            self.expected = (self.expected + 1) % SEQUENCE_MODULUS
+            self.nak_sent = False
+            raised.append(self._raise(TL_ACK, seq))
+            return Verdict("forward", "in order", corrected, raised)
+
+        if behind(seq, self.expected):
+            raised.append(self._raise(TL_ACK, self.expected - 1))
+            return Verdict("drop", "duplicate", corrected, raised)
+
+        # Exactly 2048 apart is neither behind nor ahead, and is handled
+        # as ahead.
+        self._nak(raised)
+        return Verdict("drop", "ahead", corrected, raised)
+
+    # --------------------------------------------------------------
+    # Acknowledgments from the far end
+    # --------------------------------------------------------------
+
+    def acknowledge(self, seq):
+        if (seq - self.oldest) % SEQUENCE_MODULUS >= self.outstanding:
+            return False
+        self.oldest = (seq + 1) % SEQUENCE_MODULUS
+        self.timer = 0
+        return True
+
+    def negative_acknowledge(self, seq):
+        if (seq - self.oldest) % SEQUENCE_MODULUS > self.outstanding:
+            return False
+        if seq != self.oldest:
+            self.oldest = seq
+            self.timer = 0
+        if self.outstanding and not self.replaying:
+            self.replay_request = True
+            self._start_replay()
+        return True
+
+    # --------------------------------------------------------------
+    # Transmit
+    # --------------------------------------------------------------
+
+    def offer(self, kind, transfer):
+        if self.replaying:
+            return REFUSED
+
+        if kind == TX_CONFIG:
+            self._configure(transfer & flits.BEAT_MASK)
+            result = CONFIGURED
+        elif kind == TX_SEQUENCED:
+            if self.tx_open:
+                self.window[self.next % WINDOW_SLOTS] = transfer
+                self.pcs.append(Sent("new", self.next, transfer))
+                self.next = (self.next + 1) % SEQUENCE_MODULUS
+                result = ACCEPTED
+            else:
+                result = DISCARDED
+        elif kind == TX_CONTROL:
+            self.pcs.append(Sent("control", None, transfer))
+            result = ACCEPTED
+        else:
+            # reserved kind
+            result = DISCARDED
+
+        self._transfer_done()
+        return result
+
+    def idle(self):
+        if self.tx_ready:
+            self._transfer_done()
+
+    def _transfer_done(self):
+        self.replay_hold = False
+        self._start_replay()
+
+    def _configure(self, beat0):
+        window_limit = beat0 & 0x1FF
+        retry_timeout = (beat0 >> 16) & 0xFFFF
+        idle_timer = (beat0 >> 32) & 0xFFFF
+        if 0 < window_limit <= WINDOW_SLOTS:
+            self.window_limit = window_limit
+        if retry_timeout:
+            self.retry_timeout = retry_timeout
+        if idle_timer:
+            self.idle_timer = idle_timer
+
+    # --------------------------------------------------------------
+    # Replay
+    # --------------------------------------------------------------
+
+    def _start_replay(self):
+        if not self.replay_request or self.replaying or self.replay_hold:
+            return
+
+        # A request that waited out the hold is dropped if ACKs have
+        # emptied the window meanwhile.
+        self.replay_request = False
+        if not self.outstanding:
+            return
+
+        for k in range(self.outstanding):
+            seq = (self.oldest + k) % SEQUENCE_MODULUS
+            self.pcs.append(Sent("replay", seq, self.window[seq % WINDOW_SLOTS]))
+        self.replay_left = self.outstanding
+        self.timer = 0
+
+    def pcs_take(self):
+        if not self.pcs:
+            return None
+        sent = self.pcs.popleft()
+        self.sent.append(sent)
+        if sent.source == "replay":
+            self.replay_left -= 1
+            if not self.replay_left:
+                self.timer = 0
+                self.replay_hold = True
+        return sent
+
+    def elapse(self, cycles):
+        if self.waiting:
+            self.init_timer += cycles
+            while self.init_timer >= self.retry_timeout:
+                self.init_timer -= self.retry_timeout
+                self._raise(TL_INIT_REQUEST, self.next)
+            return
+
+        if not self.outstanding or self.replaying or self.replay_request:
+            return
+        self.timer += cycles
+        if self.timer >= self.retry_timeout:
+            self.timer = 0
+            self.replay_request = True
+            self._start_replay()
