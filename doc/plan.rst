@@ -147,7 +147,9 @@ The locators are the roots of ``x^2 + sigma1 x + sigma2``. With
 ``x = sigma1 z`` this becomes ``z^2 + z = c``, ``c = N2 D / N1^2``. A
 1,024-entry table gives one root ``z0`` for each ``c`` of trace 0, the one
 whose bit 0 is 0, and holds 0 for ``c`` of trace 1. With this field the
-trace of ``c`` equals bit 7 of ``c``. Then
+trace of ``c`` equals bit 7 of ``c``. The entries of trace 0 are a linear
+function of ``c``, so the table can be built as an XOR matrix, whose value
+for ``c`` of trace 1 is never used. Then
 
     ``X1 = sigma1 z0``, ``X2 = X1 + sigma1``,
     ``Y1 = S0 (z0 + 1) + S1 / sigma1``, ``Y2 = S0 + Y1``.
@@ -199,7 +201,9 @@ Stage  Work
 =====  ==============================================================
 
 The inverse table holds 0 for 0, and the logarithm table holds 1023 for 0,
-which the range check rejects. Stages 6 to 8 compute the two-error
+which the range check rejects. The logarithm table needs only positions 0
+to 127, and any other locator, 0 included, fails the range check. Stages 6
+to 8 compute the two-error
 formulas for every codeword, with ``S1 / sigma1`` formed as
 ``(S1 D) / N1``, so their values are defined in every class.
 
@@ -213,7 +217,9 @@ previous codeword. Beat 0 is the beat with ``pcs_rx_valid`` high in the
 cycle after ``pcs_rx_early``, and beat 1 the beat with ``pcs_rx_valid``
 high in the cycle after beat 0. If ``pcs_rx_valid`` is low in either of
 these cycles the codeword is discarded and handled as an uncorrectable
-flit. A valid beat outside this framing is ignored.
+flit. A valid beat outside this framing is ignored. An early-valid in the
+cycle of beat 0 marks no new codeword, and the PCS must never drive one
+there.
 
 4 Link protocol
 ===============
@@ -382,9 +388,12 @@ registers, gate control, reset synchronizer and the captures of
 ``pcs_rx_early``, ``tl_tx_valid`` and the wake request stay on the ungated
 branch. Each gate's test enable is ``scan_en``.
 
-The gate control counts cycles in which no region holds work. When the
-count reaches the idle timer, each region first drops its valid, ready and
-acknowledgment outputs, and its gate closes in the following cycle. The
+The gate control counts cycles in which no region holds work. The cycle
+after the count reaches the idle timer is a drain cycle. If it still has no
+work, ``tl_tx_ready`` falls at its end and the gates pass no further edge,
+so the gates close ``idle_timer + 2`` cycles after the last cycle with
+work. Work in the drain cycle cancels the close. The rx outputs need no
+action, because a valid output register counts as work. The
 gates reopen as follows:
 
 - the registered ``pcs_rx_early`` opens the rx gate, so the input registers
@@ -433,7 +442,9 @@ and its valid, ready and acknowledgment outputs are low.
 A reset of clk_core's domain alone empties the window, discards every flit
 in flight, sets ``next`` and ``oldest`` to 0, loads the configuration reset
 values and starts link initialization. ``pm_idle`` and ``pm_wake_ack``
-fall within three cycles of clk_aon, and ``pm_wake_ack`` rises again after
+fall within three cycles of clk_aon after the synchronized core reset
+asserts, which is at most four clk_aon cycles after ``rst_core_n`` falls,
+and ``pm_wake_ack`` rises again after
 the reset if ``pm_wake_req`` is still high.
 
 A reset of clk_aon's domain alone lowers ``pm_idle`` and ``pm_wake_ack``

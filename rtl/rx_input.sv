@@ -1,0 +1,56 @@
+// ------------------------------------------------------------------
+// rx_input.sv    receive input registers and beat framing
+// ------------------------------------------------------------------
+
+module rx_input (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         early_q,
+  input  logic [639:0] pcs_rx_data,
+  input  logic         pcs_rx_valid,
+  output logic [639:0] beat_data,
+  output logic         first_beat,
+  output logic         last_beat,
+  output logic         frame_ok
+);
+
+  logic beat_valid;
+
+  // ----------------------------------------------------------------
+  // Input registers
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    beat_data  <= pcs_rx_data;
+    beat_valid <= pcs_rx_valid;
+    frame_ok   <= pcs_rx_valid & beat_valid;
+  end
+
+  // ----------------------------------------------------------------
+  // Beat slots
+  // ----------------------------------------------------------------
+
+  // An early-valid in the slot of beat 1 is ignored, so the codeword in
+  // progress keeps its framing and the stray one is dropped.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_beat <= 1'b0;
+      last_beat  <= 1'b0;
+    end
+    else begin
+      first_beat <= early_q & ~first_beat;
+      last_beat  <= first_beat;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+
+  // Immediate assertions in a clocked block, because the Yosys Verilog
+  // front end reads no concurrent ones
+  always @(posedge clk)
+    if (!reset)
+      early_spacing : assert (!(early_q && $past(early_q)));
+
+endmodule
