@@ -44,6 +44,7 @@ tl_ack_valid       out    1       clk_core     an acknowledgment for the transmi
 tl_ack_kind        out    2       clk_core     0 ACK, 1 NAK, 2 initialization request,
                                                3 initialization answer
 tl_ack_seq         out    12      clk_core     number that the flit carries
+tl_ack_tag         out    12      clk_core     request tag of the initialization kinds
 pm_idle            out    1       clk_aon      the regional gates are closed after the idle
                                                timer
 pm_wake_req        in     1       clk_aon      the power manager asks the block to stay awake
@@ -112,9 +113,12 @@ codeword in progress.
 transmit path must take it, as there is no flow control. For ACK and NAK
 it sends a control flit with that acknowledgment kind and
 ``tl_ack_seq`` as the acknowledged number. For the initialization kinds it
-sends a flit of that kind with ``tl_ack_seq`` in its sequence number
-field. The transmit path may merge ACKs that wait for a slot, keeping the
-latest, but must send every NAK and initialization flit.
+sends a flit of that kind with ``tl_ack_seq`` in its sequence number field
+and ``tl_ack_tag`` in its acknowledged-number field. Initialization flits
+are offered with ``tl_tx_kind`` = 1, like control flits. The transmit path
+may merge ACKs that wait for a slot, keeping the latest, but must send
+every NAK and initialization flit, and must send every pending
+acknowledgment flit before its next sequenced codeword.
 
 7 Configuration registers
 =========================
@@ -166,8 +170,9 @@ tl_tx_valid and idle-timer close in one       the open request wins, the gates s
 cycle
 pcs_rx_early and idle-timer close in one      the open request wins
 cycle
-initialization request received while         answered; the wait goes on until an
-waiting                                       answer arrives
+initialization request received while         answered, expected not loaded; the wait
+waiting                                       goes on until an answer arrives
+initialization answer with an old tag         ignored
 initialization answer while not waiting       ignored
 reset of clk_core during a transfer           the transfer is lost; outputs fall when the
                                               synchronized reset asserts

@@ -244,9 +244,10 @@ good control, ACK n                           pass ACK n to the transmit side
 good control, NAK n                           pass NAK n to the transmit side
 good control, kind none or reserved           no action
 good initialization request, number n         expected = n, clear NAK-sent,
-                                              raise initialization answer
-                                              with the oldest unacknowledged
-                                              number
+                                              drop pending ACK and NAK, raise
+                                              initialization answer with the
+                                              oldest unacknowledged number
+                                              and the request's tag
 good initialization answer                    ignored unless waiting
                                               (section 4.4)
 uncorrectable, CRC residue not 0, or a        drop, raise NAK of expected
@@ -316,11 +317,27 @@ timeout passes without an answer. While waiting, ``tl_tx_open`` is low,
 received sequenced flits are dropped without acknowledgment, received
 ACK and NAK are ignored, and no NAK is raised.
 
-A good initialization answer received while waiting sets the expected
-number to the answer's number and ends the wait. An answer received at any
-other time is ignored. A request is handled by its row of the table in
-section 4.1 whether waiting or not, and does not end the wait. Because the link delivers in order, a repeated request always reaches
-the far end before the first sequenced flit that follows the answer.
+Each request carries a request tag in its acknowledged-number field (flit
+bits 27:16). The block counts its requests in a 12-bit tag counter, which
+reset sets to 0 and each request raised advances, repeats included. An
+answer carries the tag of the request that it answers in the same field.
+
+A good initialization answer received while waiting, whose tag equals the
+tag of the latest request, sets the expected number to the answer's number
+and ends the wait. Every other answer is ignored. The tag keeps an answer
+to an earlier request, still in flight after a repeat, from loading a
+number that the far end has since moved past.
+
+A request received while not waiting is handled by its row of the table in
+section 4.1. The pending ACK and NAK are dropped, because they count in the
+far end's numbering from before its reset. A request received while
+waiting only raises its answer. Because the link delivers in order, a
+repeated request always reaches the far end before the first sequenced
+flit that follows the answer.
+
+The transmit path must send every pending acknowledgment flit before the
+next sequenced codeword that it offers. Otherwise a sequenced flit can
+reach a far end that is still waiting for its answer, which drops it.
 
 Flits in flight at the reset are lost, and the far end resends them from
 its window.
