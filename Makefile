@@ -8,8 +8,7 @@ TOP        := toliman_fec
 BUILD      := build
 THREADS    ?= 8
 
-RTL        := $(shell sed -n 's/^ *"\(rtl\/[^"]*\.s\?v\)".*/\1/p' design.json 2>/dev/null)
-RTL        := $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
+RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC        := constraints/func.sdc constraints/shift.sdc
 
 # ------------------------------------------------------------------
@@ -36,6 +35,8 @@ $(STAMP)/sdc.sha: FORCE
 -include model/murphi/model.mk
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/route.mk
+-include tools/checks.mk
 
 .PHONY: help
 help:

@@ -1,0 +1,199 @@
+# ------------------------------------------------------------------
+# floorplan.tcl    outline, SRAM row and pins
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# ------------------------------------------------------------------
+# Outline from the netlist
+# ------------------------------------------------------------------
+
+# Flops are counted as their scan twins, which replace them after the
+# floorplan.
+set db        [ord::get_db]
+set cell_area 0.0
+set sram_area 0.0
+set srams     {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regsub {^DFFHQN(x[0-9]+)_} [$master getName] {SDFH\1_} twin]} {
+        set master [$db findMaster $twin]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master getName] eq $sram_master} {
+        set sram_area [expr {$sram_area + $area}]
+        lappend srams $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {[llength $srams] != 2 * $sram_pairs} {
+    error "found [llength $srams] $sram_master instances, expected [expr {2 * $sram_pairs}]"
+}
+
+set sram_master_db [$db findMaster $sram_master]
+set sram_width     [microns [$sram_master_db getWidth]]
+set sram_height    [microns [$sram_master_db getHeight]]
+foreach lib [$db getLibs] {
+    set tech_site [$lib findSite $site]
+    if {$tech_site ne "NULL"} break
+}
+set site_width     [microns [$tech_site getWidth]]
+set row_height     [microns [$tech_site getHeight]]
+
+set core_width [expr {sqrt(($cell_area + $sram_area) / $utilization * $aspect_ratio)}]
+set row_width  [expr {2 * $sram_pairs * $sram_width}]
+set width_min  [expr {$row_width + $sram_pairs * ($strip_min + 2 * $halo)}]
+if {$core_width < $width_min} {
+    puts "Core of [format %.1f $core_width] um is narrower than the SRAM row needs, widened to [format %.1f $width_min] um"
+    set core_width $width_min
+}
+
+# The core height is a multiple of eight rows (2.16 um), so that SRAMs
+# flush with the north edge have their pins on M4 tracks. The width then
+# takes up the rounding.
+set row_step 8
+set rows  [expr {$row_step * max(1, round($core_width / $aspect_ratio / $row_height / $row_step))}]
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {max($width_min, ($cell_area + $sram_area) / $utilization / $core_height)}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+
+# The die keeps the outline's aspect ratio exactly. Rows fix the core
+# height in steps of eight, so the east and west margins take up the
+# difference, which leaves the core at its utilization.
+set die_height  [expr {$rows * $row_height + 2 * $core_margin}]
+set side_margin [expr {($aspect_ratio * $die_height - $sites * $site_width) / 2.0}]
+set side_margin [expr {max($core_margin, round($side_margin * $dbu) / double($dbu))}]
+initialize_floorplan -site $site -sites $sites -rows $rows \
+    -core_space [list $core_margin $core_margin $side_margin $side_margin]
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+set_routing_layers -signal $signal_layers
+
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set core_width  [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set start_utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+
+# ------------------------------------------------------------------
+# SRAM row
+# ------------------------------------------------------------------
+
+# Pair k holds slice k: bank 0 mirrored so that its pins face east,
+# the channel, then bank 1 with its pins facing west.
+set channel    [expr {($core_width - $row_width) / $sram_pairs}]
+set pair_pitch [expr {2 * $sram_width + $channel}]
+set sram_y     [expr {$core_uy - $sram_height}]
+set placed     {}
+foreach inst $srams {
+    set name [$inst getName]
+    if {![regexp $slice_pattern $name -> slice] || ![regexp $bank_pattern $name -> bank]} {
+        error "cannot tell slice and bank of $name"
+    }
+    if {$slice >= $sram_pairs || $bank > 1 || [lsearch $placed $slice.$bank] >= 0} {
+        error "slice $slice bank $bank of $name is out of range or taken twice"
+    }
+    lappend placed $slice.$bank
+    set x [expr {$core_lx + $slice * $pair_pitch + $bank * ($sram_width + $channel)}]
+    set x [expr {round($x * $dbu) / double($dbu)}]
+    set orientation [expr {$bank == 0 ? "MY" : "R0"}]
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation
+
+    set box [$inst getBBox]
+    if {[$box yMax] != [$core yMax] || abs([microns [$box xMin]] - $x) > 0.0005} {
+        error "$name moved off its slot to ([microns [$box xMin]], [microns [$box yMin]])"
+    }
+}
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+proc bus_bits {port first count} {
+    set bits {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend bits "$port\[$bit\]"
+    }
+    return $bits
+}
+
+proc edge_span {edge low high} {
+    return [format "%s:%.3f-%.3f" $edge $low $high]
+}
+
+set die [$block getDieArea]
+set die_lx [microns [$die xMin]]
+set die_ly [microns [$die yMin]]
+set die_ux [microns [$die xMax]]
+set centre [expr {($core_lx + $core_ux) / 2.0}]
+
+# Ports by name: data buses by slice, tl_* controls over the middle
+# channel, pcs_* controls at the south centre, the rest on the west edge
+set north_controls {}
+set south_controls {}
+set west {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $port eq "clk_core"} continue
+    if {[regexp {^(tl_tx_data|tl_rx_data|pcs_rx_data|pcs_tx_data)\[} $port]} continue
+    if {[string match tl_* $port]} {
+        lappend north_controls $port
+    } elseif {[string match pcs_* $port]} {
+        lappend south_controls $port
+    } else {
+        lappend west $port
+    }
+}
+
+place_pin -pin_name clk_core -layer M5 -location [list $centre $die_ly] -force_to_die_boundary
+
+for {set slice 0} {$slice < $sram_pairs} {incr slice} {
+    set pair_lx [expr {$core_lx + $slice * $pair_pitch}]
+    set channel_lx [expr {$pair_lx + $sram_width}]
+    set channel_ux [expr {$channel_lx + $channel}]
+    set north [concat [bus_bits tl_tx_data [expr {128 * $slice}] 128] \
+                      [bus_bits tl_rx_data [expr {128 * $slice}] 128]]
+    set south [concat [bus_bits pcs_rx_data [expr {128 * $slice}] 128] \
+                      [bus_bits pcs_tx_data [expr {128 * $slice}] 128]]
+    if {$slice == $sram_pairs / 2} {
+        set north [concat $north $north_controls]
+    }
+    set_io_pin_constraint -pin_names $north -region [edge_span top \
+        [expr {$channel_lx - $north_pin_spread}] [expr {$channel_ux + $north_pin_spread}]]
+    set_io_pin_constraint -pin_names $south -region [edge_span bottom \
+        [expr {$pair_lx - $south_pin_spread}] [expr {$pair_lx + $pair_pitch + $south_pin_spread}]]
+}
+
+set_io_pin_constraint -pin_names $south_controls -region [edge_span bottom \
+    [expr {$centre - $centre_pin_span / 2}] [expr {$centre + $centre_pin_span / 2}]]
+
+# The west pins stay below the SRAM row.
+set_io_pin_constraint -pin_names $west -region [edge_span left $core_ly [expr {$sram_y - $halo}]]
+
+place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+
+set report [open $build/reports/floorplan.txt w]
+puts $report [format "%-28s %10.3f %10.3f" "die width height (um)" [expr {$die_ux - $die_lx}] [microns [expr {[$die yMax] - [$die yMin]}]]]
+puts $report [format "%-28s %10.3f %10.3f" "core width height (um)" $core_width $core_height]
+puts $report [format "%-28s %10.1f" "core area (um2)" [expr {$core_width * $core_height}]]
+puts $report [format "%-28s %10.1f" "cell area with scan (um2)" $cell_area]
+puts $report [format "%-28s %10.1f" "SRAM area (um2)" $sram_area]
+puts $report [format "%-28s %10.4f" "starting utilization" $start_utilization]
+puts $report [format "%-28s %10.3f" "minimum core width (um)" $width_min]
+puts $report [format "%-28s %10.3f" "channel width (um)" $channel]
+close $report
+puts [exec cat $build/reports/floorplan.txt]
+
+write_db $build/1_floorplan.odb

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# settings.tcl    layout settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Common
+# ------------------------------------------------------------------
+
+set top              toliman_fec
+set platform         $::env(FLOW_HOME)/platforms/asap7
+set site             asap7sc7p5t
+set vt_flavors       {R L SL}
+set sram_master      fakeram_256x128
+set signal_layers    M2-M7
+
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* ICG*
+}
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set utilization      0.52
+set aspect_ratio     1.6
+set core_margin      2.16
+set halo             2.0
+set strip_min        14.0
+set sram_pairs       5
+
+# SRAM instances are told apart by the numbers after these words.
+set slice_pattern    {slice\D*(\d+)}
+set bank_pattern     {bank\D*(\d+)}
+
+set north_pin_spread 8.0
+set south_pin_spread 0.0
+set centre_pin_span  12.0
+set pin_layers_hor   {M4 M6}
+set pin_layers_ver   {M5 M7}
+
+# ------------------------------------------------------------------
+# Power grid and taps
+# ------------------------------------------------------------------
+
+# A tap serves cells up to 30 um away in the kit, and tapcell's
+# spacing keeps within that.
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25.0
+set tap_reach        30.0
+
+set rail_width       0.018
+set m5_width         0.12
+set m5_spacing       0.072
+set m5_pitch         5.4
+set m5_offset        0.3
+set m6_width         0.288
+set m6_spacing       0.096
+set m6_pitch         5.4
+set m6_offset        0.513
+
+# Straps over 1 um wide need 1 um of spacing on long parallel runs.
+set mesh_width       1.6
+set mesh_spacing     1.0
+set mesh_pitch       21.6
+set mesh_offset      2.1
+
+# The default via arrays break the cut spacing of V6 and V8.
+set cut_pitch_stack  0.078
+set cut_pitch_mesh   0.114
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set scan_chains      32
+set scan_chain_max   600
+set scan_band        5.4
+set sync_first_stage {*sync*stage1*}
+set scan_out_gate    AND2x2_ASAP7_75t_R
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set place_density    0.65
+set north_band       24.0
+set setup_margin     0.0
