@@ -41,3 +41,22 @@ $(STAMP)/sdc.sha: FORCE
 .PHONY: help
 help:
 	@echo "make model | synth | place | signoff | test"
+
+# ------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------
+
+# make test is the command that CI runs on every landing
+.PHONY: test ci-function ci-early
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_FUNCTION    ?= lock,design,bench
+
+test:
+	scripts/ci_steps.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
+
+ci-early: $(BUILD)/pnr/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
