@@ -125,3 +125,33 @@ check-floorplan-bad:
 	    grep "^FAIL" $(PNR)/logs/check_floorplan_bad.log; \
 	    echo "check_floorplan rejected the broken floorplan, as it must"; \
 	fi
+
+# ------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------
+
+# Constraints that match nothing, unconstrained endpoints, illegal
+# macros and open supplies fail the placed design, in both modes.
+.PHONY: landing-checks landing-checks-bad
+
+landing-checks: $(PNR)/5_scan_stitch.odb
+	@mkdir -p $(PNR)/logs
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	    echo "landing checks with $$sdc"; \
+	    status=0; \
+	    env $(PNR_ENV) PNR_INPUT=$< PNR_SDC=$$sdc LANDING_MODE=$$(basename $$sdc .sdc) $(LAYPNR) -exit flow/landing_checks.tcl \
+	        > $(PNR)/logs/landing_$$(basename $$sdc .sdc).log 2>&1 || status=$$?; \
+	    grep -E "^(PASS|FAIL) |^landing:" $(PNR)/logs/landing_$$(basename $$sdc .sdc).log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+landing-checks-bad: $(PNR)/5_scan_stitch.odb
+	@mkdir -p $(PNR)/logs
+	@status=0; \
+	env $(PNR_ENV) PNR_INPUT=$< PNR_SDC=tests/cases/landing_bad/func_bad.sdc LANDING_MODE=func \
+	    LANDING_FAULTS=tests/cases/landing_bad/faults.tcl $(LAYPNR) -exit flow/landing_checks.tcl \
+	    > $(PNR)/logs/landing_bad.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL) |^landing:" $(PNR)/logs/landing_bad.log; \
+	failed=$$(grep -c "^FAIL " $(PNR)/logs/landing_bad.log); \
+	if [ $$status -ne 0 ] && [ $$failed -ge 4 ]; then echo "landing checks failed on the bad input, as expected"; \
+	else echo "landing checks did not fail on the bad input"; exit 1; fi
