@@ -67,15 +67,16 @@ Code   Kind                    Sequence number field
 
 Acknowledgment kinds are 0 (none), 1 (ACK), 2 (NAK) and 3 (reserved,
 treated as none). Only control flits carry an acknowledgment. Sequenced and
-initialization flits are sent with acknowledgment kind none, and their
-acknowledgment fields are ignored on receipt. This keeps a replayed
+initialization flits are sent with acknowledgment kind none. In a
+sequenced flit the acknowledged sequence number is sent as 0 and ignored
+on receipt. In an initialization flit it carries the request tag of
+section 4.4. This keeps a replayed
 codeword from carrying a stale acknowledgment, because the window stores
 whole codewords and nothing rewrites them.
 
 Sequence numbers are 12 bits and wrap. A number ``a`` is behind ``b`` when
 ``(b - a) mod 4096`` lies in 1 to 2047, and ahead of ``b`` when
-``(a - b) mod 4096`` lies in 1 to 2047. A number that is neither equal to
-``b`` nor behind it is handled as ahead of ``b``.
+``(a - b) mod 4096`` lies in 1 to 2048.
 
 2.2 Galois field and code
 -------------------------
@@ -285,27 +286,33 @@ a replay. Acknowledgments outside these ranges are stale and ignored.
 4.3 Replay and retry timer
 --------------------------
 
-The retry timer runs while entries are outstanding, no replay is in
-progress and the link is not waiting for initialization. It restarts from
-zero when an acknowledgment retires an entry and when a replay ends. When
-it reaches the retry timeout a replay starts.
+The retry timer runs while the link is waiting for initialization, and
+while entries are outstanding and no replay is in progress or held. It
+restarts from zero when an acknowledgment retires an entry, when a replay
+ends and when it expires. When it reaches the retry timeout while
+waiting, it raises the initialization request again (section 4.4).
+Otherwise a replay starts.
 
 A replay begins at the next codeword boundary on ``tl_tx``. It drops
 ``tl_tx_ready``, reads the window from ``oldest`` to the value of
 ``next - 1`` at its start, and sends each codeword again. Acknowledgments
 that arrive during a replay retire entries but do not change the replay,
-and a NAK during a replay starts no second one. New beats are refused
+so retired entries are still resent, and a NAK during a replay starts no
+second one. New beats are refused
 during a replay, so no SRAM is read and written in one cycle.
 
-After a replay ends, ``tl_tx_ready`` stays high, and no new replay may
-begin, until the transaction layer has either completed one codeword or
-left ``tl_tx_valid`` low for one cycle with ready high. A control flit
-waiting in the transaction layer therefore always goes out between two
-replays, and two ends that replay together still exchange their ACKs. A
-NAK or retry timeout that falls in this interval is held, and its replay
-begins when the interval ends, unless acknowledgments have retired every
-entry by then. Every accepted transfer ends the interval, configuration
-packets included.
+After a replay ends, no new replay may begin until the transaction layer
+has either completed one transfer or left ``tl_tx_valid`` low for one
+cycle in which ``tl_tx_ready`` was high. A discarded sequenced codeword
+and a configuration packet count as completed transfers. During this time
+``tl_tx_ready`` is not lowered for a replay, but it still falls while the
+transmit buffers are full. A NAK or a retry timeout during this time is
+held, and its replay begins when the time ends, from the oldest entry at
+that point, if entries remain. A replay that has not begun when
+acknowledgments retire every entry is dropped. Because the transaction
+layer offers a waiting control flit before anything else (interface,
+section 4), such a flit always goes out between two replays, and two ends
+that replay together still exchange their ACKs.
 
 4.4 Link initialization
 -----------------------
@@ -339,8 +346,17 @@ The transmit path must send every pending acknowledgment flit before the
 next sequenced codeword that it offers. Otherwise a sequenced flit can
 reach a far end that is still waiting for its answer, which drops it.
 
-Flits in flight at the reset are lost, and the far end resends them from
-its window.
+A reset loses the codewords in flight and those outstanding in the window
+of the end that was reset. The far end resends its outstanding codewords
+from its window, beginning at the number in its answer, so up to
+``window_limit`` codewords that left ``tl_rx`` before the reset but were
+not yet acknowledged leave ``tl_rx`` again after it.
+
+The tag counter is reset with the rest of the domain. An answer in flight
+from an earlier life can therefore carry the latest tag, but only while
+the requesting end has sent nothing but requests since its reset, and the
+far end's oldest number cannot have moved in that time, so such an answer
+carries the right number.
 
 4.5 Acknowledgment output
 -------------------------
@@ -348,7 +364,10 @@ its window.
 At most one acknowledgment leaves on ``tl_ack`` in a cycle. Each kind has
 its own pending register, and the highest pending one goes out first:
 initialization answer, initialization request, NAK, then ACK. A newer ACK
-replaces a pending one, since ACKs are cumulative.
+replaces a pending one, since ACKs are cumulative. A raise of a kind that
+is being output in the same cycle stays pending. A received initialization
+request clears the pending NAK and ACK, which refer to the far end's
+numbering before its reset.
 
 5 Configuration
 ===============
@@ -405,7 +424,9 @@ registers, gate control, reset synchronizer and the captures of
 ``pcs_rx_early``, ``tl_tx_valid`` and the wake request stay on the ungated
 branch. Each gate's test enable is ``scan_en``.
 
-The gate control counts cycles in which no region holds work. The cycle
+The gate control counts cycles in which no region holds work. A cycle in
+which ``tl_tx_valid`` is high at the pin counts as a cycle with work, so
+the gates never start to close in a cycle in which a transfer can begin. The cycle
 after the count reaches the idle timer is a drain cycle. If it still has no
 work, ``tl_tx_ready`` falls at its end and the gates pass no further edge,
 so the gates close ``idle_timer + 2`` cycles after the last cycle with
