@@ -73,7 +73,10 @@ missing beat are given in the specification, section 3.2.
 Only good, in-order sequenced flits appear on ``tl_rx``. Beat 0, with
 ``tl_rx_first`` high, leaves 12 cycles after the cycle in which beat 1 was
 on ``pcs_rx_data``, and beat 1 follows in the next cycle. The data is the
-corrected codeword, parity included. There is no flow control.
+corrected codeword, parity included. There is no flow control. After a
+reset of clk_core's domain, ``tl_rx`` can deliver again up to
+``window_limit`` flits that it delivered before the reset and that were
+not yet acknowledged (specification, section 4.4).
 
 4 Transmit input (tl_tx)
 ========================
@@ -84,8 +87,9 @@ kind on ``tl_tx_kind``. A beat moves when ``tl_tx_valid`` and
 beat 0 has moved, and ``tl_tx_ready`` never falls between the two beats of
 a transfer.
 
-``tl_tx_ready``, ``tl_tx_open`` and ``tl_tx_seq`` are registered and do
-not depend on the beat offered. ``tl_tx_ready`` is low while the replay
+``tl_tx_ready``, ``tl_tx_open`` and ``tl_tx_seq`` are driven from
+registers, with no combinational path from the tl_tx inputs. The next value
+of ``tl_tx_ready`` depends on whether beat 0 moved in the current cycle. ``tl_tx_ready`` is low while the replay
 gate is closed, during reset, during a replay, and when the transmit
 buffers are full. After ``tl_tx_valid`` rises while the replay gate is
 closed, ``tl_tx_ready`` rises in the second cycle.
@@ -94,6 +98,10 @@ closed, ``tl_tx_ready`` rises in the second cycle.
 transaction layer puts ``tl_tx_seq`` into that codeword's header, and
 computes the CRC and the parity. ``tl_tx_seq`` changes in the cycle after
 beat 0 of a stored sequenced codeword moves.
+
+While an acknowledgment or initialization flit from ``tl_ack`` waits to be
+sent, the transaction layer must offer it, with ``tl_tx_valid`` high,
+before any sequenced codeword or configuration packet.
 
 5 Transmit output (pcs_tx)
 ==========================
@@ -116,9 +124,10 @@ it sends a control flit with that acknowledgment kind and
 sends a flit of that kind with ``tl_ack_seq`` in its sequence number field
 and ``tl_ack_tag`` in its acknowledged-number field. Initialization flits
 are offered with ``tl_tx_kind`` = 1, like control flits. The transmit path
-may merge ACKs that wait for a slot, keeping the latest, but must send
-every NAK and initialization flit, and must send every pending
-acknowledgment flit before its next sequenced codeword.
+must send these flits in the order in which they leave ``tl_ack``. It may
+replace a waiting ACK by a newer ACK in its place, but must send every NAK
+and initialization flit, and must send every pending acknowledgment flit
+before its next sequenced codeword.
 
 7 Configuration registers
 =========================
@@ -166,13 +175,17 @@ outstanding                                   below the new limit
 sequenced codeword offered while the window   accepted and discarded, next unchanged
 is full (tl_tx_open low)
 control codeword while the window is full     accepted and sent
-tl_tx_valid and idle-timer close in one       the open request wins, the gates stay open
-cycle
+tl_tx_valid and idle-timer close in one       tl_tx_valid at the pin counts as work,
+cycle                                         so the gates stay open
 pcs_rx_early and idle-timer close in one      the open request wins
 cycle
 initialization request received while         answered, expected not loaded; the wait
 waiting                                       goes on until an answer arrives
-initialization answer with an old tag         ignored
+initialization answer with an old tag         ignored; the wait goes on
+initialization request received with an       the pending ACK and NAK are cleared and
+ACK or NAK pending                            the answer is raised
+NAK or retry timeout during the post-replay   held; the replay begins when the hold
+hold                                          ends, if entries remain
 initialization answer while not waiting       ignored
 reset of clk_core during a transfer           the transfer is lost; outputs fall when the
                                               synchronized reset asserts
