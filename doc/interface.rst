@@ -97,7 +97,12 @@ closed, ``tl_tx_ready`` rises in the second cycle.
 ``tl_tx_open`` must be sampled with beat 0 of a sequenced codeword. The
 transaction layer puts ``tl_tx_seq`` into that codeword's header, and
 computes the CRC and the parity. ``tl_tx_seq`` changes in the cycle after
-beat 0 of a stored sequenced codeword moves.
+beat 0 of a stored sequenced codeword moves, and ``tl_tx_open`` one cycle
+after that. Beat 0s of two transfers are at least two cycles apart, so no
+codeword is stored beyond the window limit. The block takes the beat after
+an accepted beat 0 as beat 1 whatever ``tl_tx_first`` and ``tl_tx_kind``
+say, and accepts and drops a beat with ``tl_tx_first`` low outside a
+transfer. Both are transaction-layer faults.
 
 While an acknowledgment or initialization flit from ``tl_ack`` waits to be
 sent, the transaction layer must offer it, with ``tl_tx_valid`` high,
@@ -187,8 +192,11 @@ ACK or NAK pending                            the answer is raised
 NAK or retry timeout during the post-replay   held; the replay begins when the hold
 hold                                          ends, if entries remain
 initialization answer while not waiting       ignored
-reset of clk_core during a transfer           the transfer is lost; outputs fall when the
-                                              synchronized reset asserts
+reset of clk_core during a transfer           the transfer is lost; the transfer rules
+                                              hold until tl_tx_ready falls, in the third
+                                              cycle after the one in which rst_core_n
+                                              falls, and outputs fall when the
+                                              synchronized reset acts
 reset of clk_aon during the wake handshake    pm_wake_ack falls; the core releases the
                                               gates when the request falls through the
                                               synchronizer

@@ -295,7 +295,8 @@ Otherwise a replay starts.
 
 A replay begins at the next codeword boundary on ``tl_tx``. It drops
 ``tl_tx_ready``, reads the window from ``oldest`` to the value of
-``next - 1`` at its start, and sends each codeword again. Acknowledgments
+``next - 1`` at its start, and sends each codeword again. The replay ends
+when the PCS has taken the last beat of its last codeword. Acknowledgments
 that arrive during a replay retire entries but do not change the replay,
 so retired entries are still resent, and a NAK during a replay starts no
 second one. New beats are refused
@@ -325,9 +326,12 @@ received sequenced flits are dropped without acknowledgment, received
 ACK and NAK are ignored, and no NAK is raised.
 
 Each request carries a request tag in its acknowledged-number field (flit
-bits 27:16). The block counts its requests in a 12-bit tag counter, which
-reset sets to 0 and each request raised advances, repeats included. An
-answer carries the tag of the request that it answers in the same field.
+bits 27:16). The block counts its requests in a 12-bit tag counter that a
+reset of clk_core's domain does not clear. The counter advances at the
+start of every such reset and with every request raised, repeats included,
+so the first request of a new life carries a new tag. It is cleared while
+``rst_core_n`` and ``rst_aon_n`` are both low, as at power-up. An answer
+carries the tag of the request that it answers in the same field.
 
 A good initialization answer received while waiting, whose tag equals the
 tag of the latest request, sets the expected number to the answer's number
@@ -352,11 +356,9 @@ from its window, beginning at the number in its answer, so up to
 ``window_limit`` codewords that left ``tl_rx`` before the reset but were
 not yet acknowledged leave ``tl_rx`` again after it.
 
-The tag counter is reset with the rest of the domain. An answer in flight
-from an earlier life can therefore carry the latest tag, but only while
-the requesting end has sent nothing but requests since its reset, and the
-far end's oldest number cannot have moved in that time, so such an answer
-carries the right number.
+A counter that restarted at each reset would let an answer to a request of
+the previous life end the new wait while the far end still counts in the
+old numbering. The message model shows this in 15 steps.
 
 4.5 Acknowledgment output
 -------------------------
@@ -387,7 +389,9 @@ Bits       Field           Reset       Use
                                        regional gates close and pm_idle rises
 =========  ==============  ==========  =========================================
 
-A new value takes effect in the cycle after beat 0 is accepted. A window
+A new value takes effect in the cycle after beat 0 is accepted. A retry
+timeout lowered below the count already reached ends the count at once,
+which starts a replay or repeats the initialization request. A window
 limit below the number outstanding holds ``tl_tx_open`` low until
 acknowledgments bring the count below it. The configuration registers sit
 on the ungated clock.

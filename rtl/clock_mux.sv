@@ -1,0 +1,30 @@
+// ------------------------------------------------------------------
+// clock_mux.sv    functional or scan clock at a root
+// ------------------------------------------------------------------
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  logic select_func;
+
+  // The kit has no 2:1 mux cell, so an AO22 with its own select inverter
+  // forms the mux. select_test is static in use, so no glitch-free switch
+  // is needed.
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
+
+endmodule

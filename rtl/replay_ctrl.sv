@@ -1,0 +1,284 @@
+// ------------------------------------------------------------------
+// replay_ctrl.sv    transmit window, retry timer and replay sequencing
+// ------------------------------------------------------------------
+
+module replay_ctrl (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        tl_tx_valid,
+  input  logic        tl_tx_first,
+  input  logic [1:0]  tl_tx_kind,
+  output logic        tl_tx_ready,
+  output logic        tl_tx_open,
+  output logic [11:0] tl_tx_seq,
+  input  logic [8:0]  window_limit,
+  input  logic [15:0] retry_timeout,
+  input  logic        closing,
+  input  logic        waiting,
+  input  logic        received_ack_valid,
+  input  logic        received_ack_nak,
+  input  logic [11:0] received_ack_seq,
+  input  logic        taken,
+  output logic        write_enable,
+  output logic        forward_enable,
+  output logic        beat_first,
+  output logic [7:0]  write_slot,
+  output logic        read_enable,
+  output logic        read_first,
+  output logic [7:0]  read_slot,
+  output logic [11:0] next_seq,
+  output logic [11:0] oldest_seq,
+  output logic        init_retry,
+  output logic        busy
+);
+
+  localparam logic [1:0] KIND_SEQUENCED = 2'd0;
+  localparam logic [1:0] KIND_CONTROL   = 2'd1;
+
+  // Beats that tx_mux can hold: output register and four queue entries
+  localparam logic [2:0] CREDITS = 3'd5;
+
+  logic        ready_q;
+  logic        open_q;
+  logic [11:0] seq_q;
+  logic [11:0] next_q;
+  logic [11:0] oldest_q;
+  logic [11:0] count;
+  logic        in_transfer_q;
+  logic        transfer_store_q;
+  logic        transfer_forward_q;
+  logic [7:0]  transfer_slot_q;
+  logic [2:0]  pending_q;
+  logic [2:0]  pending_next;
+  logic [2:0]  pending_after_take;
+  logic [15:0] timer_q;
+  logic        init_retry_q;
+  logic        request_q;
+  logic        replaying_q;
+  logic        hold_q;
+  logic [11:0] read_seq_q;
+  logic [11:0] read_stop_q;
+  logic        read_second_q;
+
+  assign count = next_q - oldest_q;
+
+  // ----------------------------------------------------------------
+  // Transfers on tl_tx
+  // ----------------------------------------------------------------
+
+  logic accept;
+  logic accept_first;
+  logic accept_second;
+  logic store_first;
+  logic forward_first;
+  logic in_transfer_next;
+
+  assign accept        = tl_tx_valid && ready_q;
+  assign accept_first  = accept && !in_transfer_q && tl_tx_first;
+  assign accept_second = accept && in_transfer_q;
+  assign store_first   = accept_first && (tl_tx_kind == KIND_SEQUENCED) && open_q;
+  assign forward_first = accept_first && ((tl_tx_kind == KIND_CONTROL) || store_first);
+
+  assign write_enable   = store_first || (accept_second && transfer_store_q);
+  assign forward_enable = forward_first || (accept_second && transfer_forward_q);
+  assign beat_first     = !in_transfer_q;
+  assign write_slot     = in_transfer_q ? transfer_slot_q : next_q[7:0];
+
+  assign in_transfer_next = accept_first || (in_transfer_q && !accept_second);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_transfer_q      <= 1'b0;
+      transfer_store_q   <= 1'b0;
+      transfer_forward_q <= 1'b0;
+      transfer_slot_q    <= '0;
+    end
+    else begin
+      in_transfer_q <= in_transfer_next;
+      if (accept_first) begin
+        transfer_store_q   <= store_first;
+        transfer_forward_q <= forward_first;
+        transfer_slot_q    <= next_q[7:0];
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Acknowledgments
+  // ----------------------------------------------------------------
+
+  logic [11:0] ack_distance;
+  logic        ack_retires;
+  logic        nak_in_range;
+  logic        nak_retires;
+  logic        nak_leaves_entries;
+
+  assign ack_distance       = received_ack_seq - oldest_q;
+  assign ack_retires        = received_ack_valid && !received_ack_nak && (ack_distance < count);
+  assign nak_in_range       = received_ack_valid && received_ack_nak && (ack_distance <= count);
+  assign nak_retires        = nak_in_range && (ack_distance != '0);
+  assign nak_leaves_entries = nak_in_range && (ack_distance != count);
+
+  // ----------------------------------------------------------------
+  // Retry timer
+  // ----------------------------------------------------------------
+
+  logic timer_runs;
+  logic timer_restart;
+  logic timer_expired;
+
+  assign timer_runs    = waiting || ((count != '0) && !replaying_q && !request_q);
+  assign timer_restart = ack_retires || nak_retires;
+  assign timer_expired = timer_runs && !timer_restart && ({1'b0, timer_q} + 17'd1 >= {1'b0, retry_timeout});
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      timer_q      <= '0;
+      init_retry_q <= 1'b0;
+    end
+    else begin
+      if (!timer_runs || timer_restart || timer_expired)
+        timer_q <= '0;
+      else
+        timer_q <= timer_q + 16'd1;
+      init_retry_q <= timer_expired && waiting;
+    end
+  end
+
+  assign init_retry = init_retry_q;
+
+  // ----------------------------------------------------------------
+  // Replay
+  // ----------------------------------------------------------------
+
+  logic replay_due;
+  logic replay_start;
+  logic reading;
+  logic read_credit;
+  logic replay_end;
+
+  // A replay starts once ready is low outside a transfer, so the last
+  // new beat is written one edge before the first read is issued.
+  assign replay_due   = request_q && !hold_q && !replaying_q;
+  assign replay_start = replay_due && !ready_q && !in_transfer_q;
+  assign reading      = read_seq_q != read_stop_q;
+
+  assign pending_after_take = pending_q - {2'b00, taken};
+  assign read_credit        = pending_after_take < CREDITS;
+  assign read_enable        = replaying_q && reading && read_credit;
+  assign read_first         = !read_second_q;
+  assign read_slot          = read_seq_q[7:0];
+
+  // The replay lasts until the PCS has taken its last beat
+  assign replay_end = replaying_q && !reading && (pending_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_q     <= 1'b0;
+      replaying_q   <= 1'b0;
+      hold_q        <= 1'b0;
+      read_seq_q    <= '0;
+      read_stop_q   <= '0;
+      read_second_q <= 1'b0;
+    end
+    else begin
+      if (replay_start)
+        request_q <= 1'b0;
+      else if ((timer_expired && !waiting) || (nak_leaves_entries && !replaying_q))
+        request_q <= 1'b1;
+
+      if (replay_start && count != '0) begin
+        replaying_q   <= 1'b1;
+        read_seq_q    <= oldest_q;
+        read_stop_q   <= next_q;
+        read_second_q <= 1'b0;
+      end
+      else if (replay_end)
+        replaying_q <= 1'b0;
+      else if (read_enable) begin
+        read_second_q <= !read_second_q;
+        if (read_second_q)
+          read_seq_q <= read_seq_q + 12'd1;
+      end
+
+      if (replay_end)
+        hold_q <= 1'b1;
+      else if (accept_second || (ready_q && !tl_tx_valid))
+        hold_q <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Window pointers
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_q   <= '0;
+      oldest_q <= '0;
+      seq_q    <= '0;
+    end
+    else begin
+      if (store_first) begin
+        next_q <= next_q + 12'd1;
+        seq_q  <= next_q + 12'd1;
+      end
+      if (ack_retires)
+        oldest_q <= received_ack_seq + 12'd1;
+      else if (nak_retires)
+        oldest_q <= received_ack_seq;
+    end
+  end
+
+  assign next_seq   = next_q;
+  assign oldest_seq = oldest_q;
+
+  // ----------------------------------------------------------------
+  // Flow control and tl_tx outputs
+  // ----------------------------------------------------------------
+
+  // Credits count beats sent towards tx_mux and not yet taken by the PCS.
+  // A new transfer needs room for both of its beats.
+  assign pending_next = pending_after_take + {2'b00, forward_enable} + {2'b00, read_enable};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_q <= '0;
+      ready_q   <= 1'b0;
+      open_q    <= 1'b0;
+    end
+    else begin
+      pending_q <= pending_next;
+      ready_q   <= in_transfer_next
+                || (!replay_due && !replaying_q && !closing && (pending_next <= CREDITS - 3'd2));
+      open_q    <= !waiting && (count < {3'b000, window_limit});
+    end
+  end
+
+  assign tl_tx_ready = ready_q;
+  assign tl_tx_open  = open_q;
+  assign tl_tx_seq   = seq_q;
+
+  assign busy = in_transfer_q || (pending_q != '0) || (count != '0) || waiting
+             || request_q || replaying_q || hold_q || init_retry_q;
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (reset) !in_transfer_q || ready_q)
+    else $error("tl_tx_ready low between the beats of a transfer");
+  assert property (@(posedge clk) disable iff (reset) !store_first || (count < 12'd256))
+    else $error("outstanding slot overwritten");
+  assert property (@(posedge clk) disable iff (reset) !replay_start || (!in_transfer_q && !accept))
+    else $error("replay started inside a transfer");
+  assert property (@(posedge clk) disable iff (reset) !(replaying_q && write_enable))
+    else $error("window written during a replay");
+  assert property (@(posedge clk) disable iff (reset) pending_q <= CREDITS)
+    else $error("transmit credits exceeded");
+  assert property (@(posedge clk) disable iff (reset) !(accept && !in_transfer_q && !tl_tx_first))
+    else $error("tl_tx beat 1 outside a transfer");
+  assert property (@(posedge clk) disable iff (reset) !(accept && in_transfer_q && tl_tx_first))
+    else $error("tl_tx beat 0 offered in place of beat 1");
+
+endmodule
