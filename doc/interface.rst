@@ -44,7 +44,8 @@ tl_ack_valid       out    1       clk_core     an acknowledgment for the transmi
 tl_ack_kind        out    2       clk_core     0 ACK, 1 NAK, 2 initialization request,
                                                3 initialization answer
 tl_ack_seq         out    12      clk_core     number that the flit carries
-tl_ack_tag         out    12      clk_core     request tag of the initialization kinds
+tl_ack_tag         out    12      clk_core     request tag of the initialization kinds,
+                                               0 with ACK and NAK
 pm_idle            out    1       clk_aon      the regional gates are closed after the idle
                                                timer
 pm_wake_req        in     1       clk_aon      the power manager asks the block to stay awake

@@ -331,7 +331,13 @@ reset of clk_core's domain does not clear. The counter advances at the
 start of every such reset and with every request raised, repeats included,
 so the first request of a new life carries a new tag. It is cleared while
 ``rst_core_n`` and ``rst_aon_n`` are both low, as at power-up. An answer
-carries the tag of the request that it answers in the same field.
+carries the tag of the request that it answers in the same field. A reset
+of both domains while the far end runs restarts the tags at 0 and brings
+the stale-answer hazard back, so it is allowed only at power-up or while
+the far end is also held in reset. The retry timeout must exceed the
+longest time from raising a request to receiving its answer, a replay of
+a full window at the far end included (about 820 cycles), or the wait
+never ends.
 
 A good initialization answer received while waiting, whose tag equals the
 tag of the latest request, sets the expected number to the answer's number
@@ -352,8 +358,8 @@ reach a far end that is still waiting for its answer, which drops it.
 
 A reset loses the codewords in flight and those outstanding in the window
 of the end that was reset. The far end resends its outstanding codewords
-from its window, beginning at the number in its answer, so up to
-``window_limit`` codewords that left ``tl_rx`` before the reset but were
+from its window, beginning at the number in its answer, so up to the far
+end's ``window_limit`` codewords that left ``tl_rx`` before the reset but were
 not yet acknowledged leave ``tl_rx`` again after it.
 
 A counter that restarted at each reset would let an answer to a request of

@@ -2,37 +2,42 @@
 # link.py    link end at flit level, receive and transmit
 # ------------------------------------------------------------------
 
-from collections import deque
+from collections import deque, namedtuple
 from dataclasses import dataclass, field
 
 from . import flit as flits
 from .decoder import decode_flit
 
 SEQUENCE_MODULUS = 4096
-WINDOW_SLOTS = 256
+TAG_MODULUS      = 4096
+WINDOW_SLOTS     = 256
 
 # tl_tx_kind
 TX_SEQUENCED = 0
-TX_CONTROL = 1
-TX_CONFIG = 2
+TX_CONTROL   = 1
+TX_CONFIG    = 2
+TX_RESERVED  = 3
 
 # tl_ack_kind, which is not the coding of the flit fields
-TL_ACK = 0
-TL_NAK = 1
+TL_ACK          = 0
+TL_NAK          = 1
 TL_INIT_REQUEST = 2
-TL_INIT_ANSWER = 3
+TL_INIT_ANSWER  = 3
 ACK_PRIORITY = (TL_INIT_ANSWER, TL_INIT_REQUEST, TL_NAK, TL_ACK)
 
 # offer outcomes
-ACCEPTED = "accepted"
-DISCARDED = "discarded"
+ACCEPTED   = "accepted"
+DISCARDED  = "discarded"
 CONFIGURED = "configured"
-REFUSED = "refused"
+REFUSED    = "refused"
 
 # configuration reset values
-RESET_WINDOW_LIMIT = 256
+RESET_WINDOW_LIMIT  = 256
 RESET_RETRY_TIMEOUT = 2048
-RESET_IDLE_TIMER = 64
+RESET_IDLE_TIMER    = 64
+
+# tl_ack_kind, tl_ack_seq and tl_ack_tag
+Acknowledgment = namedtuple("Acknowledgment", "kind seq tag")
 
 
 def behind(a, b):
@@ -47,14 +52,16 @@ def data_flit(seq, payload=0):
     return flits.make_flit(flits.SEQUENCED, seq, payload=payload)
 
 
-def acknowledgment_flit(kind, seq):
+def acknowledgment_flit(kind, seq, tag=0):
     if kind == TL_ACK:
         return flits.make_flit(flits.CONTROL, 0, flits.ACK, seq)
     if kind == TL_NAK:
         return flits.make_flit(flits.CONTROL, 0, flits.NAK, seq)
+
+    # tag in the acknowledged-number field
     if kind == TL_INIT_REQUEST:
-        return flits.make_flit(flits.INIT_REQUEST, seq)
-    return flits.make_flit(flits.INIT_ANSWER, seq)
+        return flits.make_flit(flits.INIT_REQUEST, seq, ack_seq=tag)
+    return flits.make_flit(flits.INIT_ANSWER, seq, ack_seq=tag)
 
 
 def config_beat(window_limit=0, retry_timeout=0, idle_timer=0):
@@ -86,9 +93,18 @@ class LinkEnd:
         self.forwarded = []
         self.raised = []
         self.sent = []
-        self.reset()
+        self.reset(aon=True)
 
-    def reset(self):
+    def reset(self, aon=False):
+        # The tag counter keeps its value through a reset of the core
+        # domain alone and advances at its start, so an answer from an
+        # earlier life does not match the new request. Only a reset of both
+        # domains clears it.
+        if aon:
+            self.tag = 0
+        else:
+            self.tag = (self.tag + 1) % TAG_MODULUS
+
         self.window_limit = RESET_WINDOW_LIMIT
         self.retry_timeout = RESET_RETRY_TIMEOUT
         self.idle_timer = RESET_IDLE_TIMER
@@ -105,10 +121,9 @@ class LinkEnd:
         self.expected = 0
         self.nak_sent = False
         self.waiting = True
-        self.init_timer = 0
 
         self.pending = {}
-        self._raise(TL_INIT_REQUEST, self.next)
+        self._raise(TL_INIT_REQUEST, self.next, self.tag)
 
     # --------------------------------------------------------------
     # Status
@@ -134,26 +149,36 @@ class LinkEnd:
     def tx_seq(self):
         return self.next
 
+    @property
+    def timer_runs(self):
+        if self.waiting:
+            return True
+        return self.outstanding > 0 and not self.replaying and not self.replay_request
+
     # --------------------------------------------------------------
     # Acknowledgment output
     # --------------------------------------------------------------
 
-    def _raise(self, kind, seq):
-        seq %= SEQUENCE_MODULUS
-        self.pending[kind] = seq
-        self.raised.append((kind, seq))
-        return kind, seq
+    def _raise(self, kind, seq, tag=0):
+        raised = Acknowledgment(kind, seq % SEQUENCE_MODULUS, tag % TAG_MODULUS)
+        self.pending[kind] = raised
+        self.raised.append(raised)
+        return raised
 
     def ack_take(self):
         for kind in ACK_PRIORITY:
             if kind in self.pending:
-                return kind, self.pending.pop(kind)
+                return self.pending.pop(kind)
         return None
 
     def _nak(self, raised):
         if not self.nak_sent:
             raised.append(self._raise(TL_NAK, self.expected))
         self.nak_sent = True
+
+    def _repeat_request(self):
+        self.tag = (self.tag + 1) % TAG_MODULUS
+        self._raise(TL_INIT_REQUEST, self.next, self.tag)
 
     # --------------------------------------------------------------
     # Receive
@@ -169,21 +194,10 @@ class LinkEnd:
 
         corrected = decoded.flit
         header = flits.header(corrected)
-
-        # A request is answered in every state.
         if header.kind == flits.INIT_REQUEST:
-            self.expected = header.seq
-            self.nak_sent = False
-            raised.append(self._raise(TL_INIT_ANSWER, self.oldest))
-            return Verdict("drop", "init request", corrected, raised)
-
+            return self._on_request(header, corrected, raised)
         if header.kind == flits.INIT_ANSWER:
-            if not self.waiting:
-                return Verdict("drop", "ignored", corrected, raised)
-            self.expected = header.seq
-            self.waiting = False
-            self.init_timer = 0
-            return Verdict("drop", "init answer", corrected, raised)
+            return self._on_answer(header, corrected, raised)
 
         if self.waiting:
             return Verdict("drop", "waiting", corrected, raised)
@@ -197,6 +211,27 @@ class LinkEnd:
 
         return self._on_sequenced(header.seq, corrected, raised)
 
+    def _on_request(self, header, corrected, raised):
+        # Pending ACK and NAK count in the far end's numbering from before
+        # its reset and are dropped. A waiting end has none, and its
+        # expected number comes from the answer that ends the wait.
+        if not self.waiting:
+            self.expected = header.seq
+            self.nak_sent = False
+            self.pending.pop(TL_ACK, None)
+            self.pending.pop(TL_NAK, None)
+        raised.append(self._raise(TL_INIT_ANSWER, self.oldest, header.ack_seq))
+        return Verdict("drop", "init request", corrected, raised)
+
+    def _on_answer(self, header, corrected, raised):
+        if not self.waiting or header.ack_seq != self.tag:
+            return Verdict("drop", "ignored", corrected, raised)
+        self.expected = header.seq
+        self.nak_sent = False
+        self.waiting = False
+        self.timer = 0
+        return Verdict("drop", "init answer", corrected, raised)
+
     def _on_sequenced(self, seq, corrected, raised):
         if seq == self.expected:
             self.forwarded.append(corrected)
@@ -209,8 +244,7 @@ class LinkEnd:
             raised.append(self._raise(TL_ACK, self.expected - 1))
             return Verdict("drop", "duplicate", corrected, raised)
 
-        # Exactly 2048 apart is neither behind nor ahead, and is handled
-        # as ahead.
+        # ahead, 2048 included
         self._nak(raised)
         return Verdict("drop", "ahead", corrected, raised)
 
@@ -232,8 +266,7 @@ class LinkEnd:
             self.oldest = seq
             self.timer = 0
         if self.outstanding and not self.replaying:
-            self.replay_request = True
-            self._start_replay()
+            self._request_replay()
         return True
 
     # --------------------------------------------------------------
@@ -243,27 +276,27 @@ class LinkEnd:
     def offer(self, kind, transfer):
         if self.replaying:
             return REFUSED
-
-        if kind == TX_CONFIG:
-            self._configure(transfer & flits.BEAT_MASK)
-            result = CONFIGURED
-        elif kind == TX_SEQUENCED:
-            if self.tx_open:
-                self.window[self.next % WINDOW_SLOTS] = transfer
-                self.pcs.append(Sent("new", self.next, transfer))
-                self.next = (self.next + 1) % SEQUENCE_MODULUS
-                result = ACCEPTED
-            else:
-                result = DISCARDED
-        elif kind == TX_CONTROL:
-            self.pcs.append(Sent("control", None, transfer))
-            result = ACCEPTED
-        else:
-            # reserved kind
-            result = DISCARDED
-
+        result = self._take(kind, transfer)
         self._transfer_done()
         return result
+
+    def _take(self, kind, transfer):
+        if kind == TX_CONFIG:
+            self._configure(transfer & flits.BEAT_MASK)
+            return CONFIGURED
+
+        if kind == TX_CONTROL:
+            self.pcs.append(Sent("control", None, transfer))
+            return ACCEPTED
+
+        if kind == TX_SEQUENCED and self.tx_open:
+            self.window[self.next % WINDOW_SLOTS] = transfer
+            self.pcs.append(Sent("new", self.next, transfer))
+            self.next = (self.next + 1) % SEQUENCE_MODULUS
+            return ACCEPTED
+
+        # window closed or reserved kind
+        return DISCARDED
 
     def idle(self):
         if self.tx_ready:
@@ -284,9 +317,30 @@ class LinkEnd:
         if idle_timer:
             self.idle_timer = idle_timer
 
+        # a lowered timeout can end the count at once
+        self.elapse(0)
+
     # --------------------------------------------------------------
-    # Replay
+    # Retry timer and replay
     # --------------------------------------------------------------
+
+    def elapse(self, cycles):
+        while self.timer_runs:
+            step = min(cycles, max(self.retry_timeout - self.timer, 0))
+            self.timer += step
+            cycles -= step
+            if self.timer < self.retry_timeout:
+                return
+            self.timer = 0
+            if self.waiting:
+                self._repeat_request()
+            else:
+                self._request_replay()
+
+    def _request_replay(self):
+        self.replay_request = True
+        self.timer = 0
+        self._start_replay()
 
     def _start_replay(self):
         if not self.replay_request or self.replaying or self.replay_hold:
@@ -298,6 +352,8 @@ class LinkEnd:
         if not self.outstanding:
             return
 
+        # Every entry is queued at the start, so acknowledgments during the
+        # replay retire entries without shortening it.
         for k in range(self.outstanding):
             seq = (self.oldest + k) % SEQUENCE_MODULUS
             self.pcs.append(Sent("replay", seq, self.window[seq % WINDOW_SLOTS]))
@@ -315,19 +371,3 @@ class LinkEnd:
                 self.timer = 0
                 self.replay_hold = True
         return sent
-
-    def elapse(self, cycles):
-        if self.waiting:
-            self.init_timer += cycles
-            while self.init_timer >= self.retry_timeout:
-                self.init_timer -= self.retry_timeout
-                self._raise(TL_INIT_REQUEST, self.next)
-            return
-
-        if not self.outstanding or self.replaying or self.replay_request:
-            return
-        self.timer += cycles
-        if self.timer >= self.retry_timeout:
-            self.timer = 0
-            self.replay_request = True
-            self._start_replay()

@@ -453,7 +453,7 @@ def run(hosts, channel=None, delay=4, timeouts=6, limit=2000):
     # left.
     count = [0, 0]
     wires = (deque([None] * delay), deque([None] * delay))
-    for _ in range(timeouts + 1):
+    for attempt in range(timeouts + 1):
         for _ in range(limit):
             for side in (0, 1):
                 hosts[side].step()
@@ -470,8 +470,9 @@ def run(hosts, channel=None, delay=4, timeouts=6, limit=2000):
                 break
         if all(h.quiet() and not h.end.outstanding and not h.end.waiting for h in hosts):
             return
-        for host in hosts:
-            host.end.elapse(host.end.retry_timeout)
+        if attempt < timeouts:
+            for host in hosts:
+                host.end.elapse(host.end.retry_timeout)
 
 
 def linked(end_class):
@@ -483,6 +484,50 @@ def linked(end_class):
 def forwarded(end):
     return [flits.header(f).seq for f in end.forwarded]
 
+
+def request_flit(seq, tag):
+    return link.acknowledgment_flit(link.TL_INIT_REQUEST, seq, tag)
+
+
+def answer_flit(seq, tag):
+    return link.acknowledgment_flit(link.TL_INIT_ANSWER, seq, tag)
+
+
+def initialized(end_class, expected=0):
+    end = end_class()
+    end.receive(answer_flit(expected, end.tag))
+    end.ack_take()
+    return end
+
+
+def send(end, payloads):
+    for payload in payloads:
+        end.offer(link.TX_SEQUENCED, link.data_flit(end.tx_seq, payload))
+    drain(end)
+
+
+def drain(end):
+    order = []
+    while end.pcs:
+        sent = end.pcs_take()
+        order.append((sent.source, sent.seq))
+    return order
+
+
+def acks_out(end):
+    taken = []
+    while end.pending:
+        taken.append(tuple(end.ack_take()))
+    return taken
+
+
+def request_tags(end):
+    return [r.tag for r in end.raised if r.kind == link.TL_INIT_REQUEST]
+
+
+# ------------------------------------------------------------------
+# Link checks
+# ------------------------------------------------------------------
 
 def check_lost_ack(end_class):
     problems = []
@@ -504,7 +549,7 @@ def check_lost_ack(end_class):
         problems.append("%d entries left" % a.end.outstanding)
     if not any(s.source == "replay" for s in a.end.sent):
         problems.append("no replay")
-    if (link.TL_ACK, 2) not in b.end.raised[-3:]:
+    if (link.TL_ACK, 2, 0) not in b.end.raised[-3:]:
         problems.append("duplicate not answered with ACK 2")
     return problems
 
@@ -521,7 +566,7 @@ def check_gap(end_class):
 
     run((a, b), corrupt_second)
     b.end.receive(link.data_flit(6), framing_ok=False)
-    naks = [seq for kind, seq in b.end.raised if kind == link.TL_NAK]
+    naks = [r.seq for r in b.end.raised if r.kind == link.TL_NAK]
     if naks != [1, 6]:
         problems.append("NAKs raised %s" % naks)
     if forwarded(b.end) != list(range(6)):
@@ -547,8 +592,8 @@ def check_initialization(end_class):
     run((a, b), lose_first_answer)
     if a.end.waiting or b.end.waiting:
         return problems + ["still waiting"]
-    requests = [seq for kind, seq in a.end.raised if kind == link.TL_INIT_REQUEST]
-    if requests != [0, 0]:
+    requests = [(r.seq, r.tag) for r in a.end.raised if r.kind == link.TL_INIT_REQUEST]
+    if requests != [(0, 0), (0, 1)]:
         problems.append("requests raised by A %s" % requests)
 
     # reset of B alone while A has codewords outstanding
@@ -560,20 +605,206 @@ def check_initialization(end_class):
     run((a, b))
     if forwarded(b.end) != [0, 1, 2]:
         problems.append("forwarded after the reset %s" % forwarded(b.end))
-    answers = [seq for kind, seq in a.end.raised if kind == link.TL_INIT_ANSWER]
-    if answers[-1:] != [0]:
+    answers = [(r.seq, r.tag) for r in a.end.raised if r.kind == link.TL_INIT_ANSWER]
+    if answers[-1:] != [(0, 1)]:
         problems.append("answers raised by A %s" % answers)
+    return problems
+
+
+def check_request_tag(end_class):
+    problems = []
+    header = flits.header(request_flit(5, 0xABC))
+    if (header.kind, header.seq, header.ack_kind, header.ack_seq) != (flits.INIT_REQUEST, 5, flits.ACK_NONE, 0xABC):
+        problems.append("request fields %s" % header)
+
+    # answer returns the tag of its request
+    far = initialized(end_class)
+    send(far, [1, 2])
+    far.receive(link.acknowledgment_flit(link.TL_ACK, 0))
+    far.receive(request_flit(0, 0x5A5))
+    answer = far.ack_take()
+    if answer != (link.TL_INIT_ANSWER, 1, 0x5A5):
+        problems.append("answer %s" % (answer,))
+    header = flits.header(link.acknowledgment_flit(*answer))
+    if (header.kind, header.seq, header.ack_seq) != (flits.INIT_ANSWER, 1, 0x5A5):
+        problems.append("answer fields %s" % header)
+    far.receive(link.data_flit(0))
+    if far.ack_take() != (link.TL_ACK, 0, 0):
+        problems.append("ACK with a tag")
+
+    # only the tag of the latest request ends the wait
+    end = end_class()
+    end.elapse(end.retry_timeout)
+    latest = acks_out(end)
+    if latest != [(link.TL_INIT_REQUEST, 0, 1)]:
+        problems.append("pending after a repeat %s" % latest)
+    for tag in (0, 0x5A5):
+        end.receive(answer_flit(9, tag))
+    if not end.waiting or end.tx_open:
+        problems.append("answer with another tag ended the wait")
+    end.receive(answer_flit(9, 1))
+    if end.waiting or end.expected != 9:
+        problems.append("answer with the latest tag ignored")
+    return problems
+
+
+def check_repeated_request(end_class):
+    problems = []
+    end = end_class()
+    end.ack_take()
+    timeout = end.retry_timeout
+
+    end.elapse(timeout - 1)
+    if request_tags(end) != [0]:
+        problems.append("request repeated before the timeout")
+    end.elapse(1)
+    end.elapse(timeout - 1)
+    if request_tags(end) != [0, 1]:
+        problems.append("timer not restarted by the repeat %s" % request_tags(end))
+    end.elapse(1 + 3 * timeout)
+    if request_tags(end) != list(range(6)):
+        problems.append("request tags %s" % request_tags(end))
+    if any(r.seq for r in end.raised if r.kind == link.TL_INIT_REQUEST):
+        problems.append("request number other than next")
+
+    # answers to earlier requests
+    for tag in range(5):
+        end.receive(answer_flit(3, tag))
+    if not end.waiting:
+        problems.append("answer to an earlier request ended the wait")
+    end.receive(answer_flit(3, 5))
+    if end.waiting or end.expected != 3 or not end.tx_open:
+        problems.append("answer to the latest request ignored")
+    end.elapse(10 * timeout)
+    if len(request_tags(end)) != 6:
+        problems.append("request repeated after the wait")
+    return problems
+
+
+def check_stale_answer(end_class):
+    problems = []
+
+    # tag counter through resets
+    end = end_class()
+    end.elapse(end.retry_timeout)
+    end.reset()
+    end.reset()
+    end.reset(aon=True)
+    if request_tags(end) != [0, 1, 2, 3, 0]:
+        problems.append("request tags %s" % request_tags(end))
+
+    # answer to a request of the previous life, in flight across a reset
+    a, b = Host(end_class()), Host(end_class())
+    b.end.receive(link.acknowledgment_flit(*a.end.ack_take()))
+    stale = link.acknowledgment_flit(*b.end.ack_take())
+    a.end.reset()
+    a.end.receive(stale)
+    if not a.end.waiting or a.end.tx_open:
+        problems.append("answer from before the reset ended the wait")
+
+    a.data.extend([1, 2, 3])
+    b.data.extend([4, 5])
+    run((a, b))
+    if a.end.waiting or b.end.waiting:
+        return problems + ["still waiting"]
+    if forwarded(b.end) != [0, 1, 2] or forwarded(a.end) != [0, 1]:
+        problems.append("forwarded %s and %s" % (forwarded(b.end), forwarded(a.end)))
+    return problems
+
+
+def check_request_while_waiting(end_class):
+    problems = []
+    end = end_class()
+    end.ack_take()
+    end.elapse(end.retry_timeout - 1)
+
+    end.receive(request_flit(7, 0x123))
+    if end.expected != 0:
+        problems.append("expected loaded while waiting")
+    if not end.waiting or end.tx_open:
+        problems.append("request ended the wait")
+    taken = acks_out(end)
+    if taken != [(link.TL_INIT_ANSWER, 0, 0x123)]:
+        problems.append("raised %s" % taken)
+
+    end.elapse(1)
+    if acks_out(end) != [(link.TL_INIT_REQUEST, 0, 1)]:
+        problems.append("request restarted the retry timer")
+    end.receive(answer_flit(9, 1))
+    if end.waiting or end.expected != 9:
+        problems.append("wait not ended by the answer")
+    return problems
+
+
+def check_request_while_linked(end_class):
+    problems = []
+    end = initialized(end_class)
+    send(end, [1, 2, 3])
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 1))
+
+    # ACK 0 and NAK 1 pending
+    end.receive(link.data_flit(0))
+    end.receive(link.data_flit(3))
+    end.receive(request_flit(40, 0x077))
+    taken = acks_out(end)
+    if taken != [(link.TL_INIT_ANSWER, 2, 0x077)]:
+        problems.append("raised %s" % taken)
+
+    end.receive(link.data_flit(41))
+    end.receive(link.data_flit(40))
+    taken = acks_out(end)
+    if taken != [(link.TL_NAK, 40, 0), (link.TL_ACK, 40, 0)]:
+        problems.append("after the request %s" % taken)
+    if forwarded(end) != [0, 40] or end.oldest != 2:
+        problems.append("forwarded %s, oldest %d" % (forwarded(end), end.oldest))
+    return problems
+
+
+def check_ack_priority(end_class):
+    problems = []
+    end = end_class()
+    end.receive(request_flit(0, 9))
+    taken = acks_out(end)
+    if taken != [(link.TL_INIT_ANSWER, 0, 9), (link.TL_INIT_REQUEST, 0, 0)]:
+        problems.append("while waiting %s" % taken)
+
+    end.receive(answer_flit(0, 0))
+    for seq in (0, 1):
+        end.receive(link.data_flit(seq))
+    end.receive(link.data_flit(5))
+    end.receive(request_flit(2, 3))
+    end.receive(link.data_flit(2))
+    end.receive(link.data_flit(4))
+    taken = acks_out(end)
+    if taken != [(link.TL_INIT_ANSWER, 0, 3), (link.TL_NAK, 3, 0), (link.TL_ACK, 2, 0)]:
+        problems.append("taken %s" % taken)
+    return problems
+
+
+def check_half_window(end_class):
+    problems = []
+    end = initialized(end_class, 100)
+    steps = [
+        (100 + 2048, (link.TL_NAK, 100, 0)),
+        (100 + 2047, None),
+        (100,        (link.TL_ACK, 100, 0)),
+        (101 - 2047, (link.TL_ACK, 100, 0)),
+        (101 + 2048, (link.TL_NAK, 101, 0)),
+    ]
+    for seq, raised in steps:
+        end.receive(link.data_flit(seq % link.SEQUENCE_MODULUS))
+        taken = end.ack_take()
+        if (taken and tuple(taken)) != raised:
+            problems.append("number %d: %s" % (seq % link.SEQUENCE_MODULUS, taken))
+    if forwarded(end) != [100]:
+        problems.append("forwarded %s" % forwarded(end))
     return problems
 
 
 def check_replay(end_class):
     problems = []
-    end = end_class()
-    end.receive(link.acknowledgment_flit(link.TL_INIT_ANSWER, 7))
-    end.ack_take()
-    for payload in range(3):
-        end.offer(link.TX_SEQUENCED, link.data_flit(end.tx_seq, payload))
-        end.pcs_take()
+    end = initialized(end_class, 7)
+    send(end, range(3))
 
     end.elapse(end.retry_timeout - 1)
     if end.replaying:
@@ -589,19 +820,16 @@ def check_replay(end_class):
     end.receive(link.acknowledgment_flit(link.TL_ACK, 0))
     if len(end.pcs) != 3 or end.oldest != 1:
         problems.append("acknowledgments changed the replay")
-    while end.pcs:
-        end.pcs_take()
+    drain(end)
 
     # a NAK before the transaction layer has moved a codeword
     end.receive(link.acknowledgment_flit(link.TL_NAK, 1))
-    if end.pcs:
+    if end.pcs or not end.tx_ready:
         problems.append("replay started right after the last one")
     end.offer(link.TX_CONTROL, link.acknowledgment_flit(link.TL_ACK, 8))
-    order = [(s.source, s.seq) for s in end.pcs]
+    order = drain(end)
     if order != [("control", None), ("replay", 1), ("replay", 2)]:
         problems.append("order after the hold %s" % order)
-    while end.pcs:
-        end.pcs_take()
 
     # window limit
     end.offer(link.TX_CONFIG, link.config_beat(window_limit=3))
@@ -621,27 +849,146 @@ def check_replay(end_class):
     return problems
 
 
-def check_ack_priority(end_class):
+def check_retry_timer(end_class):
     problems = []
-    end = end_class()
-    end.receive(link.acknowledgment_flit(link.TL_INIT_ANSWER, 0))
-    end.ack_take()
-    for seq in (0, 1):
-        end.receive(link.data_flit(seq))
-    end.receive(link.data_flit(5))
-    end.receive(link.acknowledgment_flit(link.TL_INIT_REQUEST, 2))
-    end.receive(link.data_flit(2))
-    taken = []
-    while end.pending:
-        taken.append(end.ack_take())
-    expected = [(link.TL_INIT_ANSWER, 0), (link.TL_NAK, 2), (link.TL_ACK, 2)]
-    if taken != expected:
-        problems.append("taken %s" % taken)
-    end.receive(link.data_flit(3 + 2048))
-    if end.ack_take() != (link.TL_NAK, 3):
-        problems.append("number 2048 ahead not handled as ahead")
+    end = initialized(end_class)
+    timeout = end.retry_timeout
+    send(end, range(3))
+
+    # restart when an ACK retires an entry
+    end.elapse(timeout - 10)
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 0))
+    end.elapse(timeout - 1)
+    if end.pcs:
+        problems.append("replay %d cycles after the ACK" % (timeout - 1))
+    end.elapse(1)
+    end.elapse(5 * timeout)
+    order = drain(end)
+    if order != [("replay", 1), ("replay", 2)]:
+        problems.append("timer replay %s" % order)
+
+    # restart when the replay ends, and a timeout held by the hold
+    end.elapse(timeout - 1)
+    if end.replay_request:
+        problems.append("timer not restarted by the end of the replay")
+    end.elapse(1)
+    if end.pcs or not end.replay_request:
+        problems.append("timeout in the hold not held")
+    end.idle()
+    if drain(end) != [("replay", 1), ("replay", 2)]:
+        problems.append("held timeout not replayed")
+
+    # a stale ACK leaves the timer running
+    end.idle()
+    end.elapse(timeout - 1)
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 0))
+    end.elapse(1)
+    if drain(end) != [("replay", 1), ("replay", 2)]:
+        problems.append("stale ACK restarted the timer")
+
+    # a lowered timeout ends the count at once
+    end.idle()
+    end.elapse(100)
+    end.offer(link.TX_CONFIG, link.config_beat(retry_timeout=50))
+    if drain(end) != [("replay", 1), ("replay", 2)]:
+        problems.append("no replay after the timeout was lowered")
     return problems
 
+
+def check_hold(end_class):
+    problems = []
+    end = initialized(end_class)
+    timeout = end.retry_timeout
+    end.offer(link.TX_CONFIG, link.config_beat(window_limit=3))
+    send(end, range(3))
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 0))
+    drain(end)
+
+    # NAK held, ended by a discarded codeword
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 0))
+    if end.pcs or not end.tx_ready:
+        problems.append("NAK in the hold not held")
+    if end.offer(link.TX_SEQUENCED, link.data_flit(end.tx_seq)) != link.DISCARDED:
+        problems.append("codeword stored beyond the window limit")
+    if drain(end) != [("replay", 0), ("replay", 1), ("replay", 2)]:
+        problems.append("hold not ended by a discarded codeword")
+
+    # timeout held, ended by a configuration packet, replay from the new oldest
+    end.elapse(timeout)
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 0))
+    if end.pcs:
+        problems.append("timeout in the hold not held")
+    end.offer(link.TX_CONFIG, link.config_beat())
+    if drain(end) != [("replay", 1), ("replay", 2)]:
+        problems.append("hold not ended by a configuration packet")
+
+    # NAK held, ended by a transfer of the reserved kind
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 2))
+    if end.offer(link.TX_RESERVED, 0) != link.DISCARDED:
+        problems.append("reserved kind not discarded")
+    if drain(end) != [("replay", 2)]:
+        problems.append("hold not ended by a reserved transfer")
+
+    # held replay dropped once every entry is retired
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 2))
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 2))
+    end.idle()
+    if end.pcs or end.replaying or end.replay_request or end.outstanding:
+        problems.append("held replay not dropped")
+    return problems
+
+
+def check_retired_during_replay(end_class):
+    problems = []
+    end = initialized(end_class)
+    send(end, range(4))
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 0))
+    end.pcs_take()
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 2))
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 3))
+    drain(end)
+    resent = [s.seq for s in end.sent if s.source == "replay"]
+    if resent != [0, 1, 2, 3]:
+        problems.append("resent %s" % resent)
+    if end.oldest != 3 or end.replay_request:
+        problems.append("oldest %d, second replay %s" % (end.oldest, end.replay_request))
+    return problems
+
+
+def check_redelivery(end_class):
+    problems = []
+    a, b = linked(end_class)
+    a.end.offer(link.TX_CONFIG, link.config_beat(window_limit=3))
+    a.data.extend([10, 11, 12])
+
+    def lose_acks(side, count, sent):
+        if side == 1 and flits.header(sent.flit).kind == flits.CONTROL:
+            return None, True
+        return sent.flit, True
+
+    run((a, b), lose_acks, timeouts=0)
+    if forwarded(b.end) != [0, 1, 2] or a.end.outstanding != 3:
+        return ["before the reset: forwarded %s, %d outstanding" % (forwarded(b.end), a.end.outstanding)]
+
+    # reset of the receiving end with every ACK lost
+    b.end.reset()
+    a.data.extend([13, 14])
+    run((a, b))
+    if forwarded(b.end) != [0, 1, 2, 0, 1, 2, 3, 4]:
+        problems.append("forwarded %s" % forwarded(b.end))
+    if [flits.payload(f) for f in b.end.forwarded] != [10, 11, 12, 10, 11, 12, 13, 14]:
+        problems.append("payloads")
+    again = len(b.end.forwarded) - len(set(b.end.forwarded))
+    if again > a.end.window_limit:
+        problems.append("%d flits delivered twice" % again)
+    if a.end.outstanding or b.end.waiting:
+        problems.append("link not settled")
+    return problems
+
+
+# ------------------------------------------------------------------
+# Broken link ends
+# ------------------------------------------------------------------
 
 class SilentOnDuplicates(link.LinkEnd):
     def _on_sequenced(self, seq, corrected, raised):
@@ -657,10 +1004,56 @@ class NakOnEveryGap(link.LinkEnd):
 
 
 class NoAnswer(link.LinkEnd):
-    def _raise(self, kind, seq):
+    def _raise(self, kind, seq, tag=0):
         if kind == link.TL_INIT_ANSWER:
-            return kind, seq
-        return super()._raise(kind, seq)
+            return link.Acknowledgment(kind, seq, tag)
+        return super()._raise(kind, seq, tag)
+
+
+class AnyTagEndsWait(link.LinkEnd):
+    def _on_answer(self, header, corrected, raised):
+        header.ack_seq = self.tag
+        return super()._on_answer(header, corrected, raised)
+
+
+class TagKeptOnRepeat(link.LinkEnd):
+    def _repeat_request(self):
+        self.tag = (self.tag - 1) % link.TAG_MODULUS
+        super()._repeat_request()
+
+
+class TagClearedByReset(link.LinkEnd):
+    def reset(self, aon=False):
+        super().reset(aon=True)
+
+
+class RequestLoadsWhileWaiting(link.LinkEnd):
+    def _on_request(self, header, corrected, raised):
+        self.expected = header.seq
+        return super()._on_request(header, corrected, raised)
+
+
+class RequestKeepsAcks(link.LinkEnd):
+    def _on_request(self, header, corrected, raised):
+        kept = {k: v for k, v in self.pending.items() if k in (link.TL_ACK, link.TL_NAK)}
+        verdict = super()._on_request(header, corrected, raised)
+        self.pending.update(kept)
+        return verdict
+
+
+class FlatPriority(link.LinkEnd):
+    def ack_take(self):
+        for kind in sorted(self.pending):
+            return self.pending.pop(kind)
+        return None
+
+
+class HalfIsBehind(link.LinkEnd):
+    def _on_sequenced(self, seq, corrected, raised):
+        if (self.expected - seq) % link.SEQUENCE_MODULUS == 2048:
+            raised.append(self._raise(link.TL_ACK, self.expected - 1))
+            return link.Verdict("drop", "duplicate", corrected, raised)
+        return super()._on_sequenced(seq, corrected, raised)
 
 
 class NoHold(link.LinkEnd):
@@ -670,19 +1063,56 @@ class NoHold(link.LinkEnd):
         return sent
 
 
-class FlatPriority(link.LinkEnd):
-    def ack_take(self):
-        for kind in sorted(self.pending):
-            return kind, self.pending.pop(kind)
-        return None
+class AckKeepsTimer(link.LinkEnd):
+    def acknowledge(self, seq):
+        timer = self.timer
+        retired = super().acknowledge(seq)
+        self.timer = timer
+        return retired
+
+
+class HoldWaitsForSentTransfer(link.LinkEnd):
+    def offer(self, kind, transfer):
+        if self.replaying:
+            return link.REFUSED
+        result = self._take(kind, transfer)
+        if result == link.ACCEPTED:
+            self._transfer_done()
+        return result
+
+
+class ReplaySkipsRetired(link.LinkEnd):
+    def pcs_take(self):
+        while (self.replay_left > 1 and self.pcs[0].source == "replay"
+               and link.behind(self.pcs[0].seq, self.oldest)):
+            self.pcs.popleft()
+            self.replay_left -= 1
+        return super().pcs_take()
+
+
+class AnswersWithNext(link.LinkEnd):
+    def _raise(self, kind, seq, tag=0):
+        if kind == link.TL_INIT_ANSWER:
+            seq = self.next
+        return super()._raise(kind, seq, tag)
 
 
 LINK_CASES = [
-    (check_lost_ack, SilentOnDuplicates),
-    (check_gap, NakOnEveryGap),
-    (check_initialization, NoAnswer),
-    (check_replay, NoHold),
-    (check_ack_priority, FlatPriority),
+    (check_lost_ack,              SilentOnDuplicates),
+    (check_gap,                   NakOnEveryGap),
+    (check_initialization,        NoAnswer),
+    (check_request_tag,           AnyTagEndsWait),
+    (check_repeated_request,      TagKeptOnRepeat),
+    (check_stale_answer,          TagClearedByReset),
+    (check_request_while_waiting, RequestLoadsWhileWaiting),
+    (check_request_while_linked,  RequestKeepsAcks),
+    (check_ack_priority,          FlatPriority),
+    (check_half_window,           HalfIsBehind),
+    (check_replay,                NoHold),
+    (check_retry_timer,           AckKeepsTimer),
+    (check_hold,                  HoldWaitsForSentTransfer),
+    (check_retired_during_replay, ReplaySkipsRetired),
+    (check_redelivery,            AnswersWithNext),
 ]
 
 
