@@ -327,9 +327,9 @@ ACK and NAK are ignored, and no NAK is raised.
 
 Each request carries a request tag in its acknowledged-number field (flit
 bits 27:16). The block counts its requests in a 12-bit tag counter that a
-reset of clk_core's domain does not clear. The counter advances at the
-start of every such reset and with every request raised, repeats included,
-so the first request of a new life carries a new tag. It is cleared while
+reset of clk_core's domain does not clear. The counter advances once at
+the start of every such reset, which gives the first request of the new
+life its tag, and once with every repeated request. It is cleared while
 ``rst_core_n`` and ``rst_aon_n`` are both low, as at power-up. An answer
 carries the tag of the request that it answers in the same field. A reset
 of both domains while the far end runs restarts the tags at 0 and brings

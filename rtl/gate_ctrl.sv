@@ -5,6 +5,7 @@
 module gate_ctrl (
   input  logic        clk,
   input  logic        reset,
+  input  logic        check_enable,
   input  logic        pcs_rx_early,
   input  logic        tl_tx_valid,
   input  logic        wake_request,
@@ -87,9 +88,9 @@ module gate_ctrl (
   assign wake_held = wake_held_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) transmit_open_q || !$past(transmit_open_q) || $past(closing))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) transmit_open_q || !$past(transmit_open_q) || $past(closing))
     else $error("transmit gate closed without a drain cycle");
-  assert property (@(posedge clk) disable iff (reset) rx_open_q || !$past(rx_open_q) || $past(closing))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) rx_open_q || !$past(rx_open_q) || $past(closing))
     else $error("rx gate closed without a drain cycle");
 
 endmodule

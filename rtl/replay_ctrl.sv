@@ -5,6 +5,7 @@
 module replay_ctrl (
   input  logic        clk,
   input  logic        reset,
+  input  logic        check_enable,
   input  logic        tl_tx_valid,
   input  logic        tl_tx_first,
   input  logic [1:0]  tl_tx_kind,
@@ -266,19 +267,19 @@ module replay_ctrl (
   // Checks
   // ----------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset) !in_transfer_q || ready_q)
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !in_transfer_q || ready_q)
     else $error("tl_tx_ready low between the beats of a transfer");
-  assert property (@(posedge clk) disable iff (reset) !store_first || (count < 12'd256))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !store_first || (count < 12'd256))
     else $error("outstanding slot overwritten");
-  assert property (@(posedge clk) disable iff (reset) !replay_start || (!in_transfer_q && !accept))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !replay_start || (!in_transfer_q && !accept))
     else $error("replay started inside a transfer");
-  assert property (@(posedge clk) disable iff (reset) !(replaying_q && write_enable))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(replaying_q && write_enable))
     else $error("window written during a replay");
-  assert property (@(posedge clk) disable iff (reset) pending_q <= CREDITS)
+  assert property (@(posedge clk) disable iff (reset || !check_enable) pending_q <= CREDITS)
     else $error("transmit credits exceeded");
-  assert property (@(posedge clk) disable iff (reset) !(accept && !in_transfer_q && !tl_tx_first))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(accept && !in_transfer_q && !tl_tx_first))
     else $error("tl_tx beat 1 outside a transfer");
-  assert property (@(posedge clk) disable iff (reset) !(accept && in_transfer_q && tl_tx_first))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(accept && in_transfer_q && tl_tx_first))
     else $error("tl_tx beat 0 offered in place of beat 1");
 
 endmodule

@@ -5,6 +5,7 @@
 module replay_store (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic [639:0] tl_tx_data,
   input  logic         write_enable,
   input  logic         forward_enable,
@@ -165,11 +166,11 @@ module replay_store (
   // Checks
   // ----------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset) !(write_enable && read_enable))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(write_enable && read_enable))
     else $error("SRAM read and write in one cycle");
-  assert property (@(posedge clk) disable iff (reset) !(new_valid_q && read_valid_q))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(new_valid_q && read_valid_q))
     else $error("new beat and replayed beat in one cycle");
-  assert property (@(posedge clk) disable iff (reset) !write_enable || forward_enable)
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !write_enable || forward_enable)
     else $error("stored beat not forwarded");
 
 endmodule

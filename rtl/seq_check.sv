@@ -5,6 +5,7 @@
 module seq_check (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic         dec_valid,
   input  logic         dec_good_code,
   input  logic [31:0]  dec_crc_residue,
@@ -362,9 +363,9 @@ module seq_check (
   // Checks
   // ----------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset) !(dec_beat_valid && dec_beat_first) || dec_valid)
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(dec_beat_valid && dec_beat_first) || dec_valid)
     else $error("beat 0 without a verdict");
-  assert property (@(posedge clk) disable iff (reset) !(ack_valid_q && ack_kind_q == OUT_ACK) || !nak_due_q)
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(ack_valid_q && ack_kind_q == OUT_ACK) || !nak_due_q)
     else $error("ACK sent while a NAK was due");
 
 endmodule

@@ -125,6 +125,7 @@ module toliman_fec #(
   gate_ctrl u_gate_ctrl (
     .clk             (clk_core_root),
     .reset           (core_reset),
+    .check_enable    (rst_core_n),
     .pcs_rx_early    (pcs_rx_early),
     .tl_tx_valid     (tl_tx_valid),
     .wake_request    (wake_request),
@@ -227,6 +228,7 @@ module toliman_fec #(
   seq_check u_seq_check (
     .clk                (clk_rx),
     .reset              (core_reset),
+    .check_enable       (rst_core_n),
     .dec_valid          (dec_valid),
     .dec_good_code      (dec_good_code),
     .dec_crc_residue    (dec_crc_residue),
@@ -271,6 +273,7 @@ module toliman_fec #(
   replay_ctrl u_replay_ctrl (
     .clk                (clk_replay),
     .reset              (core_reset),
+    .check_enable       (rst_core_n),
     .tl_tx_valid        (tl_tx_valid),
     .tl_tx_first        (tl_tx_first),
     .tl_tx_kind         (tl_tx_kind),
@@ -301,6 +304,7 @@ module toliman_fec #(
   replay_store u_store (
     .clk            (clk_replay),
     .reset          (core_reset),
+    .check_enable   (rst_core_n),
     .tl_tx_data     (tl_tx_data),
     .write_enable   (write_enable),
     .forward_enable (forward_enable),
@@ -322,6 +326,7 @@ module toliman_fec #(
   tx_mux u_tx_mux (
     .clk          (clk_tx),
     .reset        (core_reset),
+    .check_enable (rst_core_n),
     .send_valid   (send_valid),
     .send_first   (send_first),
     .send_data    (send_data),
@@ -340,7 +345,9 @@ module toliman_fec #(
   // Checks
   // ----------------------------------------------------------------
 
-  assert property (@(posedge clk_core_root) disable iff (core_reset) transmit_enable || !tl_tx_ready)
+  // Checks stay off while the reset pin is low, and so before the first
+  // reset has acted, because the registers start from any value.
+  assert property (@(posedge clk_core_root) disable iff (core_reset || !rst_core_n) transmit_enable || !tl_tx_ready)
     else $error("tl_tx_ready high while the replay gate is closed");
 
 endmodule

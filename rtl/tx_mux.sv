@@ -5,6 +5,7 @@
 module tx_mux (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic         send_valid,
   input  logic         send_first,
   input  logic [639:0] send_data,
@@ -90,7 +91,7 @@ module tx_mux (
   assign busy         = out_valid_q || queued || taken_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (reset) !(send_valid && count == 3'(DEPTH) && !pop))
+  assert property (@(posedge clk) disable iff (reset || !check_enable) !(send_valid && count == 3'(DEPTH) && !pop))
     else $error("transmit queue overflow");
 
 endmodule
