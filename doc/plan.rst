@@ -364,7 +364,7 @@ not yet acknowledged leave ``tl_rx`` again after it.
 
 A counter that restarted at each reset would let an answer to a request of
 the previous life end the new wait while the far end still counts in the
-old numbering. The message model shows this in 15 steps.
+old numbering, which the message model shows in a trace of 21 steps.
 
 4.5 Acknowledgment output
 -------------------------

@@ -1,0 +1,585 @@
+-- ------------------------------------------------------------------
+-- link_pipeline.m    seq_check and replay_ctrl, cycle by cycle
+-- ------------------------------------------------------------------
+
+-- ==================================================================
+-- Sizes and protocol variants
+-- ==================================================================
+
+const
+  SEQUENCE_COUNT : 4;
+  SLOT_COUNT     : 2;
+  BUFFER_BEATS   : 3;
+  RETRY_TIMEOUT  : 3;
+  QUEUE_LIMIT    : 2;
+  RESET_LIMIT    : 1;
+
+  -- Each switch set to false restores an earlier rule. The
+  -- checked build sets all of them.
+  REQUEST_CLEARS_ACKS : true;
+  CONTROL_BEFORE_DATA : true;
+  POST_REPLAY_HOLD    : true;
+  HOLD_WAITS_FOR_ROOM : true;
+  CLOSE_SEES_VALID    : true;
+  REPLAY_ENDS_AT_PCS  : true;
+  OPEN_AFTER_SEQ      : true;
+  DRAIN_CYCLE         : true;
+
+type
+  sequence  : 0 .. SEQUENCE_COUNT - 1;
+  slot      : 0 .. SLOT_COUNT - 1;
+  beat      : 0 .. 1;
+  occupancy : 0 .. BUFFER_BEATS;
+  limit     : 1 .. SLOT_COUNT;
+  amount    : 0 .. SLOT_COUNT + 1;
+
+  replay_phase  : enum { IDLE, PENDING, ACTIVE, DRAINING };
+  gate_state    : enum { GATE_OPEN, GATE_DRAIN, GATE_CLOSED };
+  verdict_kind  : enum { NO_VERDICT, IN_ORDER, DUPLICATE, GAP, UNDECODABLE,
+                         GOT_ACK, GOT_NAK, GOT_REQUEST, FRESH_ANSWER,
+                         STALE_ANSWER, EMPTY_CONTROL };
+  offer_kind    : enum { NO_OFFER, OFFER_SEQUENCED, OFFER_CONTROL,
+                         OFFER_CONFIG, OFFER_SECOND };
+  ack_kind      : enum { NO_ACK, OUT_ANSWER, OUT_REQUEST, OUT_NAK, OUT_ACK };
+  received_kind : enum { NO_RECEIVED, RECEIVED_ACK, RECEIVED_NAK };
+
+var
+  -- seq_check
+  waiting       : boolean;
+  nak_sent      : boolean;
+  answer_due    : boolean;
+  request_due   : boolean;
+  nak_due       : boolean;
+  ack_due       : boolean;
+  tl_ack        : ack_kind;
+  received      : received_kind;
+  received_seq  : sequence;
+  verdict_last  : boolean;
+
+  -- replay_ctrl
+  next          : sequence;
+  oldest        : sequence;
+  window_limit  : limit;
+  timer         : 0 .. RETRY_TIMEOUT - 1;
+  phase         : replay_phase;
+  read_pointer  : sequence;
+  read_beat     : beat;
+  read_stop     : sequence;
+  hold          : boolean;
+  ready         : boolean;
+  open          : boolean;
+
+  -- replay_store and transmit buffer
+  second_due    : boolean;
+  second_store  : boolean;
+  second_send   : boolean;
+  second_number : sequence;
+  input_valid   : boolean;
+  input_beat    : beat;
+  input_store   : boolean;
+  input_send    : boolean;
+  input_number  : sequence;
+  read_valid    : boolean;
+  buffer        : occupancy;
+  memory        : array [beat] of array [slot] of sequence;
+
+  -- gate_ctrl
+  gate          : gate_state;
+  valid_q       : boolean;
+  woken         : boolean;
+
+  -- transaction layer and checks
+  control_queue : 0 .. QUEUE_LIMIT;
+  starved       : boolean;
+  resets        : 0 .. RESET_LIMIT;
+
+-- ==================================================================
+-- Functions
+-- ==================================================================
+
+function plus(a : sequence; b : 0 .. SEQUENCE_COUNT) : sequence;
+begin
+  return (a + b) % SEQUENCE_COUNT;
+end;
+
+function distance(a : sequence; b : sequence) : sequence;
+begin
+  return (b + SEQUENCE_COUNT - a) % SEQUENCE_COUNT;
+end;
+
+function outstanding() : 0 .. SEQUENCE_COUNT;
+begin
+  return distance(oldest, next);
+end;
+
+function region_idle() : boolean;
+begin
+  return outstanding() = 0 & phase = IDLE & !hold & !second_due
+       & !input_valid & !read_valid & buffer = 0 & !waiting
+       & !answer_due & !request_due & !nak_due & !ack_due
+       & tl_ack = NO_ACK & received = NO_RECEIVED & !verdict_last;
+end;
+
+procedure copy(var target : sequence; source : sequence);
+begin
+  if isundefined(source) then
+    undefine target;
+  else
+    target := source;
+  end;
+end;
+
+procedure clear_memory();
+begin
+  for b : beat do
+    for k : slot do
+      undefine memory[b][k];
+    end;
+  end;
+end;
+
+-- Reset values, as seen in the first cycle after the reset ends
+procedure reset_block();
+begin
+  waiting := true;
+  nak_sent := false;
+  answer_due := false;
+  request_due := true;
+  nak_due := false;
+  ack_due := false;
+  tl_ack := NO_ACK;
+  received := NO_RECEIVED;
+  undefine received_seq;
+  verdict_last := false;
+
+  next := 0;
+  oldest := 0;
+  window_limit := SLOT_COUNT;
+  timer := 0;
+  phase := IDLE;
+  undefine read_pointer;
+  undefine read_beat;
+  undefine read_stop;
+  hold := false;
+  ready := false;
+  open := false;
+
+  second_due := false;
+  undefine second_store;
+  undefine second_send;
+  undefine second_number;
+  input_valid := false;
+  undefine input_beat;
+  undefine input_store;
+  undefine input_send;
+  undefine input_number;
+  read_valid := false;
+  buffer := 0;
+  clear_memory();
+
+  gate := GATE_OPEN;
+  valid_q := false;
+  woken := false;
+  control_queue := 0;
+  starved := false;
+end;
+
+startstate "after reset"
+begin
+  resets := 0;
+  reset_block();
+end;
+
+-- ==================================================================
+-- One clk_core cycle
+-- ==================================================================
+
+ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
+        config : limit; pcs_ready : boolean; close : boolean do
+
+  rule "cycle"
+    -- Environment: one verdict every second cycle, legal transfers,
+    -- a transaction layer that sends its waiting flits first.
+    (verdict = NO_VERDICT | !verdict_last)
+    & ((verdict = GOT_ACK & number <= outstanding())
+       | (verdict = GOT_NAK & number <= outstanding() + 1)
+       | (verdict != GOT_ACK & verdict != GOT_NAK & number = 0))
+    & (offer = OFFER_CONFIG | config = SLOT_COUNT)
+    & (second_due = (offer = OFFER_SECOND))
+    & (!CONTROL_BEFORE_DATA | control_queue = 0 | second_due | offer = OFFER_CONTROL)
+    & (!close | (region_idle() & gate = GATE_OPEN & !valid_q
+                 & (!CLOSE_SEES_VALID | offer = NO_OFFER)))
+  ==>
+  var moved_first    : boolean;
+  var moved_second   : boolean;
+  var clocked        : boolean;
+  var out            : ack_kind;
+  var retired        : boolean;
+  var nak_replay     : boolean;
+  var running        : boolean;
+  var expire         : boolean;
+  var want           : boolean;
+  var reading        : boolean;
+  var writing        : boolean;
+  var stored         : boolean;
+  var count          : 0 .. SEQUENCE_COUNT;
+  var arriving       : 0 .. 2;
+  var new_waiting    : boolean;
+  var new_next       : sequence;
+  var new_oldest     : sequence;
+  var new_limit      : limit;
+  var new_timer      : 0 .. RETRY_TIMEOUT - 1;
+  var new_phase      : replay_phase;
+  var new_hold       : boolean;
+  var new_gate       : gate_state;
+  var new_buffer     : 0 .. BUFFER_BEATS + 2;
+  var room           : boolean;
+  var previous       : sequence;
+  var idle_before    : boolean;
+  begin
+    idle_before := region_idle();
+
+    -- Transfer handshake
+    moved_first := ready & (offer = OFFER_SEQUENCED | offer = OFFER_CONTROL | offer = OFFER_CONFIG);
+    moved_second := ready & offer = OFFER_SECOND;
+    if offer = OFFER_SECOND then
+      assert ready "tl_tx_ready fell between the two beats of a transfer";
+    end;
+    if moved_second & second_send & !second_store then
+      starved := false;
+      if control_queue > 0 then
+        control_queue := control_queue - 1;
+      end;
+    end;
+    clocked := gate != GATE_CLOSED | valid_q;
+    if !clocked then
+      assert offer = NO_OFFER | !ready "beat taken while the replay gate is closed";
+    end;
+
+    -- Acknowledgment output, highest pending first
+    if answer_due then
+      out := OUT_ANSWER;
+      answer_due := false;
+    elsif request_due then
+      out := OUT_REQUEST;
+      request_due := false;
+    elsif nak_due then
+      out := OUT_NAK;
+      nak_due := false;
+    elsif ack_due then
+      out := OUT_ACK;
+      ack_due := false;
+    else
+      out := NO_ACK;
+    end;
+
+    -- Window retirement from the registered ACK or NAK
+    new_next := next;
+    new_oldest := oldest;
+    retired := false;
+    nak_replay := false;
+    if clocked then
+      switch received
+        case RECEIVED_ACK:
+          if outstanding() > 0 & distance(oldest, received_seq) < outstanding() then
+            new_oldest := plus(received_seq, 1);
+            retired := true;
+            cover "ACK retires during a replay" phase = ACTIVE;
+            cover "ACK retires in the cycle the timer expires" phase = IDLE & timer = RETRY_TIMEOUT - 1;
+          end;
+        case RECEIVED_NAK:
+          if distance(oldest, received_seq) <= outstanding() then
+            new_oldest := received_seq;
+            retired := received_seq != oldest;
+            nak_replay := received_seq != next;
+            cover "NAK during a replay" phase = ACTIVE;
+            cover "NAK during the post-replay hold" hold;
+          end;
+      end;
+    end;
+    count := distance(new_oldest, new_next);
+
+    -- Retry timer
+    running := phase = IDLE & (count > 0 | waiting);
+    expire := clocked & running & timer = RETRY_TIMEOUT - 1 & !retired;
+    new_timer := timer;
+    if clocked then
+      if retired | !running | expire then
+        new_timer := 0;
+      else
+        new_timer := timer + 1;
+      end;
+    end;
+
+    -- Verdict stage
+    new_waiting := waiting;
+    received := NO_RECEIVED;
+    undefine received_seq;
+    switch verdict
+      case IN_ORDER:
+        if !waiting then
+          nak_sent := false;
+          ack_due := true;
+        end;
+      case DUPLICATE:
+        if !waiting then
+          ack_due := true;
+        end;
+      case GAP, UNDECODABLE:
+        if !waiting & !nak_sent then
+          assert !nak_due "NAK lost";
+          nak_due := true;
+          nak_sent := true;
+        end;
+      case GOT_ACK:
+        if !waiting then
+          received := RECEIVED_ACK;
+          received_seq := (oldest + number + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+        end;
+      case GOT_NAK:
+        if !waiting then
+          received := RECEIVED_NAK;
+          received_seq := (oldest + number + SEQUENCE_COUNT - 1) % SEQUENCE_COUNT;
+        end;
+      case GOT_REQUEST:
+        assert !answer_due "initialization answer lost";
+        answer_due := true;
+        if !waiting then
+          nak_sent := false;
+          if REQUEST_CLEARS_ACKS then
+            nak_due := false;
+            ack_due := false;
+          end;
+        end;
+      case FRESH_ANSWER:
+        if waiting then
+          new_waiting := false;
+          nak_sent := false;
+        end;
+    end;
+    verdict_last := verdict != NO_VERDICT;
+    if expire & waiting then
+      assert !request_due "initialization request lost";
+      request_due := true;
+    end;
+    tl_ack := out;
+
+    -- Transfer acceptance
+    new_limit := window_limit;
+    stored := false;
+    if moved_first then
+      second_due := true;
+      second_store := false;
+      second_send := offer != OFFER_CONFIG;
+      undefine second_number;
+      if offer = OFFER_SEQUENCED then
+        assert phase != ACTIVE & phase != DRAINING "codeword stored during a replay";
+        cover "sequenced codeword discarded" !open;
+        cover "sequenced codeword stored as the gate opens" open & woken;
+        if open then
+          stored := true;
+          second_store := true;
+          second_number := next;
+          new_next := plus(next, 1);
+        else
+          second_send := false;
+        end;
+      end;
+      if offer = OFFER_CONFIG then
+        new_limit := config;
+        cover "window limit lowered below the count" config < outstanding();
+      end;
+    end;
+
+    -- Post-replay hold
+    new_hold := hold;
+    if moved_second | (ready & offer = NO_OFFER) then
+      new_hold := false;
+      cover "hold ends on an idle cycle" hold & !moved_second;
+      cover "hold ends on a codeword" hold & moved_second;
+    end;
+
+    -- Replay state machine
+    new_phase := phase;
+    reading := false;
+    count := distance(new_oldest, new_next);
+    if clocked then
+      want := phase = PENDING | (phase = IDLE & (nak_replay | (expire & !waiting)));
+      if phase = ACTIVE then
+        room := buffer + (input_valid & input_send ? 1 : 0) + (read_valid ? 1 : 0) + 1 <= BUFFER_BEATS;
+        if room then
+          reading := true;
+        end;
+      elsif phase = DRAINING then
+        new_phase := DRAINING;
+      elsif want & count > 0 then
+        if !new_hold & !moved_first then
+          assert !starved "replay starts before the control flit that waited for the last one";
+          cover "replay starts in the cycle of beat 1" moved_second;
+          cover "replay of a full window" count = SLOT_COUNT;
+          new_phase := ACTIVE;
+          read_pointer := new_oldest;
+          read_beat := 0;
+          read_stop := new_next;
+        else
+          new_phase := PENDING;
+        end;
+      else
+        new_phase := IDLE;
+      end;
+    end;
+
+    -- SRAM access
+    writing := input_valid & input_store;
+    if reading then
+      cover "replay read beside a write of the other bank" writing;
+      cover "replay reads a retired codeword" distance(new_oldest, read_pointer) >= count;
+      assert !(writing & input_beat = read_beat) "SRAM read and written in one cycle";
+      assert !isundefined(memory[read_beat][read_pointer % SLOT_COUNT]) "replay reads an empty slot";
+      assert memory[read_beat][read_pointer % SLOT_COUNT] = read_pointer "replay reads a foreign codeword";
+      assert distance(read_pointer, read_stop) > 0 "replay beyond next - 1";
+    end;
+    if writing then
+      if !isundefined(memory[input_beat][input_number % SLOT_COUNT]) then
+        previous := memory[input_beat][input_number % SLOT_COUNT];
+        assert previous = input_number | distance(oldest, previous) >= outstanding() "outstanding slot overwritten";
+      end;
+      memory[input_beat][input_number % SLOT_COUNT] := input_number;
+    end;
+    if reading then
+      if read_beat = 1 then
+        read_pointer := plus(read_pointer, 1);
+        if read_pointer = read_stop then
+          new_phase := DRAINING;
+          undefine read_pointer;
+          undefine read_stop;
+        end;
+      end;
+      if new_phase = ACTIVE then
+        read_beat := 1 - read_beat;
+      else
+        undefine read_beat;
+      end;
+    end;
+
+    -- Transmit buffer
+    arriving := (input_valid & input_send ? 1 : 0) + (read_valid ? 1 : 0);
+    new_buffer := buffer + arriving;
+    if pcs_ready & buffer > 0 then
+      new_buffer := new_buffer - 1;
+    end;
+    assert new_buffer <= BUFFER_BEATS "transmit buffer overflow";
+    buffer := new_buffer;
+    read_valid := reading;
+
+    -- The replay ends when the PCS takes its last beat
+    if new_phase = DRAINING & (!REPLAY_ENDS_AT_PCS | (!read_valid & buffer = 0)) then
+      new_phase := IDLE;
+      new_hold := POST_REPLAY_HOLD;
+      new_timer := 0;
+      starved := control_queue > 0;
+    end;
+
+    -- Input registers
+    if moved_first then
+      input_valid := true;
+      input_beat := 0;
+      input_store := stored;
+      input_send := second_send;
+      copy(input_number, second_number);
+    elsif moved_second then
+      input_valid := true;
+      input_beat := 1;
+      input_store := second_store;
+      input_send := second_send;
+      copy(input_number, second_number);
+      second_due := false;
+      undefine second_store;
+      undefine second_send;
+      undefine second_number;
+    else
+      input_valid := false;
+      undefine input_beat;
+      undefine input_store;
+      undefine input_send;
+      undefine input_number;
+    end;
+
+    -- Transaction layer queue of acknowledgment flits
+    if out != NO_ACK & control_queue < QUEUE_LIMIT then
+      control_queue := control_queue + 1;
+    end;
+
+    -- Gate control
+    if valid_q then
+      new_gate := GATE_OPEN;
+    elsif close then
+      new_gate := GATE_DRAIN;
+    elsif gate = GATE_DRAIN then
+      if DRAIN_CYCLE & (!idle_before | offer != NO_OFFER | verdict != NO_VERDICT) then
+        new_gate := GATE_OPEN;
+      else
+        new_gate := GATE_CLOSED;
+      end;
+    else
+      new_gate := gate;
+    end;
+    valid_q := offer != NO_OFFER;
+
+    -- Registered outputs of the replay region
+    if clocked then
+      if OPEN_AFTER_SEQ then
+        open := !waiting & outstanding() < window_limit;
+      end;
+      waiting := new_waiting;
+      next := new_next;
+      oldest := new_oldest;
+      timer := new_timer;
+      phase := new_phase;
+      hold := new_hold;
+      room := buffer + (input_valid & input_send ? 1 : 0) + (read_valid ? 1 : 0) + 2 <= BUFFER_BEATS;
+      if !HOLD_WAITS_FOR_ROOM & hold then
+        room := true;
+      end;
+      ready := (new_gate = GATE_OPEN | (DRAIN_CYCLE & new_gate = GATE_DRAIN))
+               & (second_due | (phase != ACTIVE & phase != DRAINING & room));
+      if !OPEN_AFTER_SEQ then
+        open := !waiting & outstanding() < new_limit;
+      end;
+    else
+      waiting := new_waiting;
+    end;
+    window_limit := new_limit;
+    if gate = GATE_CLOSED & new_gate = GATE_OPEN then
+      woken := true;
+    elsif ready then
+      woken := false;
+    end;
+    gate := new_gate;
+  end;
+end;
+
+-- Reset at any cycle, held long enough to clear every stage
+rule "core reset"
+  resets < RESET_LIMIT
+==>
+begin
+  resets := resets + 1;
+  reset_block();
+end;
+
+-- ==================================================================
+-- Properties
+-- ==================================================================
+
+invariant "tl_tx_ready high while the replay gate is closed"
+  gate = GATE_CLOSED -> !ready;
+
+invariant "tl_tx_open differs from its true value while the gate is closed"
+  gate = GATE_CLOSED -> open = (!waiting & outstanding() < window_limit) & open;
+
+invariant "window beyond its limit"
+  outstanding() <= SLOT_COUNT;
+
+liveness "replay path returns to rest"
+  phase = IDLE & !hold & outstanding() = 0 & buffer = 0 & !waiting;

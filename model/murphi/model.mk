@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------
+# model.mk    Protocol model checks with rumur
+# ------------------------------------------------------------------
+
+# This fragment is included ahead of other targets, so it hands the
+# default goal back to whatever the including Makefile defines first.
+murphi_default_goal := $(.DEFAULT_GOAL)
+
+MURPHI_SOURCE := model/murphi
+MURPHI_BUILD  := build/murphi
+MURPHI_TRACES := $(MURPHI_BUILD)/traces
+RUMUR         := rumur
+RUMUR_OPTIONS := --threads 2 --deadlock-detection stuck --pack-state off \
+                 --set-capacity 1073741824
+MURPHI_CC     := cc -O2 -mcx16 -pthread
+MURPHI_LIMIT  := 300
+
+# ==================================================================
+# Configurations
+# ==================================================================
+
+# Two flits per direction, no faults and no reset
+MURPHI_DEPTH2 := -e 's/^\(  CHANNEL_DEPTH *\): 1;/\1: 2;/' \
+                 -e 's/^\(  RESET_LIMIT *\): 1;/\1: 0;/' \
+                 -e 's/^\(  FAULTS *\): true;/\1: false;/'
+
+murphi_earlier = -e 's/^\(  $(1) *\): true;/\1: false;/'
+MURPHI_EXACT  := -e 's/^\(  EXACT_OFFSET *\): false;/\1: true;/' \
+                 -e 's/^\(  STRICT_ACKS *\): true;/\1: false;/'
+
+# ==================================================================
+# Recipes
+# ==================================================================
+
+# murphi_run NAME: generate, compile and run one verifier, which must
+# finish within the limit with no error
+define murphi_run
+	$(RUMUR) $(RUMUR_OPTIONS) --output $(MURPHI_BUILD)/$(1).c $(MURPHI_BUILD)/$(1).m
+	$(MURPHI_CC) -o $(MURPHI_BUILD)/$(1) $(MURPHI_BUILD)/$(1).c
+	status=0; timeout $(MURPHI_LIMIT) $(MURPHI_BUILD)/$(1) > $(MURPHI_BUILD)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$(1): time limit of $(MURPHI_LIMIT) s reached"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MURPHI_BUILD)/$(1).log; then \
+	  grep -A3 'error trace for' $(MURPHI_BUILD)/$(1).log; \
+	  echo "$(1): failed, see $(MURPHI_BUILD)/$(1).log"; exit 1; fi
+	sed -n 's/^\t*\([0-9]*\) states, [0-9]* rules fired in \([0-9]*\)s\.$$/$(1) \1 \2/p' \
+	  $(MURPHI_BUILD)/$(1).log | tail -1 >> $(MURPHI_BUILD)/summary.txt
+endef
+
+# murphi_trace NAME SOURCE SED MESSAGE: run a variant that must fail
+# with MESSAGE, and keep its trace
+define murphi_trace
+	sed $(3) $(MURPHI_SOURCE)/$(2).m > $(MURPHI_TRACES)/$(1).m
+	! cmp -s $(MURPHI_SOURCE)/$(2).m $(MURPHI_TRACES)/$(1).m
+	$(RUMUR) $(RUMUR_OPTIONS) --output $(MURPHI_TRACES)/$(1).c $(MURPHI_TRACES)/$(1).m
+	$(MURPHI_CC) -o $(MURPHI_TRACES)/$(1) $(MURPHI_TRACES)/$(1).c
+	status=0; timeout $(MURPHI_LIMIT) $(MURPHI_TRACES)/$(1) > $(MURPHI_TRACES)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '$(4)' $(MURPHI_TRACES)/$(1).log; then \
+	  echo "$(1): expected counterexample '$(4)' not found"; exit 1; fi
+endef
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+.PHONY: model model-traces murphi-tool
+
+murphi-tool:
+	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+
+model: murphi-tool
+	mkdir -p $(MURPHI_BUILD)
+	rm -f $(MURPHI_BUILD)/summary.txt
+	cp $(MURPHI_SOURCE)/link_messages.m $(MURPHI_BUILD)/link_messages.m
+	sed $(MURPHI_DEPTH2) $(MURPHI_SOURCE)/link_messages.m > $(MURPHI_BUILD)/link_messages_depth2.m
+	grep -q '^  CHANNEL_DEPTH *: 2;' $(MURPHI_BUILD)/link_messages_depth2.m
+	cp $(MURPHI_SOURCE)/link_pipeline.m $(MURPHI_BUILD)/link_pipeline.m
+	$(call murphi_run,link_messages)
+	$(call murphi_run,link_messages_depth2)
+	$(call murphi_run,link_pipeline)
+	cat $(MURPHI_BUILD)/summary.txt
+
+model-traces: murphi-tool
+	mkdir -p $(MURPHI_TRACES)
+	$(call murphi_trace,stale_answer,link_messages,$(call murphi_earlier,ANSWER_TAG) $(MURPHI_EXACT),retirement in a life with no delivery)
+	$(call murphi_trace,stale_ack,link_messages,$(call murphi_earlier,REQUEST_CLEARS_ACKS) $(MURPHI_EXACT),retirement in a life with no delivery)
+	$(call murphi_trace,data_before_control,link_messages,$(call murphi_earlier,CONTROL_BEFORE_DATA),replay starts before the flit)
+	$(call murphi_trace,no_hold,link_messages,$(call murphi_earlier,POST_REPLAY_HOLD),replay starts before the flit)
+	$(call murphi_trace,pipeline_idle_before_control,link_pipeline,$(call murphi_earlier,CONTROL_BEFORE_DATA),replay starts before the control flit)
+	$(call murphi_trace,pipeline_hold_without_room,link_pipeline,$(call murphi_earlier,HOLD_WAITS_FOR_ROOM) $(call murphi_earlier,REPLAY_ENDS_AT_PCS),transmit buffer overflow)
+	$(call murphi_trace,pipeline_close_with_beat,link_pipeline,$(call murphi_earlier,CLOSE_SEES_VALID) $(call murphi_earlier,DRAIN_CYCLE),tl_tx_ready fell between the two beats)
+
+.DEFAULT_GOAL := $(murphi_default_goal)
