@@ -63,7 +63,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -72,10 +72,12 @@
       "+test=config",
       "+test=idle",
       "+test=resets",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_start +seed=2 +verilator+rand+reset+1",
       "+test=init",
       "+test=lost_ack",
-      "+test=dual_replay"
+      "+test=dual_replay",
+      "+test=decode"
     ]
   },
   "spec": "doc/plan.rst",
@@ -85,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

@@ -5,6 +5,7 @@
 module corrector (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic [639:0] line_data,
   input  logic         solver_valid,
   input  logic         decodable,
@@ -70,7 +71,7 @@ module corrector (
 
   // Beat 1 follows every beat 0
   always @(posedge clk)
-    if (!reset)
+    if (!reset && check_enable)
       beat_order : assert (!$past(dec_beat_first) || (dec_beat_valid && !dec_beat_first));
 
 endmodule

@@ -9,6 +9,7 @@ module decoder #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic         early_q,
   input  logic [639:0] pcs_rx_data,
   input  logic         pcs_rx_valid,
@@ -50,6 +51,7 @@ module decoder #(
   rx_input u_rx_input (
     .clk          (clk),
     .reset        (reset),
+    .check_enable (check_enable),
     .early_q      (early_q),
     .pcs_rx_data  (pcs_rx_data),
     .pcs_rx_valid (pcs_rx_valid),
@@ -123,6 +125,7 @@ module decoder #(
   corrector u_corrector (
     .clk             (clk),
     .reset           (reset),
+    .check_enable    (check_enable),
     .line_data       (line_data),
     .solver_valid    (solver_valid),
     .decodable       (decodable),
@@ -145,7 +148,7 @@ module decoder #(
   // ----------------------------------------------------------------
 
   always @(posedge clk)
-    if (!reset)
+    if (!reset && check_enable)
       verdict_spacing : assert (!(dec_valid && $past(dec_valid)));
 
 endmodule

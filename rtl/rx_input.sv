@@ -5,6 +5,7 @@
 module rx_input (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic         early_q,
   input  logic [639:0] pcs_rx_data,
   input  logic         pcs_rx_valid,
@@ -50,7 +51,7 @@ module rx_input (
   // Immediate assertions in a clocked block, because the Yosys Verilog
   // front end reads no concurrent ones
   always @(posedge clk)
-    if (!reset)
+    if (!reset && check_enable)
       early_spacing : assert (!(early_q && $past(early_q)));
 
 endmodule

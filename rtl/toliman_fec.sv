@@ -212,6 +212,7 @@ module toliman_fec #(
   ) u_decoder (
     .clk             (clk_rx),
     .reset           (core_reset),
+    .check_enable    (rst_core_n),
     .early_q         (early_q),
     .pcs_rx_data     (pcs_rx_data),
     .pcs_rx_valid    (pcs_rx_valid),

@@ -85,6 +85,7 @@ module decoder_tb;
   ) dut (
     .clk             (clk),
     .reset           (reset),
+    .check_enable    (1'b1),
     .early_q         (early_q),
     .pcs_rx_data     (pcs_rx_data),
     .pcs_rx_valid    (pcs_rx_valid),

@@ -32,6 +32,7 @@ module link_gate_ctrl_tb;
   gate_ctrl dut (
     .clk             (clk),
     .reset           (reset),
+    .check_enable    (1'b1),
     .pcs_rx_early    (pcs_rx_early),
     .tl_tx_valid     (tl_tx_valid),
     .wake_request    (wake_request),

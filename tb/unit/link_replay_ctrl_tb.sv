@@ -55,6 +55,7 @@ module link_replay_ctrl_tb;
   replay_ctrl u_ctrl (
     .clk                (clk),
     .reset              (reset),
+    .check_enable       (1'b1),
     .tl_tx_valid        (tl_tx_valid),
     .tl_tx_first        (tl_tx_first),
     .tl_tx_kind         (tl_tx_kind),
@@ -85,6 +86,7 @@ module link_replay_ctrl_tb;
   replay_store u_store (
     .clk            (clk),
     .reset          (reset),
+    .check_enable   (1'b1),
     .tl_tx_data     (tl_tx_data),
     .write_enable   (write_enable),
     .forward_enable (forward_enable),
@@ -102,6 +104,7 @@ module link_replay_ctrl_tb;
   tx_mux u_tx (
     .clk          (clk),
     .reset        (reset),
+    .check_enable (1'b1),
     .send_valid   (send_valid),
     .send_first   (send_first),
     .send_data    (send_data),

@@ -27,6 +27,7 @@ module link_replay_store_tb;
   replay_store dut (
     .clk            (clk),
     .reset          (reset),
+    .check_enable   (1'b1),
     .tl_tx_data     (tl_tx_data),
     .write_enable   (write_enable),
     .forward_enable (forward_enable),

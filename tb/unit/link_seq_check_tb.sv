@@ -50,6 +50,7 @@ module link_seq_check_tb;
   seq_check dut (
     .clk                (clk),
     .reset              (reset),
+    .check_enable       (1'b1),
     .dec_valid          (dec_valid),
     .dec_good_code      (dec_good_code),
     .dec_crc_residue    (dec_crc_residue),

@@ -26,6 +26,7 @@ module link_tx_mux_tb;
   tx_mux dut (
     .clk          (clk),
     .reset        (reset),
+    .check_enable (1'b1),
     .send_valid   (send_valid),
     .send_first   (send_first),
     .send_data    (send_data),
