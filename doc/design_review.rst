@@ -1,0 +1,164 @@
+..
+   ------------------------------------------------------------------
+   design_review.rst    faults found in the plan and their cover
+   ------------------------------------------------------------------
+
+=====================================
+Toliman-FEC design review
+=====================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed before design work, by reviewers who were given only
+the requirements and the plan and worked concrete cases through it. Each
+fault that they could show is listed in the following table with its
+failing case, its severity, the fix taken into the specification and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ten 16.72 um SRAMs, five 15 um channels and two 15 um end strips
+       need 272.2 um in a 270 um core, and 11 um channel rows get no taps.
+     - high
+     - Outer banks flush with the west and east core edges, no strip under
+       14 um beside a macro, channels share the remaining width with at
+       least 14 um of rows inside their halos.
+     - Floorplan check in CI (keep-outs, orientation, channel widths), and
+       the placement check of the sign-off run (taps).
+   * - R2
+     - Reset held 1,000 cycles with ``pcs_rx_early`` low: the rx gate never
+       opens, so gated registers keep power-up values and control outputs
+       stay unknown.
+     - high
+     - The synchronized core reset holds every regional gate open, and the
+       minimum reset length covers the synchronizer, the enable register
+       and two gated edges.
+     - Four-state reset simulation (``make check-reset-x``), and the bench
+       runs resets (a 1,000-cycle reset with every gate closed) and
+       reset_start (random and all-ones start states).
+   * - R3
+     - Quiet link, gates closed, ``tl_tx_ready`` frozen high: the first
+       beat of a control flit or configuration packet is lost.
+     - high
+     - ``tl_tx_ready`` is low while the replay gate is closed, a registered
+       ``tl_tx_valid`` opens the gate, and ready rises one cycle later.
+     - Bench run idle (control flit and configuration packet at idle,
+       ready high in the second cycle after valid), and an RTL assertion
+       that ready is low while the replay gate is closed.
+   * - R4
+     - The kit's SRAM model ORs a write into the old word and loses its
+       output after an idle cycle, so a replay after the window wraps sends
+       a corrupted codeword.
+     - high
+     - The project's own macro model (overwrite, read data valid in the
+       cycle after a read), a read register that captures in that cycle,
+       and stalls absorbed in registers.
+     - Bench run replay, which wraps the window and replays rewritten slots
+       under ``pcs_tx_ready`` stalls, compared bit for bit.
+   * - R5
+     - North outputs registered at the top of the south band drive 84 um
+       over the SRAM row, control outputs come from the die centre, and
+       the north-corner sinks are near the insertion limit.
+     - high
+     - Every north port is registered at the north end of its slice's
+       channel, control outputs in the middle channel, and the clock trunk
+       runs on M6 and M7 at double width.
+     - Port budgets in the sign-off timing check (func mode), and the
+       per-region insertion of the clock report.
+   * - R6
+     - At 48-symbol beats the accumulated syndromes land one stage late,
+       and back-to-back codewords queue, so latency exceeds 12 cycles.
+     - medium
+     - The beat stays at 64 symbols.
+     - Bench runs workload and decode: ``decode_latency_cycles`` over
+       1,024 back-to-back codewords, each flit held to exactly 12 cycles
+       (goal at most 12).
+   * - R7
+     - One end reset alone restarts its numbers at 0 while the far end
+       expects 1,234, so both sides drop and NAK each other's flits for
+       ever.
+     - medium
+     - Link initialization after reset, modelled in Murphi.
+     - The message model, and bench run resets (``rst_core_n`` alone
+       mid-traffic against a far end that keeps its state).
+   * - R8
+     - A delay line that carries both beats for their whole wait was
+       counted at 13,400 flops.
+     - medium
+     - One 640-bit line of 11 stages, and the outline taken from the trial
+       netlist.
+     - Cell and flop counts of the trial synthesis.
+
+2 Findings on the protocol
+==========================
+
+A second reading of the plan and the requirements found the five protocol
+cases below. Each held for the plan as first written, and each is settled
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Idle link, replay gate closed, ``tl_tx_ready`` and ``tl_tx_open``
+       both low: a transmit path that waits for ``tl_tx_open`` before
+       raising valid never wakes the block.
+     - high
+     - ``tl_tx_open`` keeps its true value while the gate is closed, which
+       is high because the window is empty. Only ``tl_tx_ready`` is low.
+     - Bench run idle, with a transaction layer that waits for
+       ``tl_tx_open``.
+   * - P2
+     - Replayed codewords carry the acknowledgment of their first sending,
+       and after a reset of the far end they retire flits that never
+       arrived.
+     - high
+     - Sequenced flits carry acknowledgment kind none. ACK and NAK travel
+       only in control flits, which are never stored.
+     - Every bench run checks the acknowledgment fields of each sequenced
+       codeword on ``pcs_tx``, with a far end that ignores them, and the
+       runs replay and resets exercise replays after resets.
+   * - P3
+     - One lost initialization answer hangs the link, and an answer cannot
+       be told from a request, so it is answered again with a wrong
+       number.
+     - high
+     - Request and answer are separate flit kinds. The request repeats on
+       the retry timer until answered. Answers are taken only while
+       waiting and are never answered.
+     - Message model, and bench run init (lost request, corrupted and lost
+       answers, stale tags within a life and across a reset).
+   * - P4
+     - A lost ACK makes the far end resend a flit already forwarded, the
+       receiver NAKs the duplicate, and the replay repeats for ever.
+     - medium
+     - A flit behind the expected number raises an ACK of the last good
+       one, a gap raises one NAK until the expected flit arrives, and NAK
+       n retires every entry before n.
+     - Message model, bench run lost_ack (duplicates answered by ACK and
+       never forwarded twice), and run errors (corrupted ACK flits).
+   * - P5
+     - Both ends replay full windows with lost ACKs. Low ready also blocks
+       control flits, the timers expire again during the replays, and the
+       link hangs.
+     - high
+     - The retry timer stops during a replay and restarts after it, and
+       after each replay ready stays high until a waiting control flit has
+       gone out.
+     - Pipeline and message models, and bench run dual_replay (both ends
+       replay full windows with ACKs lost both ways).
