@@ -93,3 +93,12 @@ checks-bad:
 	    --work $(BAD_LOGS)/scan --report $(BAD_LOGS)/scan_shift.txt,^FAIL chain,1) \
 	if [ $$status -ne 0 ]; then echo "checks-bad: a check passed or failed for the wrong reason"; fi; \
 	exit $$status
+
+# ------------------------------------------------------------------
+# Bench in the four-state simulator
+# ------------------------------------------------------------------
+
+.PHONY: bench-sim
+
+bench-sim:
+	tools/bench_sim.sh
