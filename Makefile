@@ -50,7 +50,7 @@ help:
 .PHONY: test ci-function ci-early
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_FUNCTION    ?= lock,design,bench
+CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 test:
 	scripts/ci_steps.sh

@@ -74,7 +74,9 @@ missing beat are given in the specification, section 3.2.
 Only good, in-order sequenced flits appear on ``tl_rx``. Beat 0, with
 ``tl_rx_first`` high, leaves 12 cycles after the cycle in which beat 1 was
 on ``pcs_rx_data``, and beat 1 follows in the next cycle. The data is the
-corrected codeword, parity included. There is no flow control. After a
+corrected codeword, parity included. There is no flow control.
+``tl_rx_data`` holds its last beat while ``tl_rx_valid`` is low, so the
+bus does not toggle between flits. After a
 reset of clk_core's domain, ``tl_rx`` can deliver again up to
 ``window_limit`` flits that it delivered before the reset and that were
 not yet acknowledged (specification, section 4.4).

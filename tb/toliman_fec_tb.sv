@@ -612,8 +612,17 @@ module toliman_fec_tb;
   // tl_rx monitor
   // ==================================================================
 
+  logic [639:0] rx_data_last;
+  bit           rx_data_seen;
+
   function automatic void monitor_tl_rx();
     forward_t head;
+
+    // The data bus holds its last beat between flits
+    if (rx_data_seen && tl_rx_valid === 1'b0 && !rx_second && tl_rx_data !== rx_data_last)
+      fail("tl_rx_data changed while tl_rx_valid was low");
+    rx_data_last = tl_rx_data;
+    rx_data_seen = 1;
 
     if (rx_second) begin
       rx_second = 0;
@@ -1407,7 +1416,8 @@ module toliman_fec_tb;
     if (core_live()) begin
       monitor_tl_rx();
       monitor_tl_ack();
-    end
+    end else
+      rx_data_seen = 0;
     check_tx_status();
     check_ready_liveness();
     pcs_step();
