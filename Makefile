@@ -60,3 +60,15 @@ ci-function:
 
 ci-early: $(BUILD)/pnr/6_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+# Rebuilds every stage that a committed input changed, runs the whole
+# sign-off and then the project's own checks.
+.PHONY: signoff
+
+signoff: synth place final gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP); \
+	status=$$?; $(MAKE) checks || status=1; exit $$status
