@@ -101,5 +101,6 @@ close $table
 puts [exec cat $reports/place.txt]
 puts [exec cat $reports/place_worst.txt]
 
-write_db  $build/6_place.odb
-write_def $build/6_place.def
+write_db      $build/6_place.odb
+write_def     $build/6_place.def
+write_verilog $build/6_place.v

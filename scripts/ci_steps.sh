@@ -32,7 +32,7 @@ step function          make ci-function
 step place             make place
 step landing_checks    make landing-checks
 step landing_bad       make landing-checks-bad
-step equivalence       make equivalence EQ_NETLIST=build/pnr/4_global_place.v
+step equivalence       make equivalence EQ_NETLIST=build/pnr/6_place.v
 step early             make ci-early
 step floorplan         make check-floorplan
 step floorplan_bad     make check-floorplan-bad
