@@ -15,7 +15,7 @@ PNR_ENV      = THREADS=$(THREADS) PNR_BUILD=$(PNR) PNR_SDC=$(PNR_SDC) FLOW_HOME=
 
 .PHONY: place $(filter-out place,$(PNR_STAGES)) picture check-floorplan check-floorplan-bad
 
-place: $(PNR)/6_place.odb $(PNR)/6_place.def $(PNR)/scan_chains.txt
+place: $(PNR)/6_place.odb $(PNR)/6_place.def $(PNR)/6_place.v $(PNR)/scan_chains.txt
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
 scan_swap: $(PNR)/3_scan_swap.odb
@@ -90,7 +90,7 @@ $(PNR)/scan_chains.txt: $(PNR)/5_scan_stitch.odb
 $(PNR)/6_place.odb: $(PNR)/5_scan_stitch.odb $(STAMP)/pnr_sdc.sha $(STAMP)/pnr_place.sha
 	$(call pnr_stage,place,PNR_INPUT=$<)
 
-$(PNR)/6_place.def: $(PNR)/6_place.odb
+$(PNR)/6_place.def $(PNR)/6_place.v: $(PNR)/6_place.odb
 
 # ------------------------------------------------------------------
 # Picture
