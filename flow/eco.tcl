@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------
+# eco.tcl    repair of the routed block on extracted wires
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_session.tcl]
+read_mode func
+read_mode shift
+
+set rules $platform/rcx_patterns.rules
+set setup_margin_eco 0
+set hold_margin_eco  10
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Extracted parasitics go to the timer through a SPEF file, one set
+# for both corners, as the kit has one set of rules.
+proc extract {name} {
+    extract_parasitics -ext_model_file $::rules
+    write_spef $::build/$name.spef
+    read_spef $::build/$name.spef
+}
+
+# Scenes short of the margins, and pins over a limit
+proc misses {} {
+    set count 0
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        if {[worst_slack -max -scene $name] < $::setup_margin_eco || [worst_slack -min -scene $name] < $::hold_margin_eco} {
+            incr count
+        }
+    }
+    return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# ------------------------------------------------------------------
+# Timing of the routed block
+# ------------------------------------------------------------------
+
+extract 9_route
+report_stage eco_before
+
+# ------------------------------------------------------------------
+# Repair round
+# ------------------------------------------------------------------
+
+# Cells that stand are locked around legalization, so that only new
+# and resized cells move. Nets of the cells that changed lose their
+# wires and are routed again.
+set rounds 0
+while {[misses] > 0 && $rounds < 2} {
+    incr rounds
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_design -case_ports
+    repair_timing -setup -setup_margin $setup_margin_eco
+    hold_repair $hold_margin_eco
+    buffer_bare_ports
+
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    connect_supplies
+
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    puts "ECO round $rounds: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
+
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -output_drc           $build/reports/eco_drc.rpt \
+        -verbose              1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "$violations router violations after ECO round $rounds, see $build/reports/eco_drc.rpt"
+    }
+    extract 10_eco
+}
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+if {$antennas > 0} {
+    error "$antennas antenna violations after the ECO, see $build/reports/eco_antennas.rpt"
+}
+
+report_stage eco
+set file [open $build/reports/eco.txt a]
+puts $file [format "%-28s %8d" "ECO rounds" $rounds]
+puts $file [format "%-28s %8d" "scenes or limits missed" [misses]]
+puts $file [format "%-28s %8d" "antenna violations" $antennas]
+close $file
+report_clock_regions $build/reports/eco_clock.txt
+
+write_db $build/10_eco.odb
