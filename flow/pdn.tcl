@@ -41,7 +41,7 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_stack -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_mesh
 
 # ------------------------------------------------------------------

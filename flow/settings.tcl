@@ -67,6 +67,7 @@ set mesh_offset      2.1
 
 # The default via arrays break the cut spacing of V6 and V8.
 set cut_pitch_stack  0.078
+set stack_rows       4
 set cut_pitch_mesh   0.114
 
 # ------------------------------------------------------------------
