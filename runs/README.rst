@@ -1,0 +1,39 @@
+..
+   ------------------------------------------------------------------
+   README.rst    table of the flow runs of toliman_fec
+   ------------------------------------------------------------------
+
+=====================================
+Toliman-FEC flow runs
+=====================================
+
+1 Runs
+======
+
+Every flow run that decided something has a record in this folder. The
+following table gives the stage each reached and its main figures. Setup
+is the worst slack of func mode at SS, hold the worst of func mode at FF
+(ideal clocks before the clock tree), both in ps. Overflow counts
+global-route edges over capacity and DRC the markers of the router's own
+check, or of the sign-off deck where it says so. Area is the standard-cell
+and SRAM area in um2. A dash marks a figure that the run did not produce.
+
+=========================  ==============  =======  =====  ======  ========  ===========  ========
+Record                     Stage reached   Setup    TNS    Hold    Overflow  DRC          Area
+=========================  ==============  =======  =====  ======  ========  ===========  ========
+synth_trial                synthesis       +14.9    0      -       -         -            22,058
+place_01_outline_grid      power grid      -        -      -       -         -            23,434
+place_02_north_registers   placement       +69.4    0      -8.8    -         -            -
+place_03_ports_by_name     placement       +59.3    0      -11.2   0 (probe) -            23,988
+route_01_clock_tree        clock tree      +18.5    0      +3.1    -         -            -
+route_03_global_route      global route    +35.0    0      +8.7    394 to 0  -            -
+route_02_hold_and_ports    final (ECO)     +47.6    0      +10.1   0         0 (router)   -
+signoff_01                 sign-off run    @S1@
+=========================  ==============  =======  =====  ======  ========  ===========  ========
+
+The records ``route_02`` and ``route_03`` describe one sequence of runs,
+the hold and port repair after the clock tree and the global route that
+follows it. The first sign-off deck on the routed block of
+``route_02`` found 194 markers of M6.W.2 and 44 of V7.M7.EN.1, all on the
+pads of the M5 to M8 via stacks of the power grid. The grid now bounds
+the rows of those stacks, and ``signoff_01`` is the first whole run.
