@@ -114,3 +114,17 @@ $(VIEWS)/$(TOP).gds: $(PNR)/11_final.gds
 $(VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ------------------------------------------------------------------
+# Picture of the routed block
+# ------------------------------------------------------------------
+
+.PHONY: picture-routed
+
+picture-routed: doc/layout_routed.png
+
+doc/layout_routed.png: $(PNR)/11_final.def flow/picture.tcl flow/settings.tcl
+	@echo "layout: routed picture"
+	@env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PNR_DEF=$< PNR_PICTURE=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR)/logs/picture_routed.log 2>&1 \
+	    || { tail -n 30 $(PNR)/logs/picture_routed.log; exit 1; }
