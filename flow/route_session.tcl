@@ -149,7 +149,7 @@ proc bare_ports {} {
         if {[$bterm getName] in {clk_core clk_aon} && [llength $loads] == 1} continue
         set plain 1
         foreach iterm $loads {
-            if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
+            if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[[$iterm getInst] getMaster] getName]]} { set plain 0 }
         }
         if {!$plain} { lappend bare $bterm }
     }

@@ -517,7 +517,7 @@ def trace_back(design, masters, driver_of, net):
         if inst == "PIN":
             return driver
         master = design["components"][inst]["master"]
-        if not re.match(r"(BUF|INV|HB)", master):
+        if not re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master):
             return driver
         inputs = [(inst, name) for name, direction in masters[master]["pins"].items() if direction == "INPUT"]
         net = design["pin_net"].get(inputs[0]) if len(inputs) == 1 else None
