@@ -168,7 +168,9 @@ proc connect_scan_out {chain last_flop} {
     }
 
     set gate [odb::dbInst_create $::block [[ord::get_db] findMaster $::scan_out_gate] "scan_out_gate_$chain"]
-    set gate_net [odb::dbNet_create $::block "scan_out_gate_$chain"]
+    # The net must not share the gate's name, or netlist readers refuse
+    # the written Verilog.
+    set gate_net [odb::dbNet_create $::block "scan_out_gated_$chain"]
     [$gate findITerm A] connect [output_net $last_flop]
     [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
     [$gate findITerm Y] connect $gate_net
