@@ -128,3 +128,4 @@ doc/layout_routed.png: $(PNR)/11_final.def flow/picture.tcl flow/settings.tcl
 	@env QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PNR_DEF=$< PNR_PICTURE=$@ \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR)/logs/picture_routed.log 2>&1 \
 	    || { tail -n 30 $(PNR)/logs/picture_routed.log; exit 1; }
+	@convert $@ -colors 64 $@
