@@ -28,7 +28,8 @@ place_03_ports_by_name     placement       +59.3    0      -11.2   0 (probe) -  
 route_01_clock_tree        clock tree      +18.5    0      +3.1    -         -            -
 route_03_global_route      global route    +35.0    0      +8.7    394 to 0  -            -
 route_02_hold_and_ports    final (ECO)     +47.6    0      +10.1   0         0 (router)   -
-signoff_01                 sign-off run    @S1@
+signoff_01                 sign-off run    +65.9    0      +6.9    0         0            24,420
+signoff_02                 sign-off run    +65.9    0      +6.9    0         0            24,420
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -37,3 +38,5 @@ follows it. The first sign-off deck on the routed block of
 ``route_02`` found 194 markers of M6.W.2 and 44 of V7.M7.EN.1, all on the
 pads of the M5 to M8 via stacks of the power grid. The grid now bounds
 the rows of those stacks, and ``signoff_01`` is the first whole run.
+``signoff_02`` follows the renamed scan output nets and leaves the
+scan_en slew and the IR drop as its only misses.
