@@ -88,6 +88,15 @@ the supply, counting 6 mW in each SRAM, is taken by the block alone, since
 it has no lower level. A chip that adds its own drop above M9 must take
 it from that budget.
 
+The block assumes that the first VDD bump sits 12.5 um in from the
+south-west corner of the die, and that each bump lands on a square pad
+of at least 16 um that joins every M9 strap of its rail beneath it. The
+M9 straps of each rail are 1.6 um wide and 5.4 um apart, so every pad
+meets at least two of them wherever the grid falls. The sign-off
+configuration feeds each pad as a column of points along each such
+strap over the pad's length; ``scripts/bump_sources.py`` writes those
+points from the final layout and checks them against the configuration.
+
 7 Physical
 ==========
 
