@@ -27,9 +27,9 @@ SCAN_CHAINS  ?= $(CHECKS_PNR)/scan_chains.txt
 
 CHECKS_ENV := FLOW_HOME=$(FLOW_HOME) CHECKS_BUILD=$(CHECKS)
 
-.PHONY: checks checks-bad check-gated check-vt clock-report check-reset-x check-scan
+.PHONY: checks checks-bad check-gated check-vt clock-report check-reset-x check-scan check-bumps
 
-checks: check-gated check-vt clock-report check-reset-x check-scan
+checks: check-bumps check-gated check-vt clock-report check-reset-x check-scan
 
 # ------------------------------------------------------------------
 # Checks
@@ -38,6 +38,11 @@ checks: check-gated check-vt clock-report check-reset-x check-scan
 check-gated:
 	$(CHECKS_ENV) $(PYTHON) scripts/gated_share.py --netlist $(CHECK_SYNTH) --stage synth
 	$(CHECKS_ENV) $(PYTHON) scripts/gated_share.py --netlist $(CHECK_LAYOUT) --stage layout
+
+# The sign-off configuration's supply feed points follow the M9 straps
+# of the final layout under the bump pads of the integration notes.
+check-bumps:
+	$(PYTHON) scripts/bump_sources.py $(CHECK_FINAL) --check $(CHECK_CONFIG)
 
 check-vt:
 	$(CHECKS_ENV) $(PYTHON) scripts/vt_share.py --netlist $(VT_NETLIST)
@@ -91,6 +96,8 @@ checks-bad:
 	$(call bad_case,scan_shift,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py \
 	    --netlist $(BAD)/scan/netlist.v --chains $(BAD)/scan/scan_chains.txt \
 	    --work $(BAD_LOGS)/scan --report $(BAD_LOGS)/scan_shift.txt,^FAIL chain,1) \
+	$(call bad_case,bump_sources,$(PYTHON) scripts/bump_sources.py \
+	    $(BAD)/bumps/final.def --check $(BAD)/bumps/stale.toml,^FAIL bump_sources,2) \
 	if [ $$status -ne 0 ]; then echo "checks-bad: a check passed or failed for the wrong reason"; fi; \
 	exit $$status
 
