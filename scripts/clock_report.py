@@ -193,14 +193,21 @@ def standard_cell_power(path):
     figures.update(data.get("checks", {}).get("power", {}).get("figures", {}))
     if "power_mw" not in figures or "macro_power_mw" not in figures:
         raise gn.InputError(f"{path}: no power_mw or macro_power_mw")
-    return float(figures["power_mw"]) - float(figures["macro_power_mw"]), float(figures["power_mw"])
+    # A sign-off report gives each figure as an object with its value.
+    total, macro = (figures[key]["value"] if isinstance(figures[key], dict) else figures[key]
+                    for key in ("power_mw", "macro_power_mw"))
+    return float(total) - float(macro), float(total)
 
 
 # An including file cannot set a key twice, so the idle configuration is
 # a copy of the project's with only the workload changed.
 def idle_config(args, path):
     text = Path(args.config).read_text()
-    changed, count = re.subn(r'(?m)^workload\s*=\s*".*"$', f'workload = "{args.idle_workload}"', text)
+    # The window starts where the idle run's traffic has drained and ends
+    # 3000 cycles after the regional gates closed; the run prints both.
+    changed, count = re.subn(r'(?m)^workload\s*=\s*".*"$',
+                             f'workload = "{args.idle_workload}"\n'
+                             f'from_ns = "{args.idle_from}"\nto_ns = "{args.idle_to}"', text)
     if count != 1:
         raise gn.InputError(f"{args.config}: expected one workload line, found {count}")
     path.write_text(changed)
@@ -255,6 +262,8 @@ def main():
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--config", default="signoff/toliman_fec.toml")
     parser.add_argument("--idle-workload", default="test=idle")
+    parser.add_argument("--idle-from", default="idle_start_ns", help="FIGURE of the idle run where the window opens")
+    parser.add_argument("--idle-to", default="idle_end_ns", help="FIGURE of the idle run where the window closes")
     parser.add_argument("--routed-def", help="final layout, by default the configuration's")
     parser.add_argument("--power-reports", nargs=2, metavar=("WORKLOAD_JSON", "IDLE_JSON"),
                         help="read these signoff reports instead of running the power check")

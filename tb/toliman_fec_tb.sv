@@ -2175,8 +2175,12 @@ module toliman_fec_tb;
     traffic(1);
     wait_cycles(500);
     drain();
+    // The idle window of the idle ratio: from the end of traffic, over
+    // the idle timer and 3000 cycles with the regional gates closed.
+    $display("FIGURE idle_start_ns %.3f", $realtime);
     wait_idle();
     wait_cycles(3000);
+    $display("FIGURE idle_end_ns %.3f", $realtime);
 
     // a single control flit, then a configuration packet, at idle
     send_control_none();
