@@ -9,6 +9,7 @@ read_mode shift
 set rules $platform/rcx_patterns.rules
 set setup_margin_eco 0
 set hold_margin_eco  10
+set slew_margin_eco  10
 lassign [split $signal_layers -] bottom_layer top_layer
 
 # Extracted parasitics go to the timer through a SPEF file, one set
@@ -17,6 +18,21 @@ proc extract {name} {
     extract_parasitics -ext_model_file $::rules
     write_spef $::build/$name.spef
     read_spef $::build/$name.spef
+}
+
+# Both modes hold scan_en constant, so the timer gives no slew on its
+# tree, which global placement built from estimates. Sign-off run 2
+# found 27 of its pins over the slew limit at SS, and the next layout
+# 39, at up to 371 ps. Its limits are therefore counted and repaired with
+# func mode's case analysis on scan_en lifted for the while.
+proc with_scan_en_free {body} {
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+    set status [catch {uplevel 1 $body} result]
+    set_mode func
+    set_case_analysis 0 [get_ports scan_en]
+    if {$status} { error $result }
+    return $result
 }
 
 # Scenes short of the margins, and pins over a limit
@@ -28,7 +44,10 @@ proc misses {} {
             incr count
         }
     }
-    return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set limits [with_scan_en_free {
+        expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+    }]
+    return [expr {$count + $limits}]
 }
 
 # ------------------------------------------------------------------
@@ -54,7 +73,7 @@ while {[misses] > 0 && $rounds < 2} {
     }
 
     global_route -start_incremental
-    repair_design -case_ports
+    with_scan_en_free { repair_design -case_ports -slew_margin $::slew_margin_eco }
     repair_timing -setup -setup_margin $setup_margin_eco
     hold_repair $hold_margin_eco
     buffer_bare_ports

@@ -30,6 +30,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # M8 straps sit in the gaps between the M6 pairs, so that the stacked
 # vias from M5 up to M8 never land on an M6 strap of the other net.
+# M8 and M9 have the pitch of M5 and M6, so that each bump's pad meets
+# at least two M9 straps of its net.
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

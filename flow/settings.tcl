@@ -60,9 +60,13 @@ set m6_pitch         5.4
 set m6_offset        0.513
 
 # Straps over 1 um wide need 1 um of spacing on long parallel runs.
+# A pair of M8 straps fills every gap between the M6 pairs, so that
+# each M5 strap of a net meets an M8 strap of it every 5.4 um. The
+# layout of sign-off run 2 had them 21.6 um apart, and fed on the whole
+# of every M9 strap it still dropped 18.6 mV below M9 (runs/ir_01).
 set mesh_width       1.6
 set mesh_spacing     1.0
-set mesh_pitch       21.6
+set mesh_pitch       5.4
 set mesh_offset      2.1
 
 # The default via arrays break the cut spacing of V6 and V8.
