@@ -30,6 +30,9 @@ route_03_global_route      global route    +35.0    0      +8.7    394 to 0  -  
 route_02_hold_and_ports    final (ECO)     +47.6    0      +10.1   0         0 (router)   -
 signoff_01                 sign-off run    +65.9    0      +6.9    0         0            24,420
 signoff_02                 sign-off run    +65.9    0      +6.9    0         0            24,420
+ir_01_grid                 final (ECO)     +58.7    0      +10.8   0         0 (router)   24,576
+route_04_scan_en_eco       final (ECO)     +28.1    0      +10.1   0         0 (router)   24,579
+signoff_03                 sign-off run    +27.5    0      +3.3    0         0            24,579
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -39,4 +42,9 @@ follows it. The first sign-off deck on the routed block of
 pads of the M5 to M8 via stacks of the power grid. The grid now bounds
 the rows of those stacks, and ``signoff_01`` is the first whole run.
 ``signoff_02`` follows the renamed scan output nets and leaves the
-scan_en slew and the IR drop as its only misses.
+scan_en slew and the IR drop as its only misses. ``ir_01_grid`` gives
+the top mesh the pitch of M5 and M6 and feeds each bump under its pad,
+and ``route_04_scan_en_eco`` repairs the scan_en tree in the ECO; the
+figures of both are the flow's, and their records give sign-off's on
+the same layouts. The area column of these two rows and of ``signoff_03`` is the flow's
+design area. ``signoff_03`` is the first whole run that passes.
