@@ -87,3 +87,10 @@ min    = 354.0
 [[goal]]
 figure = "bench_decode_latency_cycles"
 max    = 12
+
+# Outline frozen with the RTL: die 276.48 x 172.80 um (1.6:1), core at
+# 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 47700.0
+max    = 47850.0
