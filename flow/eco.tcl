@@ -6,19 +6,20 @@ source [file join [file dirname [info script]] route_session.tcl]
 read_mode func
 read_mode shift
 
-set rules $platform/rcx_patterns.rules
+# The ECO runs twice. The first pass holds FF alone, the second SS and
+# FF. With both corners loaded the port budgets count from the one
+# register whose arrival lies nearest the mean at both corners, which at
+# FF was 12 ps later than the FF mean that sign-off takes, so input hold
+# at FF read 5.6 ps at sign-off against 11.1 in the flow. The first pass
+# sees the FF reference pin that sign-off sees. The second repairs the
+# slew at SS of what the first added, which FF alone does not show.
+set eco_name [expr {[info exists ::env(PNR_ECO_NAME)] ? $::env(PNR_ECO_NAME) : "10_eco"}]
+set stage    [string range $eco_name 3 end]
+
 set setup_margin_eco 0
 set hold_margin_eco  10
 set slew_margin_eco  10
 lassign [split $signal_layers -] bottom_layer top_layer
-
-# Extracted parasitics go to the timer through a SPEF file, one set
-# for both corners, as the kit has one set of rules.
-proc extract {name} {
-    extract_parasitics -ext_model_file $::rules
-    write_spef $::build/$name.spef
-    read_spef $::build/$name.spef
-}
 
 # Both modes hold scan_en constant, so the timer gives no slew on its
 # tree, which global placement built from estimates. Sign-off run 2
@@ -54,8 +55,8 @@ proc misses {} {
 # Timing of the routed block
 # ------------------------------------------------------------------
 
-extract 9_route
-report_stage eco_before
+extract [file rootname [file tail $::env(PNR_INPUT)]]
+report_stage ${stage}_before
 
 # ------------------------------------------------------------------
 # Repair round
@@ -113,30 +114,78 @@ while {[misses] > 0 && $rounds < 2} {
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer    $top_layer \
-        -output_drc           $build/reports/eco_drc.rpt \
+        -output_drc           $build/reports/${stage}_drc.rpt \
         -verbose              1
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
-        error "$violations router violations after ECO round $rounds, see $build/reports/eco_drc.rpt"
+        error "$violations router violations after ECO round $rounds, see $build/reports/${stage}_drc.rpt"
     }
-    extract 10_eco
+    extract $eco_name
+}
+
+# ------------------------------------------------------------------
+# Wiring faults
+# ------------------------------------------------------------------
+
+# The router can leave a ring in a net that it routed again (one on M2
+# in the first layout with coalesced acknowledgments). The nets that
+# check_wiring names lose their wires and are routed once more.
+proc wiring_faults {} {
+    sta::redirect_string_begin
+    check_wiring -verbose
+    set text [sta::redirect_string_end]
+    set names {}
+    foreach line [split $text \n] {
+        if {[regexp {^[A-Z][a-z]+ (\S+) M\d+ } $line -> name]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+set faulty [wiring_faults]
+if {[llength $faulty] > 0} {
+    puts "wiring faults on [llength $faulty] nets, routed again: $faulty"
+    global_route -start_incremental
+    foreach name $faulty {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "check_wiring names $name, which is not a net"
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer $bottom_layer \
+        -top_routing_layer    $top_layer \
+        -output_drc           $build/reports/${stage}_drc.rpt \
+        -verbose              1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "$violations router violations after the wiring repair, see $build/reports/${stage}_drc.rpt"
+    }
+    set faulty [wiring_faults]
+    if {[llength $faulty] > 0} {
+        error "wiring faults remain on $faulty"
+    }
+    extract $eco_name
 }
 
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
 
-set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+set antennas [check_antennas -report_file $build/reports/${stage}_antennas.rpt]
 if {$antennas > 0} {
-    error "$antennas antenna violations after the ECO, see $build/reports/eco_antennas.rpt"
+    error "$antennas antenna violations after the ECO, see $build/reports/${stage}_antennas.rpt"
 }
 
-report_stage eco
-set file [open $build/reports/eco.txt a]
+report_stage $stage
+set file [open $build/reports/$stage.txt a]
 puts $file [format "%-28s %8d" "ECO rounds" $rounds]
 puts $file [format "%-28s %8d" "scenes or limits missed" [misses]]
 puts $file [format "%-28s %8d" "antenna violations" $antennas]
 close $file
-report_clock_regions $build/reports/eco_clock.txt
+report_clock_regions $build/reports/${stage}_clock.txt
 
-write_db $build/10_eco.odb
+write_db $build/$eco_name.odb

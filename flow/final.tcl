@@ -45,15 +45,11 @@ if {$markers > 0 || $antennas > 0 || $faults > 0} {
 # Final database
 # ------------------------------------------------------------------
 
-# The database and DEF are written ahead of extraction, which drops
-# the router's patches.
 write_db      $build/11_final.odb
 write_def     $build/11_final.def
 write_verilog -remove_cells [concat $fillers $tap_master] $build/11_final.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/11_final.spef
-read_spef  $build/11_final.spef
+extract 11_final
 
 # ------------------------------------------------------------------
 # Reports

@@ -62,9 +62,18 @@ set core_height [expr {$rows * $row_height}]
 set core_width  [expr {max($width_min, ($cell_area + $sram_area) / $utilization / $core_height)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 
+# The outline was frozen with the RTL. Later netlists keep it, and the
+# starting utilization moves with their cell area instead.
+if {$sites != $frozen_sites || $rows != $frozen_rows} {
+    puts "Netlist asks for $sites sites by $rows rows, outline kept at $frozen_sites by $frozen_rows"
+}
+set sites       $frozen_sites
+set rows        $frozen_rows
+set core_height [expr {$rows * $row_height}]
+
 # The die keeps the outline's aspect ratio exactly. Rows fix the core
 # height in steps of eight, so the east and west margins take up the
-# difference, which leaves the core at its utilization.
+# difference.
 set die_height  [expr {$rows * $row_height + 2 * $core_margin}]
 set side_margin [expr {($aspect_ratio * $die_height - $sites * $site_width) / 2.0}]
 set side_margin [expr {max($core_margin, round($side_margin * $dbu) / double($dbu))}]

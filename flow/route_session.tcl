@@ -2,7 +2,8 @@
 # route_session.tcl    libraries, modes and corners after placement
 # ------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
 
 set_thread_count $::env(THREADS)
 set build $::env(PNR_BUILD)
@@ -77,6 +78,7 @@ proc read_mode {mode {sdc ""}} {
     set_mode $mode
     foreach corner $::corners {
         define_scene ${mode}_$corner -mode $mode -liberty $::corner_libs($corner)
+        lappend ::scene_names ${mode}_$corner
     }
     if {$sdc eq ""} {
         set sdc [dict get $::sdc_files $mode]
@@ -297,4 +299,23 @@ proc report_clock_regions {file_name} {
     close $file
     puts [exec cat $file_name]
     return $summary
+}
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# The router's own extraction gives every via a resistance of zero, and
+# the flow then read 10.1 ps of hold at FF where sign-off read 3.3 on
+# the same layout. The parasitics are therefore extracted from the DEF
+# by flow/extract.tcl in OpenROAD, with the cuts' resistance, and read
+# for every scene by name, so that no scene is left on estimates.
+proc extract {name} {
+    write_def $::build/$name.def
+    exec env EXTRACT_DEF=$::build/$name.def EXTRACT_SPEF=$::build/$name.spef \
+        $::env(OPENROAD) -no_init -exit $::flow_dir/extract.tcl \
+        > $::build/logs/extract_$name.log 2>@1
+    foreach scene $::scene_names {
+        read_spef -corner $scene $::build/$name.spef
+    }
 }

@@ -29,6 +29,10 @@ set halo             2.0
 set strip_min        14.0
 set sram_pairs       5
 
+# Core frozen at 267.462 x 168.480 um with the RTL
+set frozen_sites     4953
+set frozen_rows      624
+
 # SRAM instances are told apart by the numbers after these words.
 set slice_pattern    {slice\D*(\d+)}
 set bank_pattern     {bank\D*(\d+)}
