@@ -12,7 +12,7 @@ VIEWS          := $(PNR)/views
 ROUTE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 ROUTE_ENV = THREADS=$(THREADS) PNR_BUILD=$(PNR) PNR_SDC=$(PNR_SDC) \
-            PNR_SDC_SHIFT=$(PNR_SDC_SHIFT) FLOW_HOME=$(FLOW_HOME)
+            PNR_SDC_SHIFT=$(PNR_SDC_SHIFT) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD)
 
 ROUTE_FINAL := $(PNR)/11_final.odb $(PNR)/11_final.def $(PNR)/11_final.v $(PNR)/11_final.spef
 ROUTE_VIEWS := $(VIEWS)/$(TOP).lef \
@@ -25,7 +25,7 @@ ROUTE_VIEWS := $(VIEWS)/$(TOP).lef \
 cts:          $(PNR)/7_cts.odb
 global_route: $(PNR)/8_grt.odb
 route:        $(PNR)/9_route.odb
-eco:          $(PNR)/10_eco.odb
+eco:          $(PNR)/10_eco_fast.odb $(PNR)/10_eco.odb
 final:        $(ROUTE_FINAL)
 gds:          $(PNR)/11_final.gds
 views:        $(ROUTE_VIEWS)
@@ -40,7 +40,7 @@ $(STAMP)/route_sdc.sha: FORCE
 	@scripts/content_stamp.sh $@ $(PNR_SDC) $(PNR_SDC_SHIFT)
 
 $(STAMP)/route_%.sha: FORCE
-	@scripts/content_stamp.sh $@ flow/$*.tcl flow/route_session.tcl flow/settings.tcl
+	@scripts/content_stamp.sh $@ flow/$*.tcl flow/route_session.tcl flow/settings.tcl flow/extract.tcl
 
 $(STAMP)/route_gds.sha: FORCE
 	@scripts/content_stamp.sh $@ flow/gds.py
@@ -67,7 +67,10 @@ $(PNR)/8_grt.odb: $(PNR)/7_cts.odb $(STAMP)/route_sdc.sha $(STAMP)/route_global_
 $(PNR)/9_route.odb: $(PNR)/8_grt.odb $(STAMP)/route_sdc.sha $(STAMP)/route_route.sha
 	$(call route_stage,route,route,$<)
 
-$(PNR)/10_eco.odb: $(PNR)/9_route.odb $(STAMP)/route_sdc.sha $(STAMP)/route_eco.sha
+$(PNR)/10_eco_fast.odb: $(PNR)/9_route.odb $(STAMP)/route_sdc.sha $(STAMP)/route_eco.sha
+	$(call route_stage,eco,eco_fast,$<,PNR_CORNERS=ff PNR_ECO_NAME=10_eco_fast)
+
+$(PNR)/10_eco.odb: $(PNR)/10_eco_fast.odb $(STAMP)/route_sdc.sha $(STAMP)/route_eco.sha
 	$(call route_stage,eco,eco,$<)
 
 $(ROUTE_FINAL) &: $(PNR)/10_eco.odb $(STAMP)/route_sdc.sha $(STAMP)/route_final.sha
