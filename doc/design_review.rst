@@ -162,3 +162,143 @@ in the specification.
        gone out.
      - Pipeline and message models, and bench run dual_replay (both ends
        replay full windows with ACKs lost both ways).
+
+3 Findings on the signed-off block
+==================================
+
+The block of sign-off run 3 was read as a hand-off would be: the
+specification, interface, integration notes, constraints, flow scripts,
+run records, the routed picture and the worst paths. Each fault found is
+listed in the following table. The RTL changes that they called for
+carry their id.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Both ends send data at the link rate. Every in-order flit raises
+       its own ACK, which must go out before the next sequenced codeword,
+       so at most half of the codewords carry data.
+     - high
+     - ACKs are coalesced: one ACK after 16 in-order flits, or 64 cycles
+       after the oldest one not yet covered (specification, section 4.6).
+     - Message and pipeline models, bench run workload
+       (``FIGURE data_share_pct``, fails below 90), and every run's
+       acknowledgment predictor.
+   * - H2
+     - One end resets both domains while the far end's answer to its
+       first request is in flight. The tags restart at 0, and the old
+       answer ends the new wait.
+     - high
+     - A reset of both domains lasts at least 2,048 cycles, longer than
+       the longest answer time, and is then allowed at any time
+       (specification, sections 4.4 and 6.4). No RTL change.
+     - Message model (reset of both domains while the far end runs),
+       bench run resets (the held answer arrives 16 cycles before the
+       end of a 2,051-cycle reset of both domains).
+   * - H3
+     - The interface gives the outcome of two transaction-layer faults,
+       but the RTL asserts on both, so no run shows the outcome. Once
+       shown, a beat 1 offered with ``tl_tx_first`` high and kind 2
+       also loaded the configuration registers.
+     - medium
+     - The configuration load follows the transfer framing of
+       replay_ctrl, so only a beat 0 loads.
+     - Bench run config (28 faulty transfers, assertions turned off
+       around them by ``$assertoff``, as tb/README.rst states).
+   * - H4
+     - The flow read +10.1 ps of hold at FF where sign-off read +3.3 ps.
+     - medium
+     - Extraction with the cuts' resistance, and an ECO pass with FF
+       alone, which sees sign-off's port reference register.
+     - runs/route_05 (flow +10.0 ps, sign-off +9.4 ps).
+   * - H5
+     - Sign-off's ``clock_skew_ns`` of 126.5 ps was not traced.
+     - medium
+     - Traced to clk_scan in shift mode between the clk_aon and clk_core
+       trees. The clock report gives the skew of each clock.
+     - runs/clock_01.
+   * - H6
+     - Figures that rest on the typical-only SRAM view and the assumed
+       SRAM power are not marked, and the README does not name the commit
+       of its figures.
+     - medium
+     - Marked as estimates in the README and the plan, which name the
+       commit.
+     - README section Status.
+   * - H7
+     - Two mutants survive (a term of replay_ctrl's busy, and the reset of
+       the framing slot registers).
+     - low
+     - The first is caught by a late beat 1 at idle. The second is
+       equivalent under resets of three cycles or more, proved by
+       scripts/prove_mutant.sh.
+     - Bench run idle, ``make prove-mutant``.
+   * - H8
+     - The worst setup path at SS runs from ``tl_tx_data[44]`` on the
+       north edge to the configuration registers near the clock root.
+     - low
+     - The configuration fields are taken from the tl_tx input register
+       one cycle later (specification, section 5).
+     - runs/route_06 (the class no longer appears among the worst
+       paths).
+
+4 Findings on acknowledgment coalescing
+=======================================
+
+The changed sections of the specification (4.1, 4.3, 4.4, 4.6, 5, 6.2,
+6.4 and the interface) were reviewed in the same way as the plan, with
+only the requirements and the changed text. The findings are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A request taken from ``tl_ack`` by the transaction layer but not
+       yet sent when both resets fall is sent after the reset, so its
+       answer can end the new wait.
+     - medium
+     - The transaction layer drops every flit taken from ``tl_ack`` and
+       not yet sent when ``rst_core_n`` falls (interface, section 6).
+     - The bench's transaction layer, which drops its waiting flits at
+       each core reset, in runs resets and reset_start.
+   * - C2
+     - R leaves out the far transmit path, the far transaction layer and
+       the local receive path, and the window bound counts N twice.
+     - low
+     - R is 292 cycles with all four crossings, and the bound is R + T.
+     - Figures of section 4.6.
+   * - C3
+     - A 16-cycle core reset inside a 4-cycle aon reset clears the tags
+       with no 2,048-cycle reset.
+     - low
+     - Any interval with both resets low must last 2,048 cycles.
+     - Integration notes, section Resets.
+   * - C4
+     - With 3 outstanding and the limit lowered to 1, a sequenced beat 0
+       in the cycle after the packet's beat 1 is stored, against the
+       sentence that no codeword is stored beyond the limit.
+     - low
+     - The interface states the old limit for that one cycle.
+     - Bench run config (``tl_tx_open`` switches exactly one cycle
+       later).
+   * - C5
+     - The ACK timing is given against an internal verdict, and the
+       table of section 4.6 has no row for other verdicts.
+     - low
+     - Port timing of the ACK in interface section 6, and a row for
+       other verdicts.
+     - Bench acknowledgment timing check.

@@ -46,17 +46,20 @@ block's measured latency, which the clock report gives per region.
 Both resets are asynchronous and active low, and each is synchronized
 inside the block. The sequence at power-up is:
 
-1. Hold ``rst_core_n`` and ``rst_aon_n`` low with both clocks running, for
-   at least 16 cycles of clk_core and 4 cycles of clk_aon.
+1. Hold ``rst_core_n`` and ``rst_aon_n`` low together with both clocks
+   running, for at least 2,048 cycles of clk_core (1.93 us).
 2. Release them in either order. The core leaves reset at the third rising
    edge of clk_core after ``rst_core_n`` rises.
 3. The block then raises an initialization request on ``tl_ack``, which the
    local transmit path must send as an initialization flit.
 
-Either domain can be reset alone. The effect on the other domain is given
-in the specification, section 6.4. Both domains may be reset together only
-at power-up or while the far end of the link is held in reset too, because
-that reset restarts the initialization tags (specification, section 4.4).
+Either domain can be reset alone, for at least 16 cycles of clk_core or 4
+cycles of clk_aon. The effect on the other domain is given in the
+specification, section 6.4. Both domains can be reset together at any
+time, also while the far end of the link runs, for the same 2,048 cycles
+as at power-up. That length lets every answer to an initialization
+request from before the reset arrive during it, because the reset
+restarts the request tags (specification, section 4.4).
 
 4 Link initialization
 =====================
@@ -68,6 +71,14 @@ answers, and keeps ``tl_tx_open`` low meanwhile. The transmit path must
 therefore be able to send control flits while ``tl_tx_open`` is low. Flits
 in flight at the reset are lost and are resent by the far end from its
 window. The rules are in the specification, section 4.4.
+
+The block coalesces its ACKs. One ACK on ``tl_ack`` covers up to 16
+flits, and it can come up to 64 cycles after the first of them. The
+transaction layer sends each acknowledgment flit as it leaves ``tl_ack``,
+in order and before its next sequenced codeword, and may replace a waiting
+ACK by a newer one. The far end's retry timeout must allow for the delay.
+It must exceed about 1,170 cycles, which the reset value of 2,048 cycles
+does (specification, section 4.3).
 
 5 Scan
 ======

@@ -88,7 +88,9 @@ A transfer is two beats. Beat 0 has ``tl_tx_first`` high and carries the
 kind on ``tl_tx_kind``. A beat moves when ``tl_tx_valid`` and
 ``tl_tx_ready`` are both high. Beat 1 must be offered in the cycle after
 beat 0 has moved, and ``tl_tx_ready`` never falls between the two beats of
-a transfer.
+a transfer. A beat 1 that comes late is a transaction-layer fault. The
+block then waits for it with ``tl_tx_ready`` high, and the transfer holds
+the regional gates open, so ``pm_idle`` stays low until beat 1 moves.
 
 ``tl_tx_ready``, ``tl_tx_open`` and ``tl_tx_seq`` are driven from
 registers, with no combinational path from the tl_tx inputs. The next value
@@ -102,7 +104,9 @@ transaction layer puts ``tl_tx_seq`` into that codeword's header, and
 computes the CRC and the parity. ``tl_tx_seq`` changes in the cycle after
 beat 0 of a stored sequenced codeword moves, and ``tl_tx_open`` one cycle
 after that. Beat 0s of two transfers are at least two cycles apart, so no
-codeword is stored beyond the window limit. The block takes the beat after
+codeword is stored beyond the window limit from which ``tl_tx_open`` was
+computed. A configuration packet's new limit reaches ``tl_tx_open`` in the
+third cycle after its beat 0 moves (section 9). The block takes the beat after
 an accepted beat 0 as beat 1 whatever ``tl_tx_first`` and ``tl_tx_kind``
 say, and accepts and drops a beat with ``tl_tx_first`` low outside a
 transfer. Both are transaction-layer faults.
@@ -126,7 +130,16 @@ codeword in progress.
 ================================
 
 ``tl_ack_valid`` is high for one cycle for each acknowledgment, and the
-transmit path must take it, as there is no flow control. For ACK and NAK
+transmit path must take it, as there is no flow control. ACKs are
+coalesced. An ACK for in-order flits is raised when 16 of them are
+uncovered, or 64 cycles after the verdict of the oldest uncovered one,
+whichever comes first, and a duplicate raises one at once
+(specification, section 4.6). Each ACK carries the number of the last
+flit forwarded on ``tl_rx`` and covers every flit before it. Seen at the
+ports, the ACK of a count of 16 leaves ``tl_ack`` at the earliest in the
+cycle in which the sixteenth flit's beat 0 is on ``tl_rx``, and the ACK
+of the delay at the earliest 64 cycles after the oldest uncovered flit's
+beat 0 was on ``tl_rx``. A higher pending kind can hold it back further. For ACK and NAK
 it sends a control flit with that acknowledgment kind and
 ``tl_ack_seq`` as the acknowledged number. For the initialization kinds it
 sends a flit of that kind with ``tl_ack_seq`` in its sequence number field
@@ -135,7 +148,9 @@ are offered with ``tl_tx_kind`` = 1, like control flits. The transmit path
 must send these flits in the order in which they leave ``tl_ack``. It may
 replace a waiting ACK by a newer ACK in its place, but must send every NAK
 and initialization flit, and must send every pending acknowledgment flit
-before its next sequenced codeword.
+before its next sequenced codeword. When ``rst_core_n`` falls, the
+transmit path drops every flit that it has taken from ``tl_ack`` and not
+yet sent, because those flits belong to the life that the reset ends.
 
 7 Configuration registers
 =========================
@@ -161,9 +176,24 @@ given by the following table.
 ============================================  =============================================
 Case                                          Outcome
 ============================================  =============================================
-ACK and NAK in one cycle                      cannot happen, since one flit carries at
+received ACK and NAK in one cycle            cannot happen, since one flit carries at
                                               most one acknowledgment and verdicts are
                                               at least two cycles apart
+ACK and NAK raised in one cycle               only when the coalescing delay ends in the
+                                              cycle of a verdict that raises a NAK; both
+                                              are raised, the NAK leaves first, and the
+                                              far end ignores the ACK, which is behind
+                                              the NAK's number
+coalescing delay ends with an in-order        one ACK, with that flit's number, and no
+verdict                                       flit stays uncovered
+duplicate with uncovered flits                one ACK of expected - 1 at once, which
+                                              covers them
+initialization request received with          the uncovered flits are dropped with the
+uncovered flits                               pending ACK and NAK, and no ACK is raised,
+                                              also when the delay ends in that cycle
+uncovered flits and idle-timer close          an uncovered flit counts as work of the rx
+                                              region, so the gates stay open until its
+                                              ACK is raised
 ACK, NAK and initialization kinds due on      one per cycle, by the priority of the
 tl_ack together                               specification's section 4.5; none is lost,
                                               except an ACK replaced by a newer ACK
@@ -176,8 +206,11 @@ retry timeout and an ACK in one cycle         the ACK is applied first; if it re
 retry timeout and a NAK in one cycle          one replay, from the oldest entry after the
                                               NAK's retirement
 NAK with the timer stopped by a replay        as NAK during a replay
-configuration packet during traffic           applies in the cycle after its beat 0 moves;
-                                              a codeword in progress is not affected
+configuration packet during traffic           applies in the second cycle after its beat
+                                              0 moves; a codeword in progress is not
+                                              affected, and a sequenced beat 0 in the
+                                              cycle after the packet's beat 1 is judged
+                                              by the old window limit
 window limit lowered below the count          tl_tx_open stays low until the count is
 outstanding                                   below the new limit
 sequenced codeword offered while the window   accepted and discarded, next unchanged

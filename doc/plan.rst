@@ -236,16 +236,18 @@ NAK-sent flag. While the link is initialized the verdicts are as follows.
 Flit                                          Action
 ============================================  ===============================
 good sequenced, number = expected             forward on tl_rx, expected + 1,
-                                              clear NAK-sent, raise ACK of
-                                              its number
-good sequenced, number behind expected        drop, raise ACK of expected - 1
+                                              clear NAK-sent, count the flit
+                                              as uncovered (section 4.6)
+good sequenced, number behind expected        drop, raise ACK of expected - 1,
+                                              clear the uncovered count
 good sequenced, number ahead of expected      drop, raise NAK of expected
                                               unless NAK-sent, set NAK-sent
 good control, ACK n                           pass ACK n to the transmit side
 good control, NAK n                           pass NAK n to the transmit side
 good control, kind none or reserved           no action
 good initialization request, number n         expected = n, clear NAK-sent,
-                                              drop pending ACK and NAK, raise
+                                              drop pending ACK and NAK and
+                                              the uncovered count, raise
                                               initialization answer with the
                                               oldest unacknowledged number
                                               and the request's tag
@@ -256,8 +258,8 @@ framing error                                 unless NAK-sent, set NAK-sent
 ============================================  ===============================
 
 Answering a duplicate with an ACK keeps a lost ACK from causing an endless
-replay. Only one NAK is raised for each gap, and the far end's retry timer
-covers a lost NAK.
+replay, and that ACK covers every uncovered flit. Only one NAK is raised
+for each gap, and the far end's retry timer covers a lost NAK.
 
 4.2 Transmit window
 -------------------
@@ -292,6 +294,13 @@ restarts from zero when an acknowledgment retires an entry, when a replay
 ends and when it expires. When it reaches the retry timeout while
 waiting, it raises the initialization request again (section 4.4).
 Otherwise a replay starts.
+
+The retry timeout must exceed the longest time in which the
+acknowledgment of a codeword that arrived can come back. That time is the
+round trip R, the coalescing delay T (section 4.6) and the far end's
+longest replay, which holds the acknowledgment flit back (256 codewords at
+3.2 cycles, 820 cycles), about 1,180 cycles in all. The reset value of
+2,048 cycles meets it.
 
 A replay begins at the next codeword boundary on ``tl_tx``. It drops
 ``tl_tx_ready``, reads the window from ``oldest`` to the value of
@@ -331,13 +340,25 @@ reset of clk_core's domain does not clear. The counter advances once at
 the start of every such reset, which gives the first request of the new
 life its tag, and once with every repeated request. It is cleared while
 ``rst_core_n`` and ``rst_aon_n`` are both low, as at power-up. An answer
-carries the tag of the request that it answers in the same field. A reset
-of both domains while the far end runs restarts the tags at 0 and brings
-the stale-answer hazard back, so it is allowed only at power-up or while
-the far end is also held in reset. The retry timeout must exceed the
-longest time from raising a request to receiving its answer, a replay of
-a full window at the far end included (about 820 cycles), or the wait
-never ends.
+carries the tag of the request that it answers in the same field.
+
+The longest time from raising a request to receiving its answer is the
+round trip R (section 4.6), the far end's longest replay, behind which the
+answer waits (820 cycles), and the few cycles of the answer's own wait,
+about 1,120 cycles. The retry timeout must exceed it, or the wait never
+ends, and the rule of section 4.3 asks for more. A reset of both domains
+restarts the tags at 0, so the answer to a request from before that reset
+could carry the tag of a request after it. Its minimum length is
+therefore 2,048 cycles of clk_core (1.93 us), the retry timeout's reset
+value, which exceeds that time. A request can leave the block only
+before the reset, and the transaction layer drops every flit that it has
+taken from ``tl_ack`` and not yet sent when the block's core reset begins
+(interface, section 6). No port accepts anything during the reset, so
+every answer to a request from before it arrives during the reset and is
+dropped. The rule holds for every interval in which both resets are low
+together, also where two resets from different sources overlap, so such
+an overlap must last the full 2,048 cycles. A reset of both domains is
+allowed at any time, also while the far end runs.
 
 A good initialization answer received while waiting, whose tag equals the
 tag of the latest request, sets the expected number to the answer's number
@@ -364,7 +385,9 @@ not yet acknowledged leave ``tl_rx`` again after it.
 
 A counter that restarted at each reset would let an answer to a request of
 the previous life end the new wait while the far end still counts in the
-old numbering, which the message model shows in a trace of 21 steps.
+old numbering, which the message model shows in a trace of 22 steps. A
+reset of both domains without the minimum length leads to the same case
+after two such resets, in a trace of 22 steps.
 
 4.5 Acknowledgment output
 -------------------------
@@ -376,6 +399,67 @@ replaces a pending one, since ACKs are cumulative. A raise of a kind that
 is being output in the same cycle stays pending. A received initialization
 request clears the pending NAK and ACK, which refer to the far end's
 numbering before its reset.
+
+4.6 Acknowledgment coalescing
+-----------------------------
+
+The receiver raises one ACK for several in-order flits. It counts the good
+sequenced flits forwarded since it last raised an ACK, which are called
+uncovered, and raises an ACK of the last forwarded number when the count
+reaches N = 16, in the verdict cycle of the sixteenth flit. Otherwise it
+raises that ACK in cycle ``v + T``, with T = 64, where ``v`` is the
+verdict cycle (stage 11) of the oldest uncovered flit. Both values are
+fixed. The count and the delay react to the verdicts as the following
+table gives.
+
+==========================================  ==============  ====================
+Event                                       Count           ACK raised
+==========================================  ==============  ====================
+in-order flit, count below N after it       count + 1       none
+in-order flit that makes the count N        cleared         its number
+cycle ``v + T``                             cleared         expected - 1
+in-order flit in cycle ``v + T``            cleared         its number, once
+duplicate                                   cleared         expected - 1
+NAK raised                                  unchanged       none
+initialization request while not waiting    cleared         none, also in cycle
+                                                            ``v + T``
+reset of clk_core's domain                  cleared         none
+any other verdict                           unchanged       none
+==========================================  ==============  ====================
+
+While the block waits for initialization no flit is forwarded, so the
+count stays 0. An ACK of expected - 1 raised after a NAK is behind the
+NAK's number, and the far end ignores it as stale. An uncovered flit
+counts as work of the rx region (section 6.2), so the delay keeps counting
+until the ACK is raised.
+
+With both directions at the link rate of 332 M codewords/s, which is one
+codeword every 3.2 cycles of clk_core, each direction also carries one
+ACK flit for every N codewords of the other direction. The share of data
+codewords is then N / (N + 1), which is 94.1 % for N = 16, and a share of
+90 % needs N of at least 9. At
+the link rate N flits arrive in 51.2 cycles, less than T, so under full
+load the count raises the ACK, and the delay only ends a burst or serves a
+light load.
+
+The round trip R, from sending a codeword to receiving an acknowledgment
+raised at once, assumes at most 128 cycles (120 ns) each way in the PCS,
+the lanes and the far PCS, and about 36 cycles in the blocks and the far
+transaction layer: about 4 on the local transmit path, 13 on the far
+receive path up to ``tl_ack``, about 3 in the far transaction layer, about
+4 on the far transmit path and about 12 on the local receive path up to
+the retirement. R is therefore about 292 cycles, or 91 codewords at the
+link rate. The oldest uncovered flit waits at most T, so a codeword is
+acknowledged within R + T = 356 cycles, which is 111 codewords. The
+window of 256 covers that, so at window_limit 256 the window never stalls
+the link.
+
+With a window limit W below N, the far end stops after W outstanding
+codewords, the count never reaches N, and every ACK comes from the delay.
+The link then carries W codewords every R + T cycles. Window limit 1 gives
+one codeword in about 356 cycles, against about 292 without coalescing,
+and window limit 8 gives 8 codewords in 356 cycles. Window limits below 16
+are therefore meant for test and bring-up.
 
 5 Configuration
 ===============
@@ -395,12 +479,17 @@ Bits       Field           Reset       Use
                                        regional gates close and pm_idle rises
 =========  ==============  ==========  =========================================
 
-A new value takes effect in the cycle after beat 0 is accepted. A retry
-timeout lowered below the count already reached ends the count at once,
-which starts a replay or repeats the initialization request. A window
-limit below the number outstanding holds ``tl_tx_open`` low until
-acknowledgments bring the count below it. The configuration registers sit
-on the ungated clock.
+The fields are taken from the tl_tx input register in the cycle after beat
+0 is accepted, so a new value takes effect in the second cycle after beat
+0 is accepted. This keeps the tl_tx_data pins, with their 470 ps input
+budget, off any path across the block to the configuration registers.
+``tl_tx_open`` is registered one cycle after the window limit, so a
+sequenced beat 0 in the cycle after the packet's beat 1 is still judged by
+the old window limit. A retry timeout lowered below the count already
+reached ends the count at once, which starts a replay or repeats the
+initialization request. A window limit below the number outstanding holds
+``tl_tx_open`` low until acknowledgments bring the count below it. The
+configuration registers sit on the ungated clock.
 
 6 Clocks, gating and resets
 ===========================
@@ -453,9 +542,11 @@ gates reopen as follows:
   all three gates open.
 
 A region holds work while any of its pipeline stages is valid, an
-acknowledgment is pending, entries are outstanding in the window, a replay
-or a wait for initialization is in progress, or a beat waits for
-``pcs_tx_ready``. ``tl_tx_ready`` is low while the replay gate is closed.
+acknowledgment is pending, an in-order flit is uncovered (section 4.6),
+entries are outstanding in the window, a replay or a wait for
+initialization is in progress, or a beat waits for ``pcs_tx_ready``. The
+uncovered flits keep the rx gate open until their ACK is raised, because
+the coalescing delay counts on the rx clock. ``tl_tx_ready`` is low while the replay gate is closed.
 ``tl_tx_open`` keeps its true value, which is high, because the window is
 empty then.
 
@@ -482,6 +573,10 @@ registers have no reset. The minimum lengths are:
   gate-enable register and two edges through every regional gate, which
   the synchronized reset holds open.
 - ``rst_aon_n``: 4 cycles of clk_aon, with clk_aon running.
+- ``rst_core_n`` and ``rst_aon_n`` together: 2,048 cycles of clk_core
+  (1.93 us), both low together with both clocks running. This exceeds the
+  longest time from an initialization request to its answer, so no answer
+  to a request from before the reset arrives after it (section 4.4).
 
 The core leaves reset at the third rising edge of clk_core after
 ``rst_core_n`` rises. While a domain is in reset its ports accept nothing
@@ -498,3 +593,6 @@ the reset if ``pm_wake_req`` is still high.
 A reset of clk_aon's domain alone lowers ``pm_idle`` and ``pm_wake_ack``
 and drops any wake request. The core sees the request fall through its
 synchronizer and continues to move traffic.
+
+A reset of both domains does what each reset alone does and also clears
+the request tag counter (section 4.4).

@@ -20,8 +20,9 @@ model checker, which explores every reachable state.
   acknowledgments and transaction layers, and one channel per direction
   that may lose or corrupt flits. One step is one message event.
 - ``model/murphi/link_pipeline.m`` is the pipeline model. It holds one
-  block, seq_check and replay_ctrl with the replay store, transmit buffer
-  and replay gate around them, and advances one clk_core cycle per step.
+  block, seq_check and replay_ctrl with the replay store, transmit buffer,
+  rx gate and replay gate around them, and advances one clk_core cycle per
+  step.
   The far end and the transaction layer are its environment.
 
 Each model carries switches that restore earlier rules of the
@@ -44,9 +45,12 @@ State              Contents
 transmit window    next, oldest, two slots with number and life of the
                    stored codeword, replay read and stop pointers, replay
                    request held during the post-replay hold, the hold itself
-receiver           waiting for initialization, expected number, NAK-sent
+receiver           waiting for initialization, expected number, NAK-sent,
+                   uncovered flits
 pending flits      answer (number, tag), request (tag), NAK (number),
                    ACK (number), sent by priority answer, request, NAK, ACK
+reset of both      in progress, flits in the channel into the end that were
+domains            sent before it began
 channel            one flit in flight per direction: kind, sequence number,
                    acknowledgment kind and number, life of the sender
 =================  ==========================================================
@@ -58,11 +62,35 @@ end is not replaying. Sequenced codewords are offered only while
 discarded and still counts as a completed codeword for the post-replay
 hold.
 
+An in-order flit leaves its receiver with uncovered flits. One rule,
+enabled while flits are uncovered, raises the ACK of expected - 1. It
+stands for both the count and the delay, since either can come first and
+the model has no cycles. A duplicate raises its ACK at once and clears the
+uncovered flits, and a request received while not waiting clears them
+with the pending ACK and NAK. A NAK leaves them as they are.
+
+In the block, an ACK that is pending when a NAK is raised leaves
+``tl_ack`` before the NAK, and the transaction layer keeps that order. The
+pending registers of the model send the NAK first, so the model moves such
+an ACK up to expected - 1, which the NAK covers as well. Without this,
+later NAKs can overtake the same ACK again and again until the far end has
+moved on by more than half the sequence numbers, and the ACK then reads as
+one never sent (F16).
+
 The retry timer is a nondeterministic timeout, enabled while entries are
 outstanding, no replay runs and no replay is held, or while the end is
-waiting and no request is pending. A reset of one end alone clears that
-end and leaves the other end and both channels as they are. A reset of
-both ends clears both.
+waiting and no request is pending. A reset of one end's clk_core domain
+clears that end and leaves the other end and both channels as they are. A
+reset of both ends clears both.
+
+A reset of both domains of one end clears that end in the same way, and
+the first request after it carries tag 0. While it lasts, the end sends
+nothing and drops every flit that arrives. It ends only when nothing that
+the end sent is still in flight, every flit sent into it before it began
+has arrived or been lost, and no answer is due at the far end or in flight
+to the end. This stands for the minimum length of 2,048 cycles, which
+exceeds the time that any of these flits takes. A switch restores the
+earlier rule, under which the reset ends at once.
 
 Every sequence number of a stream is compared with others only by
 difference, so the model keeps each stream relative to its sender's
@@ -70,8 +98,12 @@ oldest entry. A reset restarts the new numbering at any of the eight
 distances from the old one, which is what stale flits in flight see after
 a long enough earlier life. A reset of both ends uses one distance,
 because both ends then wait and every stale number is either ignored or
-overwritten. A trace mode keeps absolute numbers, so that a reset restarts
-exactly at 0, and is used for the traces of section 6.
+overwritten. A reset of both domains of one end also uses one distance.
+Nothing of the end's old numbering is left in flight when it ends, and the
+far end's copies are either ignored by the waiting end or overwritten by
+the new request before the first codeword of the new life. A trace mode
+keeps absolute numbers, so that a reset restarts exactly at 0, and is used
+for the traces of section 6.
 
 2.2 Sizes
 ---------
@@ -85,16 +117,25 @@ sequence numbers             8                       4096
 behind, ahead distances      1 to 3, 1 to 4          1 to 2047, 1 to 2048
 window limit and slots       2 and 2                 1 to 256 and 256
 flits in flight              1 per direction         set by the wire
-resets per run               1, of one end or both   any
+resets per run               1 with faults, 2        any
+                             without
 request tags                 8                       4096
+ACK count and delay          one rule, at any time   16 flits, 64 cycles
 ===========================  ======================  =========================
 
-A second configuration runs two flits per direction with no fault and no
-reset. A channel depth of two together with faults exceeds the time
-limit (more than 28 million states with two faults and no reset), so the
-faulty runs hold one flit per direction. The four pending registers and
-the two window slots of each end still hold flits that wait or can be
-resent while one flit is on the wire.
+The model is run in the five configurations of section 4. With faults, a
+run holds one reset, and every kind of reset in one run exceeds the time
+limit (8,453,439 states in 286 seconds). The resets are therefore split
+over three runs: a reset of one end's clk_core domain at the first four
+and at the last four distances of the new numbering, and a reset of both
+ends or of both domains of one end. A run with two resets of any kind and
+no fault covers the cases that need a second reset, and a run with two
+flits per direction has no fault and no reset. A channel depth of two
+together with faults exceeds the time limit (more than 28 million states
+with two faults and no reset), so the faulty runs hold one flit per
+direction. The four pending registers and the two window slots of each
+end still hold flits that wait or can be resent while one flit is on the
+wire.
 
 2.3 Checks
 ----------
@@ -121,6 +162,8 @@ retirement in a life with no delivery   an entry retires before anything of
 window differs from its slots           a slot is full without an
                                         outstanding entry, or holds the
                                         wrong codeword
+uncovered flits while waiting           a receiver has uncovered flits
+                                        while it waits for initialization
 outstanding slot overwritten            a new codeword lands in a full slot
 replay reads a foreign codeword         the replay reads a slot that does
                                         not hold the expected number
@@ -147,8 +190,12 @@ had delivered but not yet acknowledged are delivered again, at most the
 window limit of them and none that the far end had retired.
 
 Progress is checked after a step that stops all disturbances, which is
-enabled in every state. From then on there are no losses, corruptions,
-resets or new codewords. A timeout fires only when every channel, replay,
+enabled in every state at rest. From then on there are no losses,
+corruptions, resets or new codewords. Starting the check at rest leaves
+out no run, because a timeout then fires only at rest, and every other
+step is also possible before disturbances stop. Every state reaches rest
+without a timeout, since a run without timeouts is finite and only a
+state at rest has no other step. A timeout fires only when every channel, replay,
 hold and pending flit has come to rest, and running timers take turns,
 which stands for a retry timeout longer than any such activity. Without
 timeouts every run is finite, because each flit causes at most one
@@ -168,12 +215,14 @@ The model leaves out the following.
 - The decoder, whose outcome is reduced to a good or a bad flit.
 - Clock gating and the retry timer's value. A timeout can fire at any
   time while the timer runs, except during the progress check.
+- The values of the ACK count and delay, for which one rule stands.
 - Separate ordering between the block's tl_ack registers and the
-  transaction layer's queue. The pending registers stand for both.
-- Runs with more than one reset, and with two flits per direction and a
-  fault or reset.
-- A reset of both domains of one end, which clears its request tag
-  counter (F14).
+  transaction layer's queue. The pending registers stand for both, and an
+  ACK pending when a NAK is raised is moved up as section 2.1 gives.
+- The length of a reset of both domains, which is reduced to the
+  condition of section 2.1.
+- Runs with two resets and a fault, with more than two resets, and with
+  two flits per direction and a fault or reset.
 
 3 Pipeline model
 ================
@@ -189,12 +238,22 @@ as given below. Cycle ``c`` is the cycle of the verdict register
 Event                                  Cycle
 =====================================  ======================================
 pending acknowledgment raised          set at the end of ``c``
+coalesced ACK                          raised in ``c`` when its verdict
+                                       makes the count ACK_COUNT, or when
+                                       the age equals ACK_DELAY
+coalescing age                         1 at the end of the first uncovered
+                                       flit's verdict cycle, then + 1 each
+                                       cycle with the rx gate open
 tl_ack output                          ``c + 1`` at the earliest, one kind a
                                        cycle by priority
 ACK or NAK applied in replay_ctrl      ``c + 1``
 beat in the tl_tx input register       ``t + 1``, SRAM write of its bank
 tl_tx_seq after a stored beat 0        ``t + 1``
 tl_tx_open after a stored beat 0       ``t + 2``
+configuration fields                   read from the tl_tx input register
+                                       in ``t + 1``, window limit in use
+                                       from ``t + 2``, tl_tx_open from
+                                       ``t + 3``
 replay read of one bank                ``r``, read register ``r + 1``,
                                        transmit buffer ``r + 2``
 replay start                           first cycle with no beat 0 moving and
@@ -214,7 +273,14 @@ gate close                             decided in ``d`` with no work and
 gate wake                              tl_tx_valid in ``v``, registered in
                                        ``v + 1``, tl_tx_ready high in
                                        ``v + 2``
+rx gate                                closes with the other gates, open in
+                                       the cycle of any verdict
 =====================================  ======================================
+
+A verdict stands for a codeword whose ``pcs_rx_early`` opened the rx gate
+12 cycles earlier, so the rx gate is open in the verdict's cycle and stays
+open until the gates close again. The coalescing count and age of
+seq_check are clocked only while it is open, as in the block.
 
 The retry timer counts while the replay machine is idle and entries are
 outstanding or the link waits. It restarts when an acknowledgment retires
@@ -242,8 +308,17 @@ sequence numbers         4                   4096
 slots, window limit      2, 1 or 2           256, 1 to 256
 transmit buffer          3 beats             set by tx_mux
 retry timeout            3 cycles            1 to 65535 cycles
-resets per run           1                   any
+ACK count                2 flits             16 flits
+ACK delay                4 cycles            64 cycles
+resets per run           any                 any
 =======================  ==================  ==============================
+
+The delay of 4 cycles is the smallest that outlasts an idle close after a
+verdict, which is decided in the second cycle after it and closes the
+gates at the end of the third. With 3 cycles the ACK is always raised
+before the gates close, and the model could not tell whether an uncovered
+flit holds them open. A reset leads back to the start state, so the model
+allows one in any cycle without adding states.
 
 3.3 Checks
 ----------
@@ -271,9 +346,12 @@ ready high while the gate is closed     tl_tx_ready is high with the replay
                                         gate closed
 open differs from its true value        tl_tx_open with the gate closed is
                                         not its true value, or is low
+rx gate closed with uncovered flits     the rx gate is closed while a flit
+                                        is uncovered
 replay before a waiting flit            as in the message model, per cycle
 replay path returns to rest             some reachable state cannot reach an
                                         idle, initialized, empty window
+                                        with no flit uncovered
 ======================================  =====================================
 
 The last check is a liveness property, which rumur proves by showing that
@@ -283,7 +361,10 @@ cycle the timer expires, a NAK during a replay and during the hold, a
 replay read beside a write of the other bank, a replay read of a retired
 codeword, a replay starting in the cycle of beat 1, a full-window replay,
 a discarded sequenced codeword, a window limit lowered below the count,
-both ends of the hold, and a codeword stored as the gate opens.
+both ends of the hold, a codeword stored as the gate opens, an ACK raised
+by the count and by the delay, the delay ending with an in-order verdict,
+with a request and in the cycle of a NAK, and a duplicate with uncovered
+flits.
 
 3.4 Not covered
 ---------------
@@ -291,8 +372,9 @@ both ends of the hold, and a codeword stored as the gate opens.
 The model leaves out the following.
 
 - The numbers and tags carried on tl_ack, which are checked by kind only.
-- The rx gate, the clk_aon sideband and configuration of the retry
-  timeout and idle timer.
+- The rx gate closing on its own while the replay gate is closed, the
+  clk_aon sideband, and configuration of the retry timeout and idle
+  timer.
 - The length of a reset, which is one step ending in the reset values,
   and the cycles of a transfer before ``tl_tx_ready`` falls for it.
 - Transaction-layer faults, such as a beat with ``tl_tx_first`` low
@@ -305,22 +387,34 @@ The model leaves out the following.
 Both models are run with ``make model``. Each verifier is generated with
 ``rumur --threads 2 --deadlock-detection stuck --pack-state off
 --set-capacity 1073741824``, compiled with ``cc -O2 -mcx16 -pthread`` and
-run under a 300-second limit. The results of the last run are given
-below.
+run under a 300-second limit, two verifiers at a time. The results of the
+last run are given below.
 
-======================  ===========  =======  ================================
-Run                     States       Seconds  Configuration
-======================  ===========  =======  ================================
-link_messages           7,645,323    177      one flit per direction, faults,
-                                              one reset
-link_messages_depth2    1,753,126    22       two flits per direction, no
-                                              fault, no reset
-link_pipeline           153,930      67       one block, including the
-                                              liveness proof
-======================  ===========  =======  ================================
+=======================  ===========  =======  ===============================
+Run                      States       Seconds  Configuration
+=======================  ===========  =======  ===============================
+link_messages_core_low   5,671,587    233      one flit per direction, faults,
+                                               one reset of one end's
+                                               clk_core, distances 0 to 3
+link_messages_core_high  5,695,884    233      as above, distances 4 to 7
+link_messages_both       6,579,097    217      one flit per direction, faults,
+                                               one reset of both ends or of
+                                               both domains of one end
+link_messages_resets2    4,683,822    124      one flit per direction, no
+                                               fault, two resets of any kind
+link_messages_depth2     944,008      19       two flits per direction, no
+                                               fault, no reset
+link_pipeline            237,877      110      one block, including the
+                                               liveness proof
+=======================  ===========  =======  ===============================
 
-Run times depend on the load of the machine. The message model took 146
-to 190 seconds in repeated runs, which leaves a third of the limit.
+Run times depend on the load of the machine. The two runs of
+link_messages_core took 167 to 233 seconds in repeated runs, and a split
+into three runs saves little, because most of their states follow any
+reset. Two further runs were made by hand and are not part of ``make
+model``, because they exceed the limit. Every kind of reset in one faulty run reached 8,453,439 states in
+286 seconds, and two resets of both domains of one end with faults reached
+12,684,159 states in 324 seconds. Neither found an error.
 
 ``make model-traces`` runs each variant of section 6 and fails unless
 that variant fails with the expected check. Its traces are kept in
@@ -331,7 +425,7 @@ run can return a different trace of about the same length.
 ========================
 
 The cases that the models forced are listed below with what was decided.
-Cases F1 to F4 and F8 have counterexamples in section 6.
+Cases F1 to F4, F8, F14 and F17 have counterexamples in section 6.
 
 ====  ===========================================  ===========================
 Case  Situation                                    Decision
@@ -377,14 +471,28 @@ F12   the registered tl_tx_ready must rise for     its next value depends on
       beat 1                                       the handshake of the cycle,
                                                    with no path from the
                                                    inputs to the output
-F13   with tags, a request that repeats before     the models assume a retry
-      its answer can arrive                        timeout longer than the
-                                                   round trip, which the
-                                                   specification does not
-                                                   yet require
-F14   a reset of both domains clears the tag       safe only under the
-      counter, so a new request can repeat a       assumption of F13, and not
-      tag still in flight                          modelled
+F13   with tags, a request that repeats before     the specification requires
+      its answer can arrive                        a retry timeout longer
+                                                   than the round trip, the
+                                                   coalescing delay and the
+                                                   far end's longest replay,
+                                                   which the models assume
+F14   a reset of both domains clears the tag       the reset lasts at least
+      counter, so a new request can repeat the     2,048 cycles, so every
+      tag of an answer still in flight, and the    answer to a request from
+      answer ends the wait                         before it arrives during
+                                                   it and is dropped
+F15   with coalesced ACKs, data can overtake an    an ACK by the count of 16
+      ACK and a NAK can come before it             or the delay of 64 cycles,
+                                                   a duplicate ACKs at once,
+                                                   and a duplicate, a request
+                                                   or a reset clears the
+                                                   count
+F16   in the model, later NAKs overtake a pending  the model moves a pending
+      ACK until it falls half the numbers behind   ACK up to expected - 1
+      the far end                                  when a NAK is raised
+F17   the gates close with a flit uncovered, and   an uncovered flit counts
+      its delay stops with the rx clock            as work of the rx region
 ====  ===========================================  ===========================
 
 No check fails in the checked build. With the half-space switch set to
@@ -393,14 +501,24 @@ the text only. With the request-clearing switch set to the earlier rule,
 the pipeline model still passes, because the stale ACK of F2 comes from
 the order in which the transaction layer sends.
 
-Case F14 follows from the counter rule of section 4.4 of the
-specification. A tag still in flight after a reset of both domains was
-raised after the last answer that the old life accepted, so it is the
-second tag of a life or later. The new life raises its second tag only
-one retry timeout after its first request. If that timeout is longer than
-the round trip, every stale answer has arrived and been ignored by then.
-Without that bound, the scenario of 6.1 recurs after a reset of both
-domains, with the new life's repeated request matching the stale answer.
+A reset of both domains restarts the request tags at 0. Under the earlier
+rule, with no minimum length, one such reset causes no failure at these
+sizes (7,933,405 states with faults, no error). The answer still in flight
+then answers a request of a life that never ended its wait, and that
+request has already set the far end to the new life's first number. The
+new life can end its wait with that old answer, though, while the answer
+to its own request is still in flight, and a second short reset turns
+this into the case of 6.1 (section 6.7). With the minimum length, the runs
+with one reset and faults and with two resets and no fault find no error.
+
+Case F16 concerns the model only. Without the move, the message model
+fails with an ACK of a number never sent after 47 steps. A receiver raises
+ACK 0 while its own end replays, then raises two NAKs that leave first by
+priority and let the far end retire four numbers, and ACK 0 arrives four
+behind, which at eight sequence numbers reads as ahead. In the block an ACK
+leaves tl_ack before any NAK raised two or more cycles later, and the
+transaction layer keeps that order, so the ACK falls behind by a few
+numbers at most.
 
 6 Counterexamples
 =================
@@ -409,7 +527,7 @@ domains, with the new life's repeated request matching the stale answer.
 -----------------------------------
 
 The message model finds this case with tags disabled, in the trace mode,
-in 21 steps. Ends A and B both start after a reset.
+in 22 steps. Ends A and B both start after a reset.
 
 1. Both ends send a request. A's retry timer expires first, and A sends a
    second request.
@@ -417,8 +535,8 @@ in 21 steps. Ends A and B both start after a reset.
    wait.
 3. A receives the first answer and ends its wait. The second answer is
    still in flight to A.
-4. A sends sequenced codeword 0. B delivers it and raises ACK 0, which is
-   not yet sent.
+4. A sends sequenced codeword 0. B delivers it, and the count or the
+   delay raises ACK 0, which is not yet sent.
 5. A is reset alone and sends a new request.
 6. A receives the second answer and ends its wait, before B has seen the
    new request.
@@ -439,11 +557,11 @@ because its tag belongs to the request before the reset, and keeps
 ------------------------------------
 
 The message model finds this case with the request-clearing switch
-disabled, in the trace mode, in 18 steps.
+disabled, in the trace mode, in 19 steps.
 
 1. A and B initialize.
-2. A sends codeword 0. B delivers it and raises ACK 0, which is not yet
-   sent.
+2. A sends codeword 0. B delivers it, and the count or the delay raises
+   ACK 0, which is not yet sent.
 3. A is reset alone and sends a request.
 4. B receives the request, sets expected to 0 and raises an answer. ACK 0
    is still pending.
@@ -461,7 +579,7 @@ ACK goes out first or not at all.
 6.3 Data ends the hold while a flit waits (F3)
 ----------------------------------------------
 
-The message model finds this case in 16 steps. The pipeline model finds
+The message model finds this case in 17 steps. The pipeline model finds
 the same case in cycles, with ``tl_tx_valid`` left low for a cycle.
 
 1. B has codeword 0 outstanding and an initialization answer waiting for
@@ -482,7 +600,7 @@ and checks that the waiting control flit leaves before the next replay.
 6.4 No post-replay hold
 -----------------------
 
-With the hold removed, the message model finds in 14 steps that the timer
+With the hold removed, the message model finds in 12 steps that the timer
 expires right after a replay and the next replay starts before the
 waiting flit. The hold of the specification is therefore needed. In the
 pipeline model the same change causes no failure, because its
@@ -529,3 +647,49 @@ count does not reach the timer in that cycle, and beat 1 in the drain
 cycle cancels the close. A testbench sets a small idle timer and offers a
 codeword in the cycle in which the count reaches it, and again in the
 drain cycle.
+
+6.7 Stale answer after short resets of both domains (F14)
+---------------------------------------------------------
+
+The message model finds this case with the reset of both domains ending
+at once, in the trace mode, with two resets and no fault, in 22 steps.
+End A is the one reset, and both ends start after a reset.
+
+1. A and B send their requests, both with tag 0.
+2. A is reset in both domains. Its first request is still on the way to
+   B, and its new request again carries tag 0.
+3. B answers the old request, and A answers B's request, after which B
+   ends its wait. A sends its new request, which B answers too.
+4. A receives the answer to its old request, whose tag matches, and ends
+   its wait. The answer to its new request is still in flight.
+5. A sends codeword 0. B delivers it, and the count or the delay raises
+   ACK 0.
+6. A is reset in both domains again and sends a request with tag 0.
+7. A receives the answer to the request of its previous life and ends its
+   wait before B has seen the new request.
+8. B sends ACK 0, then receives the new request. A sends its new codeword
+   0 and receives ACK 0, which retires it before B has received it.
+
+With the minimum length, both old answers arrive during the reset and are
+dropped. A testbench holds the far end's answer to the block's request
+back in the channel, resets both domains for 2,048 cycles and releases
+the answer during the reset, then checks that the block waits for the
+answer to its new request and that no codeword is lost.
+
+6.8 Gates close with an uncovered flit (F17)
+--------------------------------------------
+
+The pipeline model finds this case in 7 cycles when an uncovered flit
+does not count as work.
+
+1. After initialization an in-order verdict leaves one flit uncovered,
+   with no ACK raised.
+2. Two cycles later the region is otherwise idle, and the idle close is
+   decided.
+3. The drain cycle has no work, so the gates close at its end while the
+   flit is still uncovered.
+
+The coalescing delay then stops with the rx clock, and the ACK is raised
+only after the next codeword opens the rx gate. A testbench sets an idle
+timer below 64, sends one sequenced codeword and checks that ``pm_idle``
+stays low until the ACK has left ``tl_ack``.

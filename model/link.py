@@ -36,6 +36,10 @@ RESET_WINDOW_LIMIT  = 256
 RESET_RETRY_TIMEOUT = 2048
 RESET_IDLE_TIMER    = 64
 
+# acknowledgment coalescing, fixed
+ACK_COUNT = 16
+ACK_DELAY = 64
+
 # tl_ack_kind, tl_ack_seq and tl_ack_tag
 Acknowledgment = namedtuple("Acknowledgment", "kind seq tag")
 
@@ -122,6 +126,13 @@ class LinkEnd:
         self.nak_sent = False
         self.waiting = True
 
+        # Uncovered in-order flits, the cycles since the verdict of the
+        # oldest of them, and the ACK that the delay raised in the current
+        # cycle, which a verdict of the same cycle takes over
+        self.uncovered = 0
+        self.ack_age = 0
+        self.delay_ack = None
+
         self.pending = {}
         self._raise(TL_INIT_REQUEST, self.next, self.tag)
 
@@ -168,8 +179,31 @@ class LinkEnd:
     def ack_take(self):
         for kind in ACK_PRIORITY:
             if kind in self.pending:
-                return self.pending.pop(kind)
+                taken = self.pending.pop(kind)
+                if taken is self.delay_ack:
+                    self.delay_ack = None
+                return taken
         return None
+
+    def _cover(self):
+        # an ACK raised now covers every uncovered flit
+        self.uncovered = 0
+        self.ack_age = 0
+
+    def _take_over_delay_ack(self):
+        # A verdict in the cycle in which the delay ends decides the one
+        # ACK of that cycle, or that none is raised. The ACK that the
+        # delay raised is withdrawn.
+        withdrawn = self.delay_ack
+        self.delay_ack = None
+        if withdrawn is None:
+            return
+        if self.pending.get(TL_ACK) is withdrawn:
+            del self.pending[TL_ACK]
+        for k in range(len(self.raised) - 1, -1, -1):
+            if self.raised[k] is withdrawn:
+                del self.raised[k]
+                break
 
     def _nak(self, raised):
         if not self.nak_sent:
@@ -185,6 +219,14 @@ class LinkEnd:
     # --------------------------------------------------------------
 
     def receive(self, received, framing_ok=True):
+        # Verdicts are at least two cycles apart, so an ACK that the delay
+        # raised is only taken over by the first verdict after it.
+        try:
+            return self._verdict(received, framing_ok)
+        finally:
+            self.delay_ack = None
+
+    def _verdict(self, received, framing_ok):
         raised = []
         decoded = decode_flit(received) if framing_ok else None
         if decoded is None or not decoded.good:
@@ -213,13 +255,16 @@ class LinkEnd:
 
     def _on_request(self, header, corrected, raised):
         # Pending ACK and NAK count in the far end's numbering from before
-        # its reset and are dropped. A waiting end has none, and its
-        # expected number comes from the answer that ends the wait.
+        # its reset and are dropped, and so are the uncovered flits, also
+        # when the delay ends in this cycle. A waiting end has none, and
+        # its expected number comes from the answer that ends the wait.
         if not self.waiting:
+            self._take_over_delay_ack()
             self.expected = header.seq
             self.nak_sent = False
             self.pending.pop(TL_ACK, None)
             self.pending.pop(TL_NAK, None)
+            self._cover()
         raised.append(self._raise(TL_INIT_ANSWER, self.oldest, header.ack_seq))
         return Verdict("drop", "init request", corrected, raised)
 
@@ -237,11 +282,23 @@ class LinkEnd:
             self.forwarded.append(corrected)
             self.expected = (self.expected + 1) % SEQUENCE_MODULUS
             self.nak_sent = False
-            raised.append(self._raise(TL_ACK, seq))
+
+            # Coalescing: the ACK of this number is raised by the count, or
+            # by the delay if it ends in this cycle; otherwise it waits.
+            ends_now = self.delay_ack is not None
+            self._take_over_delay_ack()
+            if not self.uncovered:
+                self.ack_age = 0
+            self.uncovered += 1
+            if self.uncovered >= ACK_COUNT or ends_now:
+                raised.append(self._raise(TL_ACK, seq))
+                self._cover()
             return Verdict("forward", "in order", corrected, raised)
 
         if behind(seq, self.expected):
+            self._take_over_delay_ack()
             raised.append(self._raise(TL_ACK, self.expected - 1))
+            self._cover()
             return Verdict("drop", "duplicate", corrected, raised)
 
         # ahead, 2048 included
@@ -325,6 +382,7 @@ class LinkEnd:
     # --------------------------------------------------------------
 
     def elapse(self, cycles):
+        self._coalescing_delay(cycles)
         while self.timer_runs:
             step = min(cycles, max(self.retry_timeout - self.timer, 0))
             self.timer += step
@@ -336,6 +394,22 @@ class LinkEnd:
                 self._repeat_request()
             else:
                 self._request_replay()
+
+    def _coalescing_delay(self, cycles):
+        # The ACK is raised in the cycle ACK_DELAY cycles after the verdict
+        # of the oldest uncovered flit. When that cycle is the current
+        # one, a verdict that follows before any further elapse is in the
+        # same cycle.
+        if cycles:
+            self.delay_ack = None
+        if not self.uncovered:
+            return
+        self.ack_age += cycles
+        if self.ack_age >= ACK_DELAY:
+            raised = self._raise(TL_ACK, self.expected - 1)
+            if self.ack_age == ACK_DELAY:
+                self.delay_ack = raised
+            self._cover()
 
     def _request_replay(self):
         self.replay_request = True

@@ -449,11 +449,13 @@ class Host:
 
 def run(hosts, channel=None, delay=4, timeouts=6, limit=2000):
     # Steps both ends, with codewords in flight for a few steps, until
-    # they are quiet, then lets the retry timers expire while work is
-    # left.
+    # they are quiet, then lets the coalescing delay end, which comes
+    # long before any retry timeout, and then the retry timers expire
+    # while work is left.
     count = [0, 0]
     wires = (deque([None] * delay), deque([None] * delay))
-    for attempt in range(timeouts + 1):
+    attempt = 0
+    while True:
         for _ in range(limit):
             for side in (0, 1):
                 hosts[side].step()
@@ -468,11 +470,17 @@ def run(hosts, channel=None, delay=4, timeouts=6, limit=2000):
                     hosts[1 - side].end.receive(*arriving)
             if all(h.quiet() for h in hosts) and not any(any(w) for w in wires):
                 break
+        if any(h.end.uncovered for h in hosts):
+            for host in hosts:
+                host.end.elapse(link.ACK_DELAY)
+            continue
         if all(h.quiet() and not h.end.outstanding and not h.end.waiting for h in hosts):
             return
-        if attempt < timeouts:
-            for host in hosts:
-                host.end.elapse(host.end.retry_timeout)
+        if attempt == timeouts:
+            return
+        attempt += 1
+        for host in hosts:
+            host.end.elapse(host.end.retry_timeout)
 
 
 def linked(end_class):
@@ -629,6 +637,7 @@ def check_request_tag(end_class):
     if (header.kind, header.seq, header.ack_seq) != (flits.INIT_ANSWER, 1, 0x5A5):
         problems.append("answer fields %s" % header)
     far.receive(link.data_flit(0))
+    far.elapse(link.ACK_DELAY)
     if far.ack_take() != (link.TL_ACK, 0, 0):
         problems.append("ACK with a tag")
 
@@ -744,6 +753,7 @@ def check_request_while_linked(end_class):
 
     # ACK 0 and NAK 1 pending
     end.receive(link.data_flit(0))
+    end.elapse(link.ACK_DELAY)
     end.receive(link.data_flit(3))
     end.receive(request_flit(40, 0x077))
     taken = acks_out(end)
@@ -752,6 +762,7 @@ def check_request_while_linked(end_class):
 
     end.receive(link.data_flit(41))
     end.receive(link.data_flit(40))
+    end.elapse(link.ACK_DELAY)
     taken = acks_out(end)
     if taken != [(link.TL_NAK, 40, 0), (link.TL_ACK, 40, 0)]:
         problems.append("after the request %s" % taken)
@@ -774,6 +785,7 @@ def check_ack_priority(end_class):
     end.receive(link.data_flit(5))
     end.receive(request_flit(2, 3))
     end.receive(link.data_flit(2))
+    end.elapse(link.ACK_DELAY)
     end.receive(link.data_flit(4))
     taken = acks_out(end)
     if taken != [(link.TL_INIT_ANSWER, 0, 3), (link.TL_NAK, 3, 0), (link.TL_ACK, 2, 0)]:
@@ -793,6 +805,7 @@ def check_half_window(end_class):
     ]
     for seq, raised in steps:
         end.receive(link.data_flit(seq % link.SEQUENCE_MODULUS))
+        end.elapse(link.ACK_DELAY)
         taken = end.ack_take()
         if (taken and tuple(taken)) != raised:
             problems.append("number %d: %s" % (seq % link.SEQUENCE_MODULUS, taken))
@@ -987,6 +1000,153 @@ def check_redelivery(end_class):
 
 
 # ------------------------------------------------------------------
+# Acknowledgment coalescing
+# ------------------------------------------------------------------
+
+def acks_raised(end):
+    return [r.seq for r in end.raised if r.kind == link.TL_ACK]
+
+
+def receive_in_order(end, count):
+    for _ in range(count):
+        end.receive(link.data_flit(end.expected))
+
+
+def check_ack_count(end_class):
+    problems = []
+    end = initialized(end_class, 4090)
+    receive_in_order(end, link.ACK_COUNT - 1)
+    if acks_raised(end) or end.pending:
+        problems.append("ACK before %d flits: %s" % (link.ACK_COUNT, acks_raised(end)))
+    receive_in_order(end, 1)
+    if acks_raised(end) != [(4090 + link.ACK_COUNT - 1) % link.SEQUENCE_MODULUS] or end.uncovered:
+        problems.append("ACK at %d flits: %s" % (link.ACK_COUNT, acks_raised(end)))
+
+    # the count starts again, and the delay has not passed in between
+    receive_in_order(end, 2 * link.ACK_COUNT)
+    if acks_raised(end)[1:] != [(4090 + k * link.ACK_COUNT - 1) % link.SEQUENCE_MODULUS for k in (2, 3)]:
+        problems.append("ACKs raised %s" % acks_raised(end))
+    if end.ack_take() != (link.TL_ACK, (4090 + 3 * link.ACK_COUNT - 1) % link.SEQUENCE_MODULUS, 0):
+        problems.append("pending ACK is not the newest")
+    if len(end.forwarded) != 3 * link.ACK_COUNT:
+        problems.append("forwarded %d" % len(end.forwarded))
+    return problems
+
+
+def check_ack_delay(end_class):
+    problems = []
+    end = initialized(end_class)
+
+    # the delay counts from the verdict of the oldest uncovered flit
+    receive_in_order(end, 1)
+    end.elapse(30)
+    receive_in_order(end, 1)
+    end.elapse(link.ACK_DELAY - 31)
+    if acks_raised(end):
+        problems.append("ACK before the delay %s" % acks_raised(end))
+    end.elapse(1)
+    if acks_raised(end) != [1] or end.uncovered:
+        problems.append("ACK after the delay %s" % acks_raised(end))
+    end.elapse(10 * link.ACK_DELAY)
+    if acks_raised(end) != [1]:
+        problems.append("ACK without uncovered flits %s" % acks_raised(end))
+
+    # an in-order verdict in the cycle in which the delay ends: one ACK
+    # with its number, and nothing left uncovered
+    receive_in_order(end, 1)
+    end.elapse(link.ACK_DELAY)
+    receive_in_order(end, 1)
+    if acks_raised(end) != [1, 3] or end.uncovered:
+        problems.append("delay ending with a verdict %s" % acks_raised(end))
+
+    # a NAK leaves the uncovered flits, and the later ACK is behind it
+    receive_in_order(end, 1)
+    end.receive(link.data_flit(9))
+    end.elapse(link.ACK_DELAY)
+    if acks_out(end) != [(link.TL_NAK, 5, 0), (link.TL_ACK, 4, 0)]:
+        problems.append("NAK changed the uncovered flits")
+    return problems
+
+
+def check_duplicate_clears(end_class):
+    problems = []
+    end = initialized(end_class)
+    receive_in_order(end, 5)
+    end.elapse(20)
+    end.receive(link.data_flit(2))
+    if acks_out(end) != [(link.TL_ACK, 4, 0)] or end.uncovered:
+        problems.append("duplicate: %s, %d uncovered" % (acks_raised(end), end.uncovered))
+    end.elapse(link.ACK_DELAY)
+    if acks_raised(end) != [4]:
+        problems.append("ACK after the duplicate %s" % acks_raised(end))
+
+    # a duplicate in the cycle in which the delay ends raises one ACK
+    receive_in_order(end, 1)
+    end.elapse(link.ACK_DELAY)
+    end.receive(link.data_flit(0))
+    if acks_raised(end) != [4, 5] or end.uncovered:
+        problems.append("duplicate as the delay ends %s" % acks_raised(end))
+    return problems
+
+
+def check_request_clears(end_class):
+    problems = []
+    end = initialized(end_class)
+    receive_in_order(end, 3)
+    end.receive(request_flit(100, 7))
+    end.elapse(link.ACK_DELAY)
+    if acks_raised(end) or end.uncovered:
+        problems.append("ACK after the request %s" % acks_raised(end))
+    if acks_out(end) != [(link.TL_INIT_ANSWER, 0, 7)]:
+        problems.append("request not answered")
+
+    # a request in the cycle in which the delay ends: no ACK
+    receive_in_order(end, 2)
+    end.elapse(link.ACK_DELAY)
+    end.receive(request_flit(200, 8))
+    if acks_raised(end) or end.pending.get(link.TL_ACK) or end.uncovered:
+        problems.append("ACK with the request %s" % acks_raised(end))
+
+    # the count starts from 0 in the new numbering
+    receive_in_order(end, link.ACK_COUNT - 1)
+    if acks_raised(end):
+        problems.append("count kept across the request %s" % acks_raised(end))
+    receive_in_order(end, 1)
+    if acks_raised(end) != [200 + link.ACK_COUNT - 1]:
+        problems.append("ACK after the request %s" % acks_raised(end))
+    return problems
+
+
+def check_no_ack_while_waiting(end_class):
+    problems = []
+    end = end_class()
+    end.ack_take()
+    for seq in range(2 * link.ACK_COUNT):
+        end.receive(link.data_flit(seq))
+    end.elapse(link.ACK_DELAY)
+    if acks_raised(end) or end.uncovered or end.forwarded:
+        problems.append("while waiting: ACKs %s, %d uncovered" % (acks_raised(end), end.uncovered))
+
+    # the answer starts the count from 0
+    end.receive(answer_flit(0, end.tag))
+    receive_in_order(end, link.ACK_COUNT - 1)
+    if acks_raised(end):
+        problems.append("after the answer %s" % acks_raised(end))
+    end.elapse(link.ACK_DELAY)
+    if acks_raised(end) != [link.ACK_COUNT - 2]:
+        problems.append("delay after the answer %s" % acks_raised(end))
+
+    # a reset drops the uncovered flits
+    end.elapse(1)
+    receive_in_order(end, 3)
+    end.reset()
+    end.elapse(link.ACK_DELAY)
+    if acks_raised(end) != [link.ACK_COUNT - 2] or end.uncovered:
+        problems.append("ACK after the reset %s" % acks_raised(end))
+    return problems
+
+
+# ------------------------------------------------------------------
 # Broken link ends
 # ------------------------------------------------------------------
 
@@ -1090,6 +1250,49 @@ class ReplaySkipsRetired(link.LinkEnd):
         return super().pcs_take()
 
 
+class AckEveryFlit(link.LinkEnd):
+    def _on_sequenced(self, seq, corrected, raised):
+        verdict = super()._on_sequenced(seq, corrected, raised)
+        if verdict.reason == "in order" and self.uncovered:
+            raised.append(self._raise(link.TL_ACK, seq))
+            self._cover()
+        return verdict
+
+
+class DelayFromNewest(link.LinkEnd):
+    def _on_sequenced(self, seq, corrected, raised):
+        verdict = super()._on_sequenced(seq, corrected, raised)
+        if verdict.reason == "in order":
+            self.ack_age = 0
+        return verdict
+
+
+class DuplicateKeepsUncovered(link.LinkEnd):
+    def _on_sequenced(self, seq, corrected, raised):
+        kept = (self.uncovered, self.ack_age)
+        verdict = super()._on_sequenced(seq, corrected, raised)
+        if verdict.reason == "duplicate":
+            self.uncovered, self.ack_age = kept
+        return verdict
+
+
+class RequestKeepsUncovered(link.LinkEnd):
+    def _on_request(self, header, corrected, raised):
+        kept = (self.uncovered, self.ack_age)
+        verdict = super()._on_request(header, corrected, raised)
+        self.uncovered, self.ack_age = kept
+        return verdict
+
+
+class CountsWhileWaiting(link.LinkEnd):
+    def _verdict(self, received, framing_ok):
+        if self.waiting and flits.header(received).kind == flits.SEQUENCED:
+            if not self.uncovered:
+                self.ack_age = 0
+            self.uncovered += 1
+        return super()._verdict(received, framing_ok)
+
+
 class AnswersWithNext(link.LinkEnd):
     def _raise(self, kind, seq, tag=0):
         if kind == link.TL_INIT_ANSWER:
@@ -1113,6 +1316,11 @@ LINK_CASES = [
     (check_hold,                  HoldWaitsForSentTransfer),
     (check_retired_during_replay, ReplaySkipsRetired),
     (check_redelivery,            AnswersWithNext),
+    (check_ack_count,             AckEveryFlit),
+    (check_ack_delay,             DelayFromNewest),
+    (check_duplicate_clears,      DuplicateKeepsUncovered),
+    (check_request_clears,        RequestKeepsUncovered),
+    (check_no_ack_while_waiting,  CountsWhileWaiting),
 ]
 
 

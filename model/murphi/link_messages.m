@@ -15,6 +15,14 @@ const
   FAULTS           : true;
   TIMEOUT_LIMIT    : 2;
 
+  -- Resets that a run may contain. make model splits them over several
+  -- runs to keep each within its time limit.
+  CORE_RESETS      : true;
+  CORE_OFFSET_LOW  : 0;
+  CORE_OFFSET_HIGH : SEQUENCE_COUNT - 1;
+  BOTH_END_RESETS  : true;
+  DOMAIN_RESETS    : true;
+
   -- Each switch set to false restores an earlier rule. The
   -- checked build sets all of them.
   ANSWER_TAG          : true;
@@ -22,6 +30,7 @@ const
   CONTROL_BEFORE_DATA : true;
   AHEAD_INCLUDES_HALF : true;
   POST_REPLAY_HOLD    : true;
+  BOTH_RESET_WAITS    : true;
 
   -- Checking options. STRICT_ACKS makes an acknowledgment of a number
   -- never sent an error instead of a stale message. EXACT_OFFSET keeps
@@ -79,6 +88,9 @@ type
     nak_number    : sequence;
     ack_due       : boolean;
     ack_number    : sequence;
+    uncovered     : boolean;
+    resetting     : boolean;
+    stale_in      : fill;
     current       : life;
     starved       : boolean;
     position      : sequence;
@@ -189,6 +201,7 @@ begin
   return wire_empty()
        & forall s : side do
            !ends[s].replaying & !ends[s].hold & !acknowledgment_due(s)
+           & !ends[s].uncovered & !ends[s].resetting
          end;
 end;
 
@@ -215,6 +228,18 @@ begin
   return false;
 end;
 
+function carries(e : side; k : flit_kind) : boolean;
+begin
+  for p : position do
+    if p < channels[e].count then
+      if channels[e].items[p].kind = k then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 -- The lowest free tag stands in for a counter that never wraps while
 -- one of its values is still in flight.
 function fresh_tag(e : side) : sequence;
@@ -236,6 +261,14 @@ end;
 
 procedure remove(e : side; p : position);
 begin
+  -- flits sent before a reset of both domains of the receiving end
+  alias x : ends[other(e)] do
+    if x.resetting then
+      if p < x.stale_in then
+        x.stale_in := x.stale_in - 1;
+      end;
+    end;
+  end;
   for q : position do
     if q >= p & q + 1 < channels[e].count then
       channels[e].items[q] := channels[e].items[q + 1];
@@ -396,12 +429,19 @@ end;
 -- Receive side
 -- ==================================================================
 
+-- An ACK that is pending when a NAK is raised has left tl_ack before
+-- it in the block. Here the NAK goes first, so that ACK is moved up to
+-- expected - 1, which the NAK also covers. Otherwise later NAKs could
+-- keep overtaking it until it lags the far end by half the numbers.
 procedure raise_nak(e : side);
 begin
   if !ends[e].nak_sent then
     ends[e].nak_due := true;
     ends[e].nak_number := ends[e].expected;
     ends[e].nak_sent := true;
+    if ends[e].ack_due then
+      ends[e].ack_number := minus(ends[e].expected, 1);
+    end;
   end;
 end;
 
@@ -409,6 +449,14 @@ procedure raise_ack(e : side; n : sequence);
 begin
   ends[e].ack_due := true;
   ends[e].ack_number := n;
+end;
+
+-- ACK of the uncovered flits, by the count or the delay
+procedure coalesce(e : side);
+begin
+  assert ends[e].uncovered "coalesced ACK with no uncovered flit";
+  raise_ack(e, minus(ends[e].expected, 1));
+  ends[e].uncovered := false;
 end;
 
 -- Delivery check against the sender's own order. A life that ended in
@@ -453,9 +501,10 @@ begin
     deliver(r, f);
     ends[r].expected := plus(ends[r].expected, 1);
     ends[r].nak_sent := false;
-    raise_ack(r, f.number);
+    ends[r].uncovered := true;
   elsif behind(f.number, ends[r].expected) then
     raise_ack(r, minus(ends[r].expected, 1));
+    ends[r].uncovered := false;
   elsif ahead(f.number, ends[r].expected) then
     raise_nak(r);
   else
@@ -480,6 +529,7 @@ begin
     undefine ends[r].nak_number;
     ends[r].ack_due := false;
     undefine ends[r].ack_number;
+    ends[r].uncovered := false;
   end;
 end;
 
@@ -496,7 +546,10 @@ begin
   ends[r].waiting := false;
   ends[r].expected := f.number;
   ends[r].nak_sent := false;
-  undefine ends[r].request_tag;
+  -- a request still pending leaves with its tag
+  if !ends[r].request_due then
+    undefine ends[r].request_tag;
+  end;
 end;
 
 procedure receive(r : side; f : flit);
@@ -565,6 +618,9 @@ begin
     undefine x.nak_number;
     x.ack_due := false;
     undefine x.ack_number;
+    x.uncovered := false;
+    x.resetting := false;
+    undefine x.stale_in;
     x.request_due := true;
     undefine x.request_tag;
     x.starved := false;
@@ -584,11 +640,15 @@ begin
        & forall s : side do
            !ends[s].waiting & outstanding(s) = 0 & !ends[s].replaying
            & !ends[s].replay_wanted & !ends[s].hold & !acknowledgment_due(s)
+           & !ends[s].uncovered
          end;
 end;
 
 function timer_runs(e : side) : boolean;
 begin
+  if ends[e].resetting then
+    return false;
+  end;
   if ends[e].waiting then
     return !ends[e].request_due;
   end;
@@ -719,6 +779,9 @@ ruleset e : side do
         f.number := x.next;
         if ANSWER_TAG then
           f.acked := x.request_tag;
+          if !x.waiting then
+            undefine x.request_tag;
+          end;
         end;
         x.request_due := false;
       elsif x.nak_due then
@@ -818,7 +881,21 @@ ruleset e : side do
   begin
     f := channels[other(e)].items[0];
     remove(other(e), 0);
-    receive(e, f);
+
+    -- nothing is accepted during a reset of both domains
+    if !ends[e].resetting then
+      receive(e, f);
+    end;
+    finish();
+  end;
+
+  -- The count and the delay both raise the ACK of the last forwarded
+  -- number, and either may come first, so one rule stands for both.
+  rule "coalesced acknowledgment"
+    ends[e].uncovered
+  ==>
+  begin
+    coalesce(e);
     finish();
   end;
 
@@ -845,7 +922,8 @@ ruleset e : side do
 
   ruleset d : sequence do
     rule "reset one end"
-      !quiet & resets < RESET_LIMIT & (!EXACT_OFFSET | d = 0)
+      CORE_RESETS & d >= CORE_OFFSET_LOW & d <= CORE_OFFSET_HIGH
+      & !quiet & resets < RESET_LIMIT & (!EXACT_OFFSET | d = 0)
     ==>
     begin
       resets := resets + 1;
@@ -853,6 +931,44 @@ ruleset e : side do
       reset_end(e, d);
       finish();
     end;
+
+    -- A reset of both domains of one end, while the far end runs,
+    -- clears the request tag counter, so the first request of the new
+    -- life carries tag 0 whatever is still in flight.
+    rule "reset both domains of one end"
+      DOMAIN_RESETS & !quiet & resets < RESET_LIMIT & d = 0
+    ==>
+    begin
+      resets := resets + 1;
+      ends[e].current := ends[e].current + 1;
+      reset_end(e, d);
+      if BOTH_RESET_WAITS then
+        ends[e].request_due := false;
+        undefine ends[e].request_tag;
+        ends[e].resetting := true;
+        ends[e].stale_in := channels[other(e)].count;
+      elsif ANSWER_TAG then
+        ends[e].request_tag := 0;
+      end;
+      finish();
+    end;
+  end;
+
+  -- The minimum length of the reset exceeds the time that any flit of
+  -- the old life, or any answer to one of its requests, takes to arrive.
+  -- The reset therefore ends only once none of them is left in flight.
+  rule "reset of both domains ends"
+    ends[e].resetting & ends[e].stale_in = 0 & channels[e].count = 0
+    & !ends[other(e)].answer_due & !carries(other(e), ANSWER)
+  ==>
+  begin
+    ends[e].resetting := false;
+    undefine ends[e].stale_in;
+    ends[e].request_due := true;
+    if ANSWER_TAG then
+      ends[e].request_tag := 0;
+    end;
+    finish();
   end;
 
 end;
@@ -860,7 +976,7 @@ end;
 -- Both ends wait after this reset, so stale numbers of either old life
 -- are ignored or overwritten whatever their offset. One offset is kept.
 rule "reset both ends"
-  !quiet & resets < RESET_LIMIT
+  BOTH_END_RESETS & !quiet & resets < RESET_LIMIT
 ==>
 begin
   resets := resets + 1;
@@ -873,8 +989,11 @@ begin
   finish();
 end;
 
+-- Once disturbances stop, a timeout fires only at rest, and every other
+-- step is also possible before they stop, so starting the check at rest
+-- leaves out no run.
 rule "stop disturbances"
-  !quiet
+  !quiet & at_rest()
 ==>
 begin
   quiet := true;
@@ -928,5 +1047,8 @@ ruleset s : side do
 
   invariant "window differs from its slots"
     window_consistent(s);
+
+  invariant "uncovered flits while waiting"
+    ends[s].uncovered -> !ends[s].waiting;
 
 end;

@@ -12,7 +12,10 @@ const
   BUFFER_BEATS   : 3;
   RETRY_TIMEOUT  : 3;
   QUEUE_LIMIT    : 2;
-  RESET_LIMIT    : 1;
+
+  -- Acknowledgment coalescing, 16 flits and 64 cycles in the block
+  ACK_COUNT      : 2;
+  ACK_DELAY      : 4;
 
   -- Each switch set to false restores an earlier rule. The
   -- checked build sets all of them.
@@ -24,6 +27,7 @@ const
   REPLAY_ENDS_AT_PCS  : true;
   OPEN_AFTER_SEQ      : true;
   DRAIN_CYCLE         : true;
+  UNCOVERED_IS_WORK   : true;
 
 type
   sequence  : 0 .. SEQUENCE_COUNT - 1;
@@ -55,6 +59,8 @@ var
   received      : received_kind;
   received_seq  : sequence;
   verdict_last  : boolean;
+  uncovered     : 0 .. ACK_COUNT - 1;
+  age           : 1 .. ACK_DELAY;
 
   -- replay_ctrl
   next          : sequence;
@@ -83,15 +89,19 @@ var
   buffer        : occupancy;
   memory        : array [beat] of array [slot] of sequence;
 
+  -- link_config, fields taken from the tl_tx input register
+  config_load   : boolean;
+  config_value  : limit;
+
   -- gate_ctrl
   gate          : gate_state;
+  rx_open       : boolean;
   valid_q       : boolean;
   woken         : boolean;
 
   -- transaction layer and checks
   control_queue : 0 .. QUEUE_LIMIT;
   starved       : boolean;
-  resets        : 0 .. RESET_LIMIT;
 
 -- ==================================================================
 -- Functions
@@ -117,7 +127,8 @@ begin
   return outstanding() = 0 & phase = IDLE & !hold & !second_due
        & !input_valid & !read_valid & buffer = 0 & !waiting
        & !answer_due & !request_due & !nak_due & !ack_due
-       & tl_ack = NO_ACK & received = NO_RECEIVED & !verdict_last;
+       & tl_ack = NO_ACK & received = NO_RECEIVED & !verdict_last
+       & (!UNCOVERED_IS_WORK | uncovered = 0);
 end;
 
 procedure copy(var target : sequence; source : sequence);
@@ -151,6 +162,8 @@ begin
   received := NO_RECEIVED;
   undefine received_seq;
   verdict_last := false;
+  uncovered := 0;
+  undefine age;
 
   next := 0;
   oldest := 0;
@@ -177,7 +190,11 @@ begin
   buffer := 0;
   clear_memory();
 
+  config_load := false;
+  undefine config_value;
+
   gate := GATE_OPEN;
+  rx_open := true;
   valid_q := false;
   woken := false;
   control_queue := 0;
@@ -186,7 +203,6 @@ end;
 
 startstate "after reset"
 begin
-  resets := 0;
   reset_block();
 end;
 
@@ -236,6 +252,9 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
   var room           : boolean;
   var previous       : sequence;
   var idle_before    : boolean;
+  var rx_clocked     : boolean;
+  var delay_ends     : boolean;
+  var nak_raised     : boolean;
   begin
     idle_before := region_idle();
 
@@ -313,13 +332,13 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
 
     -- Verdict stage
     new_waiting := waiting;
+    nak_raised := false;
     received := NO_RECEIVED;
     undefine received_seq;
     switch verdict
       case IN_ORDER:
         if !waiting then
           nak_sent := false;
-          ack_due := true;
         end;
       case DUPLICATE:
         if !waiting then
@@ -330,6 +349,7 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
           assert !nak_due "NAK lost";
           nak_due := true;
           nak_sent := true;
+          nak_raised := true;
         end;
       case GOT_ACK:
         if !waiting then
@@ -357,6 +377,43 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
           nak_sent := false;
         end;
     end;
+
+    -- Acknowledgment coalescing. A verdict implies that pcs_rx_early
+    -- opened the rx gate before it, so seq_check is clocked in that
+    -- cycle; otherwise only while the rx gate is open.
+    rx_clocked := rx_open | verdict != NO_VERDICT;
+    delay_ends := rx_clocked & uncovered > 0 & age = ACK_DELAY;
+    if !waiting & verdict = GOT_REQUEST & REQUEST_CLEARS_ACKS then
+      cover "delay ends with a request" delay_ends;
+      uncovered := 0;
+      undefine age;
+    elsif !waiting & verdict = DUPLICATE then
+      cover "duplicate with uncovered flits" uncovered > 0;
+      uncovered := 0;
+      undefine age;
+    elsif !waiting & verdict = IN_ORDER & (uncovered + 1 = ACK_COUNT | delay_ends) then
+      cover "ACK by count" uncovered + 1 = ACK_COUNT;
+      cover "delay ends with an in-order verdict" delay_ends;
+      ack_due := true;
+      uncovered := 0;
+      undefine age;
+    elsif delay_ends then
+      cover "ACK by delay" true;
+      cover "ACK by delay beside a NAK" nak_raised;
+      ack_due := true;
+      uncovered := 0;
+      undefine age;
+    elsif !waiting & verdict = IN_ORDER then
+      if uncovered = 0 then
+        age := 1;
+      else
+        age := age + 1;
+      end;
+      uncovered := uncovered + 1;
+    elsif uncovered > 0 & rx_clocked then
+      age := age + 1;
+    end;
+
     verdict_last := verdict != NO_VERDICT;
     if expire & waiting then
       assert !request_due "initialization request lost";
@@ -364,8 +421,17 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
     end;
     tl_ack := out;
 
-    -- Transfer acceptance
+    -- Configuration, taken from the input register in the cycle after
+    -- beat 0 moves and applied at the end of that cycle
     new_limit := window_limit;
+    if config_load then
+      new_limit := config_value;
+      cover "window limit lowered below the count" config_value < outstanding();
+      config_load := false;
+      undefine config_value;
+    end;
+
+    -- Transfer acceptance
     stored := false;
     if moved_first then
       second_due := true;
@@ -386,8 +452,8 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
         end;
       end;
       if offer = OFFER_CONFIG then
-        new_limit := config;
-        cover "window limit lowered below the count" config < outstanding();
+        config_load := true;
+        config_value := config;
       end;
     end;
 
@@ -550,6 +616,11 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
       waiting := new_waiting;
     end;
     window_limit := new_limit;
+    if verdict != NO_VERDICT then
+      rx_open := true;
+    elsif new_gate = GATE_CLOSED then
+      rx_open := rx_open & gate = GATE_CLOSED;
+    end;
     if gate = GATE_CLOSED & new_gate = GATE_OPEN then
       woken := true;
     elsif ready then
@@ -559,12 +630,12 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
   end;
 end;
 
--- Reset at any cycle, held long enough to clear every stage
+-- Reset at any cycle, held long enough to clear every stage. It leads
+-- back to the start state, so any number of resets adds no state.
 rule "core reset"
-  resets < RESET_LIMIT
+  true
 ==>
 begin
-  resets := resets + 1;
   reset_block();
 end;
 
@@ -581,5 +652,8 @@ invariant "tl_tx_open differs from its true value while the gate is closed"
 invariant "window beyond its limit"
   outstanding() <= SLOT_COUNT;
 
+invariant "rx gate closed with uncovered flits"
+  !rx_open -> uncovered = 0;
+
 liveness "replay path returns to rest"
-  phase = IDLE & !hold & outstanding() = 0 & buffer = 0 & !waiting;
+  phase = IDLE & !hold & outstanding() = 0 & buffer = 0 & !waiting & uncovered = 0;

@@ -19,10 +19,32 @@ MURPHI_LIMIT  := 300
 # Configurations
 # ==================================================================
 
+murphi_set = -e 's/^\(  $(1) *\): [^;]*;/\1: $(2);/'
+
+# One reset of one end's clk_core domain, at the first or the last four
+# offsets of its new numbering
+MURPHI_CORE_LOW  := $(call murphi_set,CORE_OFFSET_HIGH,3) \
+                    $(call murphi_set,BOTH_END_RESETS,false) \
+                    $(call murphi_set,DOMAIN_RESETS,false)
+MURPHI_CORE_HIGH := $(call murphi_set,CORE_OFFSET_LOW,4) \
+                    $(call murphi_set,BOTH_END_RESETS,false) \
+                    $(call murphi_set,DOMAIN_RESETS,false)
+
+# One reset of both ends, or of both domains of one end
+MURPHI_BOTH      := $(call murphi_set,CORE_RESETS,false)
+
+# Two resets of any kind, no faults
+MURPHI_RESETS2   := $(call murphi_set,RESET_LIMIT,2) \
+                    $(call murphi_set,FAULTS,false)
+
 # Two flits per direction, no faults and no reset
-MURPHI_DEPTH2 := -e 's/^\(  CHANNEL_DEPTH *\): 1;/\1: 2;/' \
-                 -e 's/^\(  RESET_LIMIT *\): 1;/\1: 0;/' \
-                 -e 's/^\(  FAULTS *\): true;/\1: false;/'
+MURPHI_DEPTH2    := $(call murphi_set,CHANNEL_DEPTH,2) \
+                    $(call murphi_set,RESET_LIMIT,0) \
+                    $(call murphi_set,FAULTS,false)
+
+MURPHI_RUNS := link_messages_core_low link_messages_core_high \
+               link_messages_both link_messages_resets2 \
+               link_messages_depth2 link_pipeline
 
 murphi_earlier = -e 's/^\(  $(1) *\): true;/\1: false;/'
 MURPHI_EXACT  := -e 's/^\(  EXACT_OFFSET *\): false;/\1: true;/' \
@@ -31,6 +53,12 @@ MURPHI_EXACT  := -e 's/^\(  EXACT_OFFSET *\): false;/\1: true;/' \
 # ==================================================================
 # Recipes
 # ==================================================================
+
+# murphi_config NAME SED: write the source of one message model run
+define murphi_config
+	sed $(2) $(MURPHI_SOURCE)/link_messages.m > $(MURPHI_BUILD)/$(1).m
+	! cmp -s $(MURPHI_SOURCE)/link_messages.m $(MURPHI_BUILD)/$(1).m
+endef
 
 # murphi_run NAME: generate, compile and run one verifier, which must
 # finish within the limit with no error
@@ -67,17 +95,22 @@ endef
 murphi-tool:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 
+# Two verifiers of two threads each run at a time
 model: murphi-tool
 	mkdir -p $(MURPHI_BUILD)
 	rm -f $(MURPHI_BUILD)/summary.txt
-	cp $(MURPHI_SOURCE)/link_messages.m $(MURPHI_BUILD)/link_messages.m
-	sed $(MURPHI_DEPTH2) $(MURPHI_SOURCE)/link_messages.m > $(MURPHI_BUILD)/link_messages_depth2.m
-	grep -q '^  CHANNEL_DEPTH *: 2;' $(MURPHI_BUILD)/link_messages_depth2.m
+	$(call murphi_config,link_messages_core_low,$(MURPHI_CORE_LOW))
+	$(call murphi_config,link_messages_core_high,$(MURPHI_CORE_HIGH))
+	$(call murphi_config,link_messages_both,$(MURPHI_BOTH))
+	$(call murphi_config,link_messages_resets2,$(MURPHI_RESETS2))
+	$(call murphi_config,link_messages_depth2,$(MURPHI_DEPTH2))
 	cp $(MURPHI_SOURCE)/link_pipeline.m $(MURPHI_BUILD)/link_pipeline.m
-	$(call murphi_run,link_messages)
-	$(call murphi_run,link_messages_depth2)
-	$(call murphi_run,link_pipeline)
-	cat $(MURPHI_BUILD)/summary.txt
+	$(MAKE) --no-print-directory -j2 $(MURPHI_RUNS:%=murphi-run-%)
+	for run in $(MURPHI_RUNS); do grep "^$$run " $(MURPHI_BUILD)/summary.txt; done
+
+.PHONY: $(MURPHI_RUNS:%=murphi-run-%)
+$(MURPHI_RUNS:%=murphi-run-%): murphi-run-%:
+	$(call murphi_run,$*)
 
 model-traces: murphi-tool
 	mkdir -p $(MURPHI_TRACES)
@@ -88,5 +121,7 @@ model-traces: murphi-tool
 	$(call murphi_trace,pipeline_idle_before_control,link_pipeline,$(call murphi_earlier,CONTROL_BEFORE_DATA),replay starts before the control flit)
 	$(call murphi_trace,pipeline_hold_without_room,link_pipeline,$(call murphi_earlier,HOLD_WAITS_FOR_ROOM) $(call murphi_earlier,REPLAY_ENDS_AT_PCS),transmit buffer overflow)
 	$(call murphi_trace,pipeline_close_with_beat,link_pipeline,$(call murphi_earlier,CLOSE_SEES_VALID) $(call murphi_earlier,DRAIN_CYCLE),tl_tx_ready fell between the two beats)
+	$(call murphi_trace,short_domain_reset,link_messages,$(call murphi_earlier,BOTH_RESET_WAITS) $(MURPHI_EXACT) $(MURPHI_RESETS2) $(call murphi_set,CORE_RESETS,false) $(call murphi_set,BOTH_END_RESETS,false),retirement in a life with no delivery)
+	$(call murphi_trace,pipeline_uncovered_not_work,link_pipeline,$(call murphi_earlier,UNCOVERED_IS_WORK),rx gate closed with uncovered flits)
 
 .DEFAULT_GOAL := $(murphi_default_goal)
