@@ -30,11 +30,13 @@ module replay_ctrl (
   output logic [11:0] next_seq,
   output logic [11:0] oldest_seq,
   output logic        init_retry,
+  output logic        config_load,
   output logic        busy
 );
 
   localparam logic [1:0] KIND_SEQUENCED = 2'd0;
   localparam logic [1:0] KIND_CONTROL   = 2'd1;
+  localparam logic [1:0] KIND_CONFIG    = 2'd2;
 
   // Beats that tx_mux can hold: output register and four queue entries
   localparam logic [2:0] CREDITS = 3'd5;
@@ -79,6 +81,7 @@ module replay_ctrl (
   assign accept_second = accept && in_transfer_q;
   assign store_first   = accept_first && (tl_tx_kind == KIND_SEQUENCED) && open_q;
   assign forward_first = accept_first && ((tl_tx_kind == KIND_CONTROL) || store_first);
+  assign config_load   = accept_first && (tl_tx_kind == KIND_CONFIG);
 
   assign write_enable   = store_first || (accept_second && transfer_store_q);
   assign forward_enable = forward_first || (accept_second && transfer_forward_q);

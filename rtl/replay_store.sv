@@ -17,6 +17,7 @@ module replay_store (
   output logic         send_valid,
   output logic         send_first,
   output logic [639:0] send_data,
+  output logic [47:0]  config_fields,
   output logic         busy
 );
 
@@ -159,6 +160,11 @@ module replay_store (
 
     // Read mux
     assign send_data[k*SLICE_BITS +: SLICE_BITS] = new_select_q ? in_data_q : read_q;
+
+    // Configuration fields of beat 0 for the configuration registers
+    if (k == 0) begin : g_config
+      assign config_fields = in_data_q[47:0];
+    end
 
   end
 

@@ -37,6 +37,10 @@ module seq_check (
   localparam int SLICES     = 5;
   localparam int SLICE_BITS = 128;
 
+  // acknowledgment coalescing
+  localparam logic [4:0] ACK_COUNT = 5'd16;
+  localparam logic [6:0] ACK_DELAY = 7'd64;
+
   // flit kinds and acknowledgment kinds of the header
   localparam logic [1:0] FLIT_CONTROL = 2'd1;
   localparam logic [1:0] FLIT_REQUEST = 2'd2;
@@ -68,6 +72,7 @@ module seq_check (
   logic        behind;
   logic        forward;
   logic        raise_ack;
+  logic        duplicate;
   logic [11:0] raise_ack_seq;
   logic        raise_nak;
   logic        raise_answer;
@@ -78,6 +83,12 @@ module seq_check (
   logic        load_expected;
   logic [11:0] load_value;
   logic        end_wait;
+  logic        count_up;
+  logic        clear_uncovered;
+  logic [4:0]  uncovered_q;
+  logic [6:0]  age_q;
+  logic        ack_by_count;
+  logic        ack_by_age;
 
   assign header_kind     = dec_header[1:0];
   assign header_seq      = dec_header[13:2];
@@ -92,8 +103,7 @@ module seq_check (
   // Numbers 2048 from expected fall in the ahead branch
   always_comb begin
     forward       = 1'b0;
-    raise_ack     = 1'b0;
-    raise_ack_seq = header_seq;
+    duplicate     = 1'b0;
     raise_nak     = 1'b0;
     raise_answer  = 1'b0;
     drop_acks     = 1'b0;
@@ -126,13 +136,11 @@ module seq_check (
       // sequenced flits
       else if (in_order) begin
         forward       = 1'b1;
-        raise_ack     = 1'b1;
         load_expected = 1'b1;
         load_value    = expected_q + 12'd1;
       end
       else if (behind) begin
-        raise_ack     = 1'b1;
-        raise_ack_seq = expected_q - 12'd1;
+        duplicate = 1'b1;
       end
       else begin
         raise_nak = !nak_sent_q;
@@ -141,6 +149,34 @@ module seq_check (
   end
 
   assign raise_request = waiting_q && init_retry;
+
+  // Acknowledgment coalescing
+  // One ACK of the latest forwarded number covers every uncovered flit.
+  // A request from the far end drops them, also when the delay ends in
+  // its cycle, because they count in the far end's old numbering.
+  assign count_up        = dec_valid && forward;
+  assign ack_by_count    = count_up && (uncovered_q == ACK_COUNT - 5'd1);
+  assign ack_by_age      = (uncovered_q != '0) && (age_q == ACK_DELAY) && !drop_acks;
+  assign raise_ack       = duplicate || ack_by_count || ack_by_age;
+  assign raise_ack_seq   = forward ? header_seq : expected_q - 12'd1;
+  assign clear_uncovered = raise_ack || drop_acks;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      uncovered_q <= '0;
+      age_q       <= '0;
+    end
+    else if (clear_uncovered) begin
+      uncovered_q <= '0;
+      age_q       <= '0;
+    end
+    else begin
+      if (count_up)
+        uncovered_q <= uncovered_q + 5'd1;
+      if (count_up || (uncovered_q != '0))
+        age_q <= age_q + 7'd1;
+    end
+  end
 
   // Link state
   always_ff @(posedge clk) begin
@@ -356,7 +392,7 @@ module seq_check (
 
   end
 
-  assign busy = waiting_q || answer_due_q || request_due_q || nak_due_q || ack_due_q
+  assign busy = waiting_q || (uncovered_q != '0) || answer_due_q || request_due_q || nak_due_q || ack_due_q
              || ack_valid_q || received_ack_valid || beat_valid_q || rx_valid_q;
 
   // ----------------------------------------------------------------

@@ -118,6 +118,8 @@ module toliman_fec #(
   logic [8:0]  window_limit;
   logic [15:0] retry_timeout;
   logic [15:0] idle_timer;
+  logic [47:0] config_fields;
+  logic        config_load;
 
   assign rx_busy     = decoder_busy || seq_busy;
   assign replay_busy = replay_ctrl_busy || store_busy;
@@ -165,13 +167,8 @@ module toliman_fec #(
   link_config u_config (
     .clk           (clk_core_root),
     .reset         (core_reset),
-    .tl_tx_valid   (tl_tx_valid),
-    .tl_tx_ready   (tl_tx_ready),
-    .tl_tx_first   (tl_tx_first),
-    .tl_tx_kind    (tl_tx_kind),
-    .window_field  (tl_tx_data[8:0]),
-    .retry_field   (tl_tx_data[31:16]),
-    .idle_field    (tl_tx_data[47:32]),
+    .config_load   (config_load),
+    .config_fields (config_fields),
     .window_limit  (window_limit),
     .retry_timeout (retry_timeout),
     .idle_timer    (idle_timer)
@@ -299,6 +296,7 @@ module toliman_fec #(
     .next_seq           (next_seq),
     .oldest_seq         (oldest_seq),
     .init_retry         (init_retry),
+    .config_load        (config_load),
     .busy               (replay_ctrl_busy)
   );
 
@@ -317,6 +315,7 @@ module toliman_fec #(
     .send_valid     (send_valid),
     .send_first     (send_first),
     .send_data      (send_data),
+    .config_fields  (config_fields),
     .busy           (store_busy)
   );
 
