@@ -41,6 +41,10 @@ package tb_fec_pkg;
   localparam int RETRY_TIMEOUT_RESET = 2048;
   localparam int IDLE_TIMER_RESET    = 64;
 
+  // acknowledgment coalescing, in flits and in cycles of clk_core
+  localparam int ACK_COUNT = 16;
+  localparam int ACK_DELAY = 64;
+
   // ------------------------------------------------------------------
   // Run state shared by every part of the bench
   // ------------------------------------------------------------------

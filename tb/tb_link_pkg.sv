@@ -21,10 +21,16 @@ package tb_link_pkg;
     FATE_CRC_AND_ERROR,
     FATE_DROP,
     FATE_MISSING_BEAT0,
-    FATE_MISSING_BEAT1
+    FATE_MISSING_BEAT1,
+    FATE_HOLD
   } fate_t;
 
-  localparam int FATE_COUNT = 9;
+  localparam int FATE_COUNT = 10;
+
+  // A held flit leaves the channel only when the run injects it again
+  function automatic bit fate_lost(fate_t fate);
+    return fate == FATE_DROP || fate == FATE_HOLD;
+  endfunction
 
   function automatic bit fate_good(fate_t fate);
     return fate == FATE_CLEAN || fate == FATE_ONE_ERROR || fate == FATE_TWO_ERRORS;
@@ -145,6 +151,9 @@ package tb_link_pkg;
     // receive state
     seq_t expected;
     bit   nak_sent;
+    int   uncovered;
+    int   cover_due;
+    int   ticks;
 
     // pending acknowledgments
     bit   answer_pending;
@@ -197,6 +206,7 @@ package tb_link_pkg;
       answer_tag = '0;
       expected = '0;
       nak_sent = 0;
+      uncovered = 0;
       answer_pending = 0;
       answer_value = '0;
       nak_queue.delete();
@@ -222,6 +232,12 @@ package tb_link_pkg;
     // ----------------------------------------------------------------
 
     function void tick();
+      if (uncovered > 0 && ticks >= cover_due) begin
+        raise_ack(expected - 1);
+        uncovered = 0;
+      end
+      ticks++;
+
       if (waiting) begin
         request_timer++;
         if (request_timer >= retry_timeout) begin
@@ -264,9 +280,19 @@ package tb_link_pkg;
       ack_value = n;
     endfunction
 
-    // ACK flits go ahead of new data, so a far end that filled every slot
-    // with data would leave the other direction no room but for ACKs. By
-    // default new data takes at most every second slot.
+    // ACK_COUNT in-order flits, or ACK_DELAY cycles after the oldest of
+    // them, raise one ACK for all
+    function void count_flit(seq_t number);
+      uncovered++;
+      if (uncovered == 1)
+        cover_due = ticks + ACK_DELAY;
+      if (uncovered >= ACK_COUNT) begin
+        raise_ack(number);
+        uncovered = 0;
+      end
+    endfunction
+
+    // With alternate set, new data takes at most every second slot
     function bit can_produce();
       return produce && produce_budget != 0 && !waiting && outstanding() < window_limit &&
              !(alternate && last_was_data) && chance(produce_per_mille);
@@ -295,10 +321,11 @@ package tb_link_pkg;
             delivered_restart.push_back(1'b0);
             expected = expected + 1;
             nak_sent = 0;
-            raise_ack(number);
+            count_flit(number);
           end else if (seq_behind(number, expected)) begin
             duplicates++;
             raise_ack(expected - 1);
+            uncovered = 0;
           end else if (!nak_sent) begin
             nak_queue.push_back(expected);
             nak_sent = 1;
@@ -319,6 +346,7 @@ package tb_link_pkg;
           if (!waiting) begin
             expected = number;
             nak_sent = 0;
+            uncovered = 0;
             ack_pending = 0;
             nak_queue.delete();
             delivered_seq.push_back(number);

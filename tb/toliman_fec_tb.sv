@@ -26,6 +26,7 @@ module toliman_fec_tb;
   localparam int AON_WAKE         = 8;    // clk_aon cycles
   localparam int AON_FOLLOW       = 3;
   localparam int AON_RESET_ACTS   = 4;    // minimum rst_aon_n length
+  localparam int BOTH_RESETS      = 2048; // both resets low together
 
   // ------------------------------------------------------------------
   // Clocks, resets and ports
@@ -142,11 +143,16 @@ module toliman_fec_tb;
     bit     optional;
   } expect_t;
 
+  typedef enum int { TL_CLEAN, TL_STRAY_BEAT, TL_BEAT1_FIRST, TL_BEAT1_LATE } tl_fault_t;
+
   typedef struct {
-    bit [1:0] tx_kind;
-    flit_t    data;
-    bit       is_ack;
-    longint   queued;
+    bit [1:0]  tx_kind;
+    flit_t     data;
+    bit        is_ack;
+    longint    queued;
+    tl_fault_t fault;
+    bit [1:0]  beat1_kind;
+    int        beat1_delay;
   } transfer_t;
 
   typedef struct {
@@ -198,6 +204,16 @@ module toliman_fec_tb;
   int     timeout_model;
   int     idle_model;
   longint config_changed;
+  int     limit_previous;
+  bit     config_pending;
+  longint config_apply_at;
+  int     limit_pending;
+  int     timeout_pending;
+  int     idle_pending;
+  bit     limit_probe;
+  logic   open_at_apply;
+  logic   open_after_apply;
+  bit     window_steady;
 
   // ------------------------------------------------------------------
   // Transaction layer
@@ -220,6 +236,9 @@ module toliman_fec_tb;
   longint    tl_last_accept;
   longint    tl_last_complete;
   longint    wake_check_at;
+  int        tl_gap_left;
+  bit        asserts_off;
+  int        tl_faults_done;
 
   // records of stored codewords, by generation and number
   flit_t  records [2][4096];
@@ -282,7 +301,17 @@ module toliman_fec_tb;
   flit_t     rx_inject [$];
   fate_t     rx_inject_fate [$];
   longint    rx_inject_at;
+  longint    rx_inject_sent;
+  longint    far_request_early;
+  flit_t     rx_held [$];
   int        rx_codewords;
+
+  // data share
+  bit     share_on;
+  int     share_rx_all;
+  int     share_rx_data;
+  int     share_tx_all;
+  int     share_tx_data;
 
   // back-to-back measurement
   bit     segment_on;
@@ -323,6 +352,10 @@ module toliman_fec_tb;
   int        dropped_bad;
   int        duplicate_acks;
   int        ack_delay_seen;
+  int        pr_uncovered;
+  longint    pr_cover_due;
+  seq_t      delivered_next;
+  bit        delivered_known;
 
   // far-end delivery
   longint far_reset_at;
@@ -412,9 +445,32 @@ module toliman_fec_tb;
 
   function automatic void config_reset_values();
     limit_model = WINDOW_LIMIT_RESET;
+    limit_previous = WINDOW_LIMIT_RESET;
     timeout_model = RETRY_TIMEOUT_RESET;
     idle_model = IDLE_TIMER_RESET;
     config_changed = cycle;
+    config_pending = 0;
+  endfunction
+
+  // A configuration packet takes effect in the second cycle after its
+  // beat 0 moves, and tl_tx_open follows the new window limit a cycle later
+  function automatic void config_step();
+    limit_previous = limit_model;
+    if (limit_probe) begin
+      open_after_apply = tl_tx_open;
+      window_steady &= window_now.outstanding() == window_late.outstanding();
+      limit_probe = 0;
+    end
+    if (config_pending && cycle >= config_apply_at) begin
+      open_at_apply = tl_tx_open;
+      window_steady = window_now.outstanding() == window_late.outstanding();
+      limit_probe = 1;
+      limit_model = limit_pending;
+      timeout_model = timeout_pending;
+      idle_model = idle_pending;
+      config_changed = cycle;
+      config_pending = 0;
+    end
   endfunction
 
   // ==================================================================
@@ -431,6 +487,7 @@ module toliman_fec_tb;
     rx_second = 0;
     pr_waiting = 1;
     pr_nak_sent = 0;
+    pr_uncovered = 0;
     rx_events.delete();
     segment_on = 0;
   endfunction
@@ -439,6 +496,7 @@ module toliman_fec_tb;
   function automatic void core_reset_transmit();
     tl_active = 0;
     tl_second = 0;
+    tl_gap_left = 0;
     tl_controls.delete();
     tl_configs.delete();
   endfunction
@@ -459,6 +517,7 @@ module toliman_fec_tb;
     config_reset_values();
     pr_waiting = 1;
     pr_nak_sent = 0;
+    pr_uncovered = 0;
     pr_answer_at = -1000000;
     last_request = -1;
     requests_seen = 0;
@@ -493,6 +552,27 @@ module toliman_fec_tb;
     e.optional = 0;
     ack_expect.push_back(e);
     predicted_acks++;
+  endfunction
+
+  // ACK_COUNT in-order flits, or ACK_DELAY cycles after the verdict of
+  // the oldest of them, raise one ACK for all
+  function automatic void count_flit(seq_t number, longint event_cycle);
+    pr_uncovered++;
+    if (pr_uncovered == 1)
+      pr_cover_due = event_cycle + ACK_DELAY;
+    if (pr_uncovered >= ACK_COUNT) begin
+      raise_ack(number);
+      pr_uncovered = 0;
+    end
+  endfunction
+
+  // After the verdicts of the cycle, so that an in-order flit judged in
+  // the cycle of the timer is covered by the same ACK
+  function automatic void cover_timer();
+    if (pr_uncovered > 0 && cycle >= pr_cover_due) begin
+      raise_ack(pr_expected - 1);
+      pr_uncovered = 0;
+    end
   endfunction
 
   function automatic void retire_now(bit is_nak, seq_t number);
@@ -541,9 +621,10 @@ module toliman_fec_tb;
                            far.oldest, far.next, far.window[number[7:0]] != f ? ", data differs" : ""));
           pr_expected = pr_expected + 1;
           pr_nak_sent = 0;
-          raise_ack(number);
+          count_flit(number, ev.cycle);
         end else if (seq_behind(number, pr_expected)) begin
           raise_ack(pr_expected - 1);
+          pr_uncovered = 0;
           duplicate_acks++;
         end
         else
@@ -564,7 +645,10 @@ module toliman_fec_tb;
         e.optional = 0;
         answer_expect.push_back(e);
         if (!pr_waiting) begin
-          // ACK and NAK still pending are dropped, those already out are not
+          // ACK and NAK still pending are dropped, those already out are
+          // not. No ACK covers the uncovered flits, even if their delay
+          // ends in this cycle.
+          pr_uncovered = 0;
           pr_expected = number;
           pr_nak_sent = 0;
           delivery_next = number;
@@ -576,6 +660,17 @@ module toliman_fec_tb;
       end
       KIND_ANSWER: begin
         if (pr_waiting && requests_seen > 0 && flit_ack_seq(f) == request_tag) begin
+          // The far end resends from its answer. Flits from there on that
+          // tl_rx delivered before the reset come again, at most a window
+          // of them, and none may be skipped.
+          if (delivered_known) begin
+            int again = seq_distance(number, delivered_next);
+            if (again > 2047)
+              fail($sformatf("answer restarts at %0d, beyond the last flit delivered on tl_rx (%0d)",
+                             number, delivered_next - 1));
+            else if (again > far.window_limit)
+              fail($sformatf("answer restarts at %0d, %0d flits behind the last delivered", number, again));
+          end
           pr_waiting = 0;
           pr_expected = number;
           delivery_next = number;
@@ -672,6 +767,21 @@ module toliman_fec_tb;
     end
   endfunction
 
+  // Every flit that tl_rx completes, also in the cycles before a reset
+  // acts, which the far end then counts as delivered
+  seq_t rx_observed_seq;
+
+  function automatic void observe_tl_rx();
+    if (generation == 0 || tl_rx_valid !== 1'b1 || $isunknown(tl_rx_first) || $isunknown(tl_rx_data[13:2]))
+      return;
+    if (tl_rx_first)
+      rx_observed_seq = tl_rx_data[13:2];
+    else begin
+      delivered_next = rx_observed_seq + 1;
+      delivered_known = 1;
+    end
+  endfunction
+
   // ==================================================================
   // tl_ack monitor and the transaction layer's answer to it
   // ==================================================================
@@ -682,6 +792,9 @@ module toliman_fec_tb;
     t.data = f;
     t.is_ack = is_ack;
     t.queued = cycle;
+    t.fault = TL_CLEAN;
+    t.beat1_kind = '0;
+    t.beat1_delay = 0;
     if (is_ack) begin
       foreach (tl_controls[i])
         if (tl_controls[i].is_ack) begin
@@ -742,11 +855,22 @@ module toliman_fec_tb;
     return 0;
   endfunction
 
+  // With tl_ack idle, no ACK may wait beyond the learned delay
+  function automatic void check_late_acks();
+    foreach (ack_expect[i])
+      if (due(ack_expect[i])) begin
+        fail($sformatf("tl_ack: ACK %0d late, due in cycle %0d with tl_ack idle", ack_expect[i].value,
+                       ack_expect[i].raised - (LATENCY - 2) + ack_delay_seen));
+        ack_expect[i].optional = 1;
+      end
+  endfunction
+
   function automatic void monitor_tl_ack();
     seq_t value = tl_ack_seq;
     int   found;
 
     if (tl_ack_valid === 1'b0) begin
+      check_late_acks();
       check_missing_acks();
       return;
     end
@@ -899,6 +1023,9 @@ module toliman_fec_tb;
     end
     if (tl_configs.size() > 0) begin
       tl_current = tl_configs.pop_front();
+      if (tl_current.tx_kind == TX_SEQUENCED && tl_current.fault != TL_STRAY_BEAT)
+        tl_current.data = make_flit(KIND_SEQUENCED, $isunknown(tl_tx_seq) ? window_now.next : seq_t'(tl_tx_seq),
+                                    ACKKIND_NONE, 12'd0, tl_current.data);
       return 1;
     end
     if (data_ready && (open_now || chance(tl_offer_closed))) begin
@@ -907,6 +1034,9 @@ module toliman_fec_tb;
       t.data = make_sequenced($isunknown(tl_tx_seq) ? window_now.next : seq_t'(tl_tx_seq));
       t.is_ack = 0;
       t.queued = cycle;
+      t.fault = TL_CLEAN;
+      t.beat1_kind = '0;
+      t.beat1_delay = 0;
       tl_current = t;
       return 1;
     end
@@ -921,9 +1051,9 @@ module toliman_fec_tb;
       TX_SEQUENCED: begin
         if (tl_tx_open === 1'b1) begin
           seq_t number = flit_seq(tl_current.data);
-          if (!core_in_reset_window() && (window_now.outstanding() >= limit_model || pr_waiting))
+          if (!core_in_reset_window() && (window_now.outstanding() >= limit_previous || pr_waiting))
             fail($sformatf("tl_tx: codeword %0d stored with %0d of %0d outstanding%s", number,
-                           window_now.outstanding(), limit_model, pr_waiting ? " while waiting" : ""));
+                           window_now.outstanding(), limit_previous, pr_waiting ? " while waiting" : ""));
           records[generation & 1][number] = tl_current.data;
           record_valid[generation & 1][number] = 1;
           sent_once[number] = 0;
@@ -941,16 +1071,20 @@ module toliman_fec_tb;
         tl_controls_sent++;
       end
       TX_CONFIG: begin
+        limit_pending = limit_model;
+        timeout_pending = timeout_model;
+        idle_pending = idle_model;
         value = int'(tl_current.data[8:0]);
         if (value != 0 && value <= 256)
-          limit_model = value;
+          limit_pending = value;
         value = int'(tl_current.data[31:16]);
         if (value != 0)
-          timeout_model = value;
+          timeout_pending = value;
         value = int'(tl_current.data[47:32]);
         if (value != 0)
-          idle_model = value;
-        config_changed = cycle;
+          idle_pending = value;
+        config_pending = 1;
+        config_apply_at = cycle + 2;
       end
       default: ;
     endcase
@@ -958,6 +1092,14 @@ module toliman_fec_tb;
 
   function automatic void tl_step();
     bit ready = (tl_tx_ready === 1'b1);
+    bit beat1_late;
+    bit offer;
+    bit faulty;
+
+    if (asserts_off && !(tl_active && (tl_current.fault == TL_STRAY_BEAT || tl_current.fault == TL_BEAT1_FIRST))) begin
+      $asserton;
+      asserts_off = 0;
+    end
 
     // The transfer rules hold until tl_tx_ready falls. Once the reset has
     // acted, a configuration packet with odd values is held on the port.
@@ -976,17 +1118,35 @@ module toliman_fec_tb;
       return;
     end
 
+    // A waiting acknowledgment goes ahead of a sequenced codeword or a
+    // configuration packet whose beat 0 has not moved yet
+    if (tl_active && !tl_second && tl_current.fault == TL_CLEAN && tl_current.tx_kind != TX_CONTROL &&
+        tl_controls.size() > 0) begin
+      if (tl_current.tx_kind != TX_SEQUENCED)
+        tl_configs.push_front(tl_current);
+      tl_active = 0;
+    end
 
     if (!tl_active && tl_pick()) begin
       tl_active = 1;
       tl_second = 0;
     end
 
-    if (tl_active) begin
+    beat1_late = tl_active && tl_second && tl_gap_left > 0;
+    offer = tl_active && !beat1_late;
+    faulty = offer && (tl_current.fault == TL_STRAY_BEAT || (tl_current.fault == TL_BEAT1_FIRST && tl_second));
+
+    if (offer) begin
       tl_tx_valid = 1'b1;
       tl_tx_first = !tl_second;
       tl_tx_kind = tl_second ? 2'(random32()) : tl_current.tx_kind;
       tl_tx_data = tl_second ? tl_current.data[1279:640] : tl_current.data[639:0];
+      if (tl_current.fault == TL_STRAY_BEAT)
+        tl_tx_first = 1'b0;
+      if (tl_current.fault == TL_BEAT1_FIRST && tl_second) begin
+        tl_tx_first = 1'b1;
+        tl_tx_kind = tl_current.beat1_kind;
+      end
       if (tl_second && !ready)
         fail("tl_tx_ready fell between the two beats of a transfer");
     end else begin
@@ -995,10 +1155,24 @@ module toliman_fec_tb;
       tl_tx_kind = 2'(random32());
       if (!rx_hold_data)
         tl_tx_data = random_flit()[639:0];
+      if (beat1_late) begin
+        if (!ready)
+          fail("tl_tx_ready fell while beat 1 of a transfer was late");
+        if (pm_idle === 1'b1 && tl_current.beat1_delay - tl_gap_left > aon_in_core * (AON_FOLLOW + 1))
+          fail("pm_idle high while beat 1 of a transfer was late");
+        tl_gap_left--;
+      end
+    end
+
+    // The block's own assertions flag both faulty beats, so assertions are
+    // off from the offer of such a beat to the cycle after it moves
+    if (faulty && !asserts_off) begin
+      $assertoff;
+      asserts_off = 1;
     end
 
     // Wake from a closed replay gate
-    if (tl_active && !tl_valid_prev && closed_expected) begin
+    if (offer && !tl_valid_prev && closed_expected) begin
       if (ready)
         fail("tl_tx_ready high while the replay gate should be closed");
       wake_check_at = cycle + WAKE_CYCLES;
@@ -1012,19 +1186,25 @@ module toliman_fec_tb;
         wake_check_at = 0;
       end
     end
-    tl_valid_prev = tl_active;
+    tl_valid_prev = offer;
     if (!tl_active && ready)
       last_valid_gap = cycle;
 
-    if (tl_active && ready) begin
-      if (!tl_second) begin
+    if (offer && ready) begin
+      if (tl_current.fault == TL_STRAY_BEAT) begin
+        tl_active = 0;
+        tl_faults_done++;
+      end else if (!tl_second) begin
         tl_accept_beat0();
         tl_last_accept = cycle;
         tl_second = 1;
+        tl_gap_left = (tl_current.fault == TL_BEAT1_LATE) ? tl_current.beat1_delay : 0;
       end else begin
         tl_active = 0;
         tl_second = 0;
         tl_last_complete = cycle;
+        if (tl_current.fault != TL_CLEAN)
+          tl_faults_done++;
         mark_progress();
       end
     end
@@ -1094,6 +1274,11 @@ module toliman_fec_tb;
     fate_t     fate;
 
     tx_codewords++;
+    if (share_on) begin
+      share_tx_all++;
+      if (kind == KIND_SEQUENCED)
+        share_tx_data++;
+    end
     if (trace)
       note($sformatf("pcs_tx codeword %s", header_text(f)));
     if (kind == KIND_SEQUENCED && (flit_ack_kind(f) != ACKKIND_NONE || flit_ack_seq(f) != 0))
@@ -1134,7 +1319,7 @@ module toliman_fec_tb;
     end
 
     fate = tx_faults.choose(f);
-    if (fate == FATE_DROP)
+    if (fate_lost(fate))
       return;
     ff.data = f;
     ff.good = fate_good(fate);
@@ -1236,10 +1421,11 @@ module toliman_fec_tb;
     paused = (cycle >= rx_pause_from && cycle <= rx_pause_to);
 
     if (start >= rx_free_at && !paused) begin
-      if (rx_inject.size() > 0 && (rx_inject_at < 0 || rx_inject_at == cycle)) begin
+      if (rx_inject.size() > 0 && (rx_inject_at < 0 || rx_inject_at <= cycle)) begin
         f = rx_inject.pop_front();
         fate = rx_inject_fate.pop_front();
         rx_inject_at = -1;
+        rx_inject_sent = cycle;
         got = 1;
       end else if (rx_pace != PACE_OFF && start >= rx_next_start && rx_inject.size() == 0) begin
         got = far.slot(f);
@@ -1252,7 +1438,16 @@ module toliman_fec_tb;
 
     if (got) begin
       rx_next_start = start + pace_interval();
-      if (fate != FATE_DROP) begin
+      if (share_on) begin
+        share_rx_all++;
+        if (flit_kind(f) == KIND_SEQUENCED)
+          share_rx_data++;
+      end
+      if (fate == FATE_HOLD)
+        rx_held.push_back(f);
+      if (flit_kind(f) == KIND_REQUEST && far_request_early < 0)
+        far_request_early = cycle;
+      if (!fate_lost(fate)) begin
         sent = rx_faults.apply(f, fate);
         early_now = 1;
         pin_valid[(cycle + 1) % 4] = (fate != FATE_MISSING_BEAT0);
@@ -1343,6 +1538,7 @@ module toliman_fec_tb;
     busy = pcs_rx_valid === 1'b1 || pcs_rx_early === 1'b1 || tl_tx_valid === 1'b1 ||
            pcs_tx_valid === 1'b1 || tl_rx_valid === 1'b1 || tl_ack_valid === 1'b1 ||
            window_late.outstanding() > 0 || window_now.outstanding() > 0 || pr_waiting ||
+           pr_uncovered > 0 || tl_second ||
            cycle < pr_answer_at + LATE_RETIRE || !core_live() || pm_wake_ack === 1'b1 ||
            pm_wake_req === 1'b1;
     if (busy)
@@ -1409,9 +1605,12 @@ module toliman_fec_tb;
     if (rst_core_n === 1'b0 && rst_aon_n === 1'b0)
       tags_cleared = 1;
 
+    config_step();
     process_rx_events();
+    cover_timer();
     apply_late_retires();
     check_reset_outputs();
+    observe_tl_rx();
 
     if (core_live()) begin
       monitor_tl_rx();
@@ -1534,13 +1733,23 @@ module toliman_fec_tb;
 
   // Assert rst_core_n for `length` cycles. The pins stay quiet around the
   // release so that no codeword straddles the first edge out of reset.
-  task automatic core_reset(int length, bit far_reset = 0, bit first_config = 0);
+  // With `straddle` they do not, and the far end restarts so that its
+  // request has pcs_rx_early in the last reset cycle and beat 0 in the
+  // first cycle after it. The block must ignore that request.
+  task automatic core_reset(int length, bit far_reset = 0, bit first_config = 0, bit straddle = 0);
     longint at;
     at = cycle + 2;
     core_assert_at = at;
     core_release_at = at + length;
-    rx_pause_from = core_release_at - 3;
-    rx_pause_to = core_release_at + 1;
+    rx_pause_from = straddle ? -1 : core_release_at - 3;
+    rx_pause_to = straddle ? -1 : core_release_at + 1;
+    if (straddle) begin
+      while (!(cycle == core_release_at - 8))
+        @(posedge clk_core);
+      far_restart();
+      rx_next_start = core_release_at + 2;
+      far_request_early = -1;
+    end
     while (!(cycle == core_release_at + 1))
       @(posedge clk_core);
     @(posedge clk_core);
@@ -1556,6 +1765,20 @@ module toliman_fec_tb;
       @(posedge clk_core);
   endtask
 
+  // rst_core_n falls first and rises last, so that both resets are low
+  // together for exactly the clk_aon reset, at least BOTH_RESETS cycles
+  task automatic both_reset();
+    int aon_cycles = int'($ceil(BOTH_RESETS * period_ns / aon_period_ns));
+    int core_cycles = int'(aon_cycles * aon_period_ns / period_ns) + 4 * aon_in_core;
+    fork
+      core_reset(core_cycles, 0, 0);
+      begin
+        wait_cycles(4);
+        aon_reset(aon_cycles);
+      end
+    join
+  endtask
+
   task automatic aon_reset(int length);
     aon_assert_at = aon_cycle + 2;
     aon_release_at = aon_assert_at + length;
@@ -1569,8 +1792,42 @@ module toliman_fec_tb;
     t.data = {640'(random_flit()), make_config(window_limit, retry_timeout, idle_timer)};
     t.is_ack = 0;
     t.queued = cycle;
+    t.fault = TL_CLEAN;
+    t.beat1_kind = '0;
+    t.beat1_delay = 0;
     return t;
   endfunction
+
+  // Transfers for the transaction-layer faults. A beat 1 read as a
+  // configuration beat 0 would set a window limit of 2.
+  function automatic void queue_fault(tl_fault_t fault, bit [1:0] kind, bit [1:0] beat1_kind, int delay);
+    transfer_t t;
+    flit_t     payload = random_flit();
+    payload[640 +: 9] = 9'd2;
+    payload[656 +: 16] = 16'd100;
+    payload[672 +: 16] = 16'd30;
+    case (kind)
+      TX_SEQUENCED: t.data = make_flit(KIND_SEQUENCED, window_now.next, ACKKIND_NONE, 12'd0, payload);
+      TX_CONTROL:   t.data = make_flit(KIND_CONTROL, 12'd0, ACKKIND_NONE, 12'd0, payload);
+      TX_CONFIG:    t.data = {payload[1279:640], fault == TL_STRAY_BEAT ? make_config(2, 100, 30) : make_config(0, 0, 0)};
+      default:      t.data = payload;
+    endcase
+    t.tx_kind = kind;
+    t.is_ack = 0;
+    t.queued = cycle;
+    t.fault = fault;
+    t.beat1_kind = beat1_kind;
+    t.beat1_delay = delay;
+    tl_configs.push_back(t);
+  endfunction
+
+  task automatic wait_faults(int count);
+    longint start = cycle;
+    while (!(tl_faults_done >= count || cycle > start + 4000))
+      @(posedge clk_core);
+    if (tl_faults_done != count)
+      fail($sformatf("bench: %0d of %0d faulty transfers moved", tl_faults_done, count));
+  endtask
 
   // A transfer of the reserved kind, made to look like a sequenced codeword
   task automatic send_reserved();
@@ -1579,7 +1836,20 @@ module toliman_fec_tb;
     t.data = make_sequenced(window_now.next);
     t.is_ack = 0;
     t.queued = cycle;
+    t.fault = TL_CLEAN;
+    t.beat1_kind = '0;
+    t.beat1_delay = 0;
     tl_configs.push_back(t);
+  endtask
+
+  // tl_tx_open still follows the old window limit in the cycle in which
+  // the new one takes effect, and the new one in the next cycle
+  task automatic check_limit_switch(bit open_old, bit open_new);
+    if (!window_steady)
+      fail("bench: the window changed while a new window limit took effect");
+    else if (open_at_apply !== open_old || open_after_apply !== open_new)
+      fail($sformatf("tl_tx_open was %b, %b around the new window limit %0d, %b, %b expected",
+                     open_at_apply, open_after_apply, limit_model, open_old, open_new));
   endtask
 
   task automatic configure(int window_limit, int retry_timeout, int idle_timer);
@@ -1601,6 +1871,7 @@ module toliman_fec_tb;
   task automatic far_restart();
     far.reset_state();
     far_reset_at = cycle;
+    delivered_known = 0;
   endtask
 
   task automatic traffic(bit on);
@@ -1728,12 +1999,29 @@ module toliman_fec_tb;
     window_now = new();
     window_late = new();
     config_reset_values();
+    config_apply_at = 0;
+    limit_probe = 0;
+    open_at_apply = 1'b0;
+    open_after_apply = 1'b0;
+    window_steady = 0;
+    limit_pending = WINDOW_LIMIT_RESET;
+    timeout_pending = RETRY_TIMEOUT_RESET;
+    idle_pending = IDLE_TIMER_RESET;
 
     tl_controls.delete();
     tl_configs.delete();
     tl_active = 0;
     tl_second = 0;
-    tl_current = '{default: '0};
+    tl_current.tx_kind = '0;
+    tl_current.data = '0;
+    tl_current.is_ack = 0;
+    tl_current.queued = 0;
+    tl_current.fault = TL_CLEAN;
+    tl_current.beat1_kind = '0;
+    tl_current.beat1_delay = 0;
+    tl_gap_left = 0;
+    asserts_off = 0;
+    tl_faults_done = 0;
     tl_produce = 0;
     tl_budget = -1;
     tl_data_gap = 6;
@@ -1802,7 +2090,15 @@ module toliman_fec_tb;
     rx_inject.delete();
     rx_inject_fate.delete();
     rx_inject_at = -1;
+    rx_inject_sent = -1;
+    far_request_early = -1;
+    rx_held.delete();
     rx_codewords = 0;
+    share_on = 0;
+    share_rx_all = 0;
+    share_rx_data = 0;
+    share_tx_all = 0;
+    share_tx_data = 0;
 
     segment_on = 0;
     segment_target = 0;
@@ -1838,6 +2134,11 @@ module toliman_fec_tb;
     dropped_bad = 0;
     duplicate_acks = 0;
     ack_delay_seen = 1000;
+    pr_uncovered = 0;
+    pr_cover_due = 0;
+    delivered_next = '0;
+    delivered_known = 0;
+    rx_observed_seq = '0;
     far_expect = '0;
     far_reset_at = -1;
     far_generation = 0;
@@ -1883,14 +2184,42 @@ module toliman_fec_tb;
   // workload: full load both ways, then a back-to-back segment
   // ------------------------------------------------------------------
 
+  task automatic report_share();
+    real block_share;
+    real far_share;
+    real lower;
+    if (share_tx_all == 0 || share_rx_all == 0) begin
+      fail("data share: no codewords counted");
+      return;
+    end
+    block_share = 100.0 * share_tx_data / share_tx_all;
+    far_share = 100.0 * share_rx_data / share_rx_all;
+    lower = (block_share < far_share) ? block_share : far_share;
+    $display("data share: block to far end %.1f %% of %0d codewords, far end to block %.1f %% of %0d",
+             block_share, share_tx_all, far_share, share_rx_all);
+    $display("FIGURE data_share_pct %.1f", lower);
+    if (lower < 90.0)
+      fail($sformatf("data share %.1f %% is below 90 %%", lower));
+  endtask
+
   task automatic run_workload();
     rx_hold_data = 1;
     start_link();
 
+    // both ends offer data back to back, both links at one codeword per
+    // 3.2 cycles, and the share is measured after the windows settle
     rx_pace = PACE_LINE;
     pcs_mode = READY_PACED;
+    far.alternate = 0;
+    tl_data_gap = 0;
     traffic(1);
-    wait_cycles(6000);
+    wait_cycles(1000);
+    share_on = 1;
+    wait_cycles(5000);
+    share_on = 0;
+    report_share();
+    far.alternate = 1;
+    tl_data_gap = 6;
 
     // back-to-back receive segment
     tl_produce = 0;
@@ -2094,6 +2423,8 @@ module toliman_fec_tb;
 
   task automatic run_config();
     longint lost_at;
+    int     delivered_before;
+    int     forwarded_before;
     start_link();
     rx_pace = PACE_LINE;
     pcs_mode = READY_PACED;
@@ -2112,6 +2443,13 @@ module toliman_fec_tb;
     while (!(window_now.outstanding() >= 60 || cycle > watchdog_cycles - 20000))
       @(posedge clk_core);
     configure(20, 0, 0);
+    check_limit_switch(1, 0);
+    wait_cycles(100);
+    configure(256, 0, 0);
+    check_limit_switch(0, 1);
+    wait_cycles(100);
+    configure(20, 0, 0);
+    check_limit_switch(1, 0);
     wait_cycles(100);
     rx_faults.clear();
     wait_cycles(600);
@@ -2122,6 +2460,26 @@ module toliman_fec_tb;
       wait_cycles(50);
     end
 
+    // transaction-layer faults mid-traffic: beats with tl_tx_first low
+    // outside a transfer, and beats 1 offered with tl_tx_first high
+    delivered_before = far_delivered;
+    forwarded_before = forwarded;
+    tl_faults_done = 0;
+    for (int round = 0; round < 4; round++) begin
+      queue_fault(TL_STRAY_BEAT, TX_SEQUENCED, 0, 0);
+      queue_fault(TL_STRAY_BEAT, TX_CONFIG, 0, 0);
+      queue_fault(TL_STRAY_BEAT, 2'(round), 0, 0);
+      queue_fault(TL_BEAT1_FIRST, TX_SEQUENCED, TX_CONFIG, 0);
+      queue_fault(TL_BEAT1_FIRST, TX_SEQUENCED, 2'(round), 0);
+      queue_fault(TL_BEAT1_FIRST, TX_CONTROL, TX_SEQUENCED, 0);
+      queue_fault(TL_BEAT1_FIRST, TX_CONFIG, TX_SEQUENCED, 0);
+      wait_cycles(100);
+    end
+    wait_faults(28);
+    wait_cycles(600);
+    if (far_delivered == delivered_before || forwarded == forwarded_before)
+      fail("traffic stopped after the transaction-layer faults");
+
     // values that leave the registers unchanged
     configure(300, 0, 0);
     wait_cycles(300);
@@ -2129,10 +2487,13 @@ module toliman_fec_tb;
     wait_cycles(300);
     configure(256, 0, 0);
 
-    // small retry timeout
+    // small retry timeout, from an empty window so that the lowered
+    // timeout does not end a running count at once
+    tl_produce = 0;
+    while (!(window_late.outstanding() == 0 || cycle > watchdog_cycles - 20000))
+      @(posedge clk_core);
     configure(0, 150, 0);
     strict_replay = 1;
-    tl_produce = 0;
     wait_cycles(200);
     tl_budget = 5;
     tx_faults.add_rule(KIND_SEQUENCED, -1, FATE_DROP, 1, 4);
@@ -2243,6 +2604,19 @@ module toliman_fec_tb;
     far.produce_budget = -1;
     drain();
     tl_budget = -1;
+
+    // a control flit and a configuration packet whose beat 1 comes four
+    // idle timers after beat 0, a transaction-layer fault. tl_tx_ready may
+    // not fall between the beats, so the gates stay open.
+    wait_idle();
+    tl_faults_done = 0;
+    queue_fault(TL_BEAT1_LATE, TX_CONTROL, 0, 4 * idle_model);
+    wait_faults(1);
+    wait_idle();
+    queue_fault(TL_BEAT1_LATE, TX_CONFIG, 0, 4 * idle_model);
+    wait_faults(2);
+    wait_idle();
+
     configure(0, 0, 64);
     wait_idle();
   endtask
@@ -2282,16 +2656,44 @@ module toliman_fec_tb;
     wait_aon(12);
     wait_cycles(500);
 
-    // both together at their minimum lengths, the core's inside the
-    // clk_aon one, with the far end restarting as well because the request
-    // tags start again from 0
-    fork
-      aon_reset(AON_RESET_ACTS);
-      begin
-        wait_cycles(4);
-        core_reset(RESET_ACTS, 1, 0);
-      end
-    join
+    // the far end's request straddles the end of a core reset at its
+    // minimum length
+    core_reset(RESET_ACTS, 0, 0, 1);
+    if (far_request_early != core_rise + 1)
+      fail($sformatf("bench: the far end's request had pcs_rx_early in cycle %0d, %0d expected",
+                     far_request_early, core_rise + 1));
+    wait_linked();
+    wait_cycles(1200);
+
+    // both together at their minimum length mid-traffic, with the far end
+    // running on. The answer to the first request after it is held in the
+    // channel, and a second reset of both domains begins 200 cycles after
+    // that request. The held answer reaches pcs_rx late in the second
+    // reset, with the tag of the first request after it, and must be lost.
+    rx_faults.add_rule(KIND_ANSWER, -1, FATE_HOLD, 1);
+    both_reset();
+    while (!((requests_seen >= 1 && rx_held.size() > 0) || cycle > core_rise + 600))
+      @(posedge clk_core);
+    if (rx_held.size() == 0)
+      fail("bench: no answer was held after the reset of both domains");
+    else begin
+      if (flit_ack_seq(rx_held[0]) != 12'd0)
+        fail($sformatf("bench: the held answer carries tag %0d", flit_ack_seq(rx_held[0])));
+      while (!(cycle >= last_request + 200))
+        @(posedge clk_core);
+      fork
+        both_reset();
+        begin
+          wait_cycles(8);
+          while (!(cycle >= core_release_at - 16))
+            @(posedge clk_core);
+          rx_inject.push_back(rx_held.pop_front());
+          rx_inject_fate.push_back(FATE_CLEAN);
+        end
+      join
+      if (!(rx_inject_sent > core_fall && rx_inject_sent < core_rise))
+        fail($sformatf("bench: the held answer reached pcs_rx in cycle %0d, outside the reset", rx_inject_sent));
+    end
     wait_linked();
     wait_cycles(1500);
 
