@@ -56,13 +56,14 @@ def parasitics_of(def_path, choice):
     return "extract" if re.search(r"\+ ROUTED M\d", nets) else "placement"
 
 
-def run_corners(args, pins_file, enables, parasitics, work):
+def run_corners(args, pins_file, enables, parasitics, work, extra=None):
     processes = {}
     for corner in CORNERS:
         out = work / f"arrivals_{corner}.txt"
         environment = dict(os.environ, CLOCK_PLATFORM=args.platform, CLOCK_CORNER=corner,
                            CLOCK_DEF=args.def_file, CLOCK_SDC=args.sdc, CLOCK_PARASITICS=parasitics,
-                           CLOCK_PINS=str(pins_file), CLOCK_ENABLES=" ".join(enables), CLOCK_OUT=str(out))
+                           CLOCK_PINS=str(pins_file), CLOCK_ENABLES=" ".join(enables), CLOCK_OUT=str(out),
+                           **(extra or {}))
         log = open(work / f"openroad_{corner}.log", "w")
         processes[corner] = (subprocess.Popen(
             [args.openroad, "-no_init", "-exit", str(Path(__file__).with_suffix(".tcl"))],
@@ -146,6 +147,7 @@ def clock_part(args, report, work):
                                 f"such as {result['missing'][0]}")
         tag = corner.lower()
         core = []
+        region_latencies = {}
         for region, members in sorted(groups.items()):
             clock = members[0].clock
             half = result["period"][clock] / 2
@@ -155,8 +157,13 @@ def clock_part(args, report, work):
             report.figure(f"latency_{region}_{tag}_min_ps", min(latencies))
             report.figure(f"latency_{region}_{tag}_mean_ps", statistics.fmean(latencies))
             report.figure(f"skew_{region}_{tag}_ps", max(latencies) - min(latencies))
+            region_latencies[region] = latencies
             if clock == args.clock and not region.endswith("_sram"):
                 core.extend(latencies)
+        aon = [value for region, members in groups.items() if members[0].clock == args.aon_clock
+               and not region.endswith("_sram") for value in region_latencies[region]]
+        if aon:
+            report.figure(f"skew_{args.aon_clock}_{tag}_ps", max(aon) - min(aon))
         insertion, skew = max(core), max(core) - min(core)
         report.figure(f"insertion_{args.clock}_{tag}_ps", insertion)
         report.figure(f"skew_{args.clock}_{tag}_ps", skew)
@@ -171,6 +178,52 @@ def clock_part(args, report, work):
             gate = re.sub(r"[./]u_icg$", "", enable.rsplit("/", 1)[0]).replace(".", "_")
             report.figure(f"latency_{gate}_clock_pin_{tag}_ps", result["arrival"][clock_pin][0])
             report.figure(f"enable_slack_{gate}_{tag}_ps", result["enable"][enable])
+
+
+# ------------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------------
+
+# In shift mode clk_scan passes both root muxes and every regional gate,
+# so it reaches each register that clk_core and clk_aon reach in func
+# mode, over the same tree below the muxes.
+def shift_part(args, report, work):
+    cells = gn.library(args.platform)
+    netlist = gn.read_def(args.def_file)
+    registers = gn.clock_regions(netlist, cells, [args.clock, args.aon_clock])
+    shift_work = work / "shift"
+    shift_work.mkdir(parents=True, exist_ok=True)
+    pins_file = shift_work / "clock_pins.txt"
+    pins_file.write_text("".join(f"{register.instance}/{register.pin}\n" for register in registers))
+
+    # The func run's extracted wires serve again, since the kit has one
+    # set of rules for every corner.
+    parasitics = parasitics_of(args.def_file, args.parasitics)
+    if parasitics == "extract" and (work / "arrivals_SS.spef").is_file():
+        parasitics = str(work / "arrivals_SS.spef")
+
+    # The timer passes no edge through a clock gate whose test enable is
+    # held at 1, which shift.sdc does with scan_en. The case analysis on
+    # scan_en is lifted for this run, which changes no clock path.
+    shift_args = argparse.Namespace(**vars(args))
+    shift_args.sdc = args.shift_sdc
+    results = run_corners(shift_args, pins_file, [], parasitics, shift_work, {"CLOCK_FREE_PORTS": "scan_en"})
+
+    # Latency and skew of clk_scan over the registers
+    for corner in CORNERS:
+        result = results[corner]
+        if result["missing"]:
+            raise gn.InputError(f"{len(result['missing'])} pins not found in shift at {corner}, "
+                                f"such as {result['missing'][0]}")
+        tag = corner.lower()
+        half = result["period"][args.scan_clock] / 2
+        latencies = [result["arrival"][f"{register.instance}/{register.pin}"][0]
+                     - (half if register.path.inversions % 2 else 0.0)
+                     for register in registers if register.kind != "macro"]
+        report.figure(f"latency_{args.scan_clock}_{tag}_max_ps", max(latencies))
+        report.figure(f"latency_{args.scan_clock}_{tag}_min_ps", min(latencies))
+        report.figure(f"latency_{args.scan_clock}_{tag}_mean_ps", statistics.fmean(latencies))
+        report.figure(f"skew_{args.scan_clock}_{tag}_ps", max(latencies) - min(latencies))
 
 
 # ------------------------------------------------------------------
@@ -255,6 +308,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms", "asap7"))
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--shift-sdc", default="constraints/shift.sdc")
+    parser.add_argument("--scan-clock", default="clk_scan")
     parser.add_argument("--aon-clock", default="clk_aon")
     parser.add_argument("--max-insertion-ps", type=float, default=350.0)
     parser.add_argument("--max-skew-ps", type=float, default=80.0)
@@ -285,7 +340,7 @@ def main():
             return 2
         args.def_file = args.def_file or final
         args.routed_def = args.routed_def or final
-    for part in (clock_part, power_part):
+    for part in (clock_part, shift_part, power_part):
         try:
             part(args, report, work)
         except (gn.InputError, OSError, KeyError, ValueError, subprocess.TimeoutExpired,

@@ -33,6 +33,11 @@ read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
+# Ports whose case analysis would stop a clock, lifted
+if {[info exists ::env(CLOCK_FREE_PORTS)]} {
+    unset_case_analysis [get_ports $::env(CLOCK_FREE_PORTS)]
+}
+
 # ------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------
