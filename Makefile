@@ -37,6 +37,7 @@ $(STAMP)/sdc.sha: FORCE
 -include tools/pnr.mk
 -include tools/route.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 .PHONY: help
 help:

@@ -22,14 +22,17 @@ endif
 CHECK_LAYOUT ?= $(firstword $(wildcard $(CHECK_FINAL)) $(CHECKS_PNR)/6_place.def)
 VT_NETLIST   ?= $(CHECK_FINAL)
 CLOCK_DEF    ?= $(CHECK_FINAL)
+# The final stage's extraction counts the vias, which the report's own
+# extraction would not
+CLOCK_SPEF   ?= $(basename $(CLOCK_DEF)).spef
 SCAN_NETLIST ?= $(CHECK_LAYOUT)
 SCAN_CHAINS  ?= $(CHECKS_PNR)/scan_chains.txt
 
 CHECKS_ENV := FLOW_HOME=$(FLOW_HOME) CHECKS_BUILD=$(CHECKS)
 
-.PHONY: checks checks-bad check-gated check-vt clock-report check-reset-x check-scan check-bumps
+.PHONY: prove-mutant checks checks-bad check-gated check-vt clock-report check-reset-x check-scan check-bumps
 
-checks: check-bumps check-gated check-vt clock-report check-reset-x check-scan
+checks: check-bumps check-gated check-vt clock-report check-reset-x check-scan prove-mutant
 
 # ------------------------------------------------------------------
 # Checks
@@ -49,7 +52,11 @@ check-vt:
 
 clock-report:
 	$(CHECKS_ENV) $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
-	    --config $(CHECK_CONFIG)
+	    --parasitics $(CLOCK_SPEF) --config $(CHECK_CONFIG)
+
+# The one surviving mutant, proved equivalent under the reset length
+prove-mutant:
+	scripts/prove_mutant.sh
 
 check-reset-x:
 	$(CHECKS_ENV) tools/reset_x.sh rtl

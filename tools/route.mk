@@ -16,8 +16,8 @@ ROUTE_ENV = THREADS=$(THREADS) PNR_BUILD=$(PNR) PNR_SDC=$(PNR_SDC) \
 
 ROUTE_FINAL := $(PNR)/11_final.odb $(PNR)/11_final.def $(PNR)/11_final.v $(PNR)/11_final.spef
 ROUTE_VIEWS := $(VIEWS)/$(TOP).lef \
-               $(foreach corner,ss ff,$(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib)) \
-               $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds \
+               $(foreach corner,ss tt ff,$(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib)) \
+               $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds \
                $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
 .PHONY: cts global_route route eco final gds views
@@ -94,10 +94,15 @@ $(PNR)/11_final.gds: $(PNR)/11_final.def $(STAMP)/route_gds.sha
 # Views
 # ------------------------------------------------------------------
 
-# One session a corner, so that no view takes the other corner's
-# delays. The slow session also writes the abstract.
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_func_ss.lib $(VIEWS)/$(TOP)_shift_ss.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha
+# One session a corner, so that no view takes another corner's delays.
+# The slow session also writes the abstract and the netlist with supply
+# connections.
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_supplies.v $(VIEWS)/$(TOP)_func_ss.lib $(VIEWS)/$(TOP)_shift_ss.lib &: \
+        $(ROUTE_FINAL) $(STAMP)/route_views.sha
 	$(call route_stage,views,views_ss,$(PNR)/11_final.odb,PNR_CORNERS=ss PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef)
+
+$(VIEWS)/$(TOP)_func_tt.lib $(VIEWS)/$(TOP)_shift_tt.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha
+	$(call route_stage,views,views_tt,$(PNR)/11_final.odb,PNR_CORNERS=tt PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef)
 
 $(VIEWS)/$(TOP)_func_ff.lib $(VIEWS)/$(TOP)_shift_ff.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha
 	$(call route_stage,views,views_ff,$(PNR)/11_final.odb,PNR_CORNERS=ff PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef)
