@@ -67,9 +67,10 @@ ci-early: $(BUILD)/pnr/6_place.def
 # ------------------------------------------------------------------
 
 # Rebuilds every stage that a committed input changed, runs the whole
-# sign-off and then the project's own checks.
+# sign-off, the project's own checks and the hand-off views.
 .PHONY: signoff
 
 signoff: synth place final gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP); \
-	status=$$?; $(MAKE) checks || status=1; exit $$status
+	status=$$?; $(MAKE) checks || status=1; \
+	$(MAKE) handoff check-models || status=1; exit $$status
