@@ -51,6 +51,7 @@ help:
 .PHONY: test ci-function ci-early
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 test:
@@ -71,6 +72,6 @@ ci-early: $(BUILD)/pnr/6_place.def
 .PHONY: signoff
 
 signoff: synth place final gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP); \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) checks || status=1; \
 	$(MAKE) handoff check-models || status=1; exit $$status
