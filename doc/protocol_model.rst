@@ -393,28 +393,29 @@ last run are given below.
 =======================  ===========  =======  ===============================
 Run                      States       Seconds  Configuration
 =======================  ===========  =======  ===============================
-link_messages_core_low   5,671,587    233      one flit per direction, faults,
+link_messages_core_low   5,671,587    161      one flit per direction, faults,
                                                one reset of one end's
                                                clk_core, distances 0 to 3
-link_messages_core_high  5,695,884    233      as above, distances 4 to 7
-link_messages_both       6,579,097    217      one flit per direction, faults,
+link_messages_core_high  5,695,884    161      as above, distances 4 to 7
+link_messages_both       6,579,097    173      one flit per direction, faults,
                                                one reset of both ends or of
                                                both domains of one end
-link_messages_resets2    4,683,822    124      one flit per direction, no
+link_messages_resets2    4,683,822    100      one flit per direction, no
                                                fault, two resets of any kind
-link_messages_depth2     944,008      19       two flits per direction, no
+link_messages_depth2     944,008      14       two flits per direction, no
                                                fault, no reset
-link_pipeline            237,877      110      one block, including the
+link_pipeline            237,877      77       one block, including the
                                                liveness proof
 =======================  ===========  =======  ===============================
 
 Run times depend on the load of the machine. The two runs of
-link_messages_core took 167 to 233 seconds in repeated runs, and a split
+link_messages_core took 161 to 233 seconds in repeated runs, and a split
 into three runs saves little, because most of their states follow any
-reset. Two further runs were made by hand and are not part of ``make
-model``, because they exceed the limit. Every kind of reset in one faulty run reached 8,453,439 states in
-286 seconds, and two resets of both domains of one end with faults reached
-12,684,159 states in 324 seconds. Neither found an error.
+reset. Two further runs were made by hand and are not part of
+``make model``, because they exceed the limit. Every kind of reset in one faulty
+run reached 8,453,439 states in 286 seconds, and two resets of both
+domains of one end with faults reached 12,684,159 states in 324 seconds.
+Neither found an error.
 
 ``make model-traces`` runs each variant of section 6 and fails unless
 that variant fails with the expected check. Its traces are kept in
