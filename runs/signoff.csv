@@ -1,18 +1,19 @@
 name,figure,value
+toliman_fec,bench_data_share_pct,94.1
 toliman_fec,bench_decode_latency_cycles,12
 toliman_fec,bench_decode_mcw_per_s,528.1
-toliman_fec,bench_idle_end_ns,3514.16
-toliman_fec,bench_idle_start_ns,614.003
-toliman_fec,cell_area_um2,10378.1
+toliman_fec,bench_idle_end_ns,3545.22
+toliman_fec,bench_idle_start_ns,645.056
+toliman_fec,cell_area_um2,10511.7
 toliman_fec,core_area_um2,45062
 toliman_fec,die_area_um2,47775.7
 toliman_fec,excepted_endpoints,1345
 toliman_fec,exceptions,17
-toliman_fec,hold_slack_ns,0.003297
+toliman_fec,hold_slack_ns,0.010623
 toliman_fec,max_delays_ns,0.941
 toliman_fec,period_ns,0.941
-toliman_fec,power_mw,138.904
-toliman_fec,setup_slack_ns,0.027513
-toliman_fec,synth_cells,52785
-toliman_fec,timed_endpoints,60492
-toliman_fec,wire_length_um,674994
+toliman_fec,power_mw,138.902
+toliman_fec,setup_slack_ns,0.066081
+toliman_fec,synth_cells,50101
+toliman_fec,timed_endpoints,60543
+toliman_fec,wire_length_um,689728
