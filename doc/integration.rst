@@ -11,18 +11,55 @@ Toliman-FEC integration notes
 =======
 
 ``toliman_fec`` is one hardened block that terminates one x2 link. The chip
-carries 72 copies, four for each of its 18 ports. The block is delivered as
-GDS, LEF, Liberty timing views for the func and shift modes at the slow and
-fast corners, the final netlist, SPEF and the sign-off SDC of each mode.
-The views are built by ``make views`` from the committed sources.
+carries 72 copies, four for each of its 18 ports. The die is 276.48 um wide
+and 172.80 um tall (1.6:1, wide east-west). Signals use M1 to M7, and M8
+and M9 carry the supply mesh only. The SRAM row lies along the north edge
+of the core, and the block is clocked from the south centre.
 
-2 Clocks
+2 Pins
+======
+
+Every signal pin sits on the die's edge, on the layers given in the
+following table. Each data bus is split into five slices of 128 bits
+(slice k holds bits 128k to 128k + 127), and the pins of slice k lie
+above or below SRAM pair k, slice 0 at the west. Within an edge the
+horizontal pins use M4 and M6 and the vertical ones M5 and M7, at a
+pitch of at least 0.096 um on M5 and 0.128 um on M7.
+
+=============================  =====  ========  ================================================
+Pins                           Edge   Layers    Place (x or y from the south-west die corner)
+=============================  =====  ========  ================================================
+clk_core                       south  M5        centre of the south edge
+pcs_rx_data, pcs_tx_data       south  M5, M7    slice k under SRAM pair k, slice 0 from
+                                                26 um, slice 4 to 248 um
+pcs_rx_valid, pcs_rx_early,    south  M5, M7    within 6 um of the centre (132 to 145 um)
+pcs_tx_valid, pcs_tx_first,
+pcs_tx_ready
+tl_tx_data, tl_rx_data         north  M5, M7    slice k over the channel of SRAM pair k
+tl_tx_valid, tl_tx_first,      north  M5, M7    over the middle channel (120 to 123 um)
+tl_tx_kind, tl_tx_ready,
+tl_tx_open, tl_tx_seq,
+tl_rx_valid, tl_rx_first,
+tl_ack_valid, tl_ack_kind,
+tl_ack_seq, tl_ack_tag
+clk_aon, clk_scan, rst_core_n, west   M4, M6    83.7 to 84.7 um
+rst_aon_n, pm_idle,
+pm_wake_req, pm_wake_ack,
+scan_mode, scan_en
+scan_in                        west   M4, M6    2.2 to 3.9 um
+scan_out                       west   M4, M6    40.0 to 42.2 um
+=============================  =====  ========  ================================================
+
+The exact place of every pin is in the LEF abstract. The east edge holds
+no pin.
+
+3 Clocks
 ========
 
 The clocks enter the block as the following table gives.
 
 =========  =================  ===================================================
-Clock      Pin location       Requirement on the chip
+Clock      Pin                Requirement on the chip
 =========  =================  ===================================================
 clk_core   south edge centre  1.0625 GHz from the link PLL, the PCS word clock.
                               The PCS beats on pcs_rx and pcs_tx and the
@@ -33,86 +70,187 @@ clk_scan   west edge          200 MHz from the tester, used only while
                               scan_mode is high.
 =========  =================  ===================================================
 
-The clk_core insertion delay inside the block is at most 350 ps and the
-skew across every register of every region at most 80 ps. The PCS and
-transaction-layer budgets (330 ps and 470 ps of outside delay) count from
-the mean clock arrival at the block's port registers, so the chip's clock
-tree must deliver clk_core to the PCS and the transaction layer with the
-block's measured latency, which the clock report gives per region.
+The clk_core insertion delay inside the block, from the pin to the
+latest register, is 277 ps at SS and 179 ps at FF, and the skew across
+every register of every region is 30 ps at SS and 32 ps at FF (clock
+report, run signoff_04). The chip balances its own clk_core tree to the
+mean arrival at the block's port registers (236 ps at SS and 144 ps at
+FF, from sign-off run 4),
+because the PCS and transaction-layer budgets (330 ps and 470 ps of
+outside delay) count from that arrival. The clock report in the hand-off
+folder gives latency and skew per region at SS and FF.
 
-3 Resets
+clk_scan reaches both clock roots through a mux that ``scan_mode``
+selects. In shift mode its latency is 400 ps at most at SS, and the
+clk_aon registers are clocked about 142 ps before the latest clk_core
+registers.
+Shift timing across that gap is part of the block's sign-off.
+
+4 Resets
 ========
 
 Both resets are asynchronous and active low, and each is synchronized
-inside the block. The sequence at power-up is:
+inside the block. Their minimum lengths are given in the following
+table, each with both clocks running.
 
-1. Hold ``rst_core_n`` and ``rst_aon_n`` low together with both clocks
-   running, for at least 2,048 cycles of clk_core (1.93 us).
+===============================  ===============================  ==========================================
+Reset                            Minimum length                   Effect
+===============================  ===============================  ==========================================
+``rst_core_n`` alone             16 cycles of clk_core            empties the window, drops every flit in
+                                                                  flight, loads the configuration reset
+                                                                  values and starts link initialization
+``rst_aon_n`` alone              4 cycles of clk_aon              lowers pm_idle and pm_wake_ack and drops
+                                                                  the wake request
+both together                    2,048 cycles of clk_core         both of the above, and the request tags
+                                 (1.93 us) with both low          restart at 0
+===============================  ===============================  ==========================================
+
+The reset of both domains is long enough for every answer to an
+initialization request from before it to arrive during it, where it is
+dropped. It can be applied at any time, also while the far end runs.
+Any interval in which both resets are low counts as a reset of both
+domains and must last the full 2,048 cycles, also where the two resets
+come from different sources. The chip's reset bound on ``rst_core_n``
+and ``rst_aon_n`` must allow for the latency to the synchronizer's first
+stage, which the timing models place inside the arc.
+
+The sequence at power-up is:
+
+1. Hold ``rst_core_n`` and ``rst_aon_n`` low together, with both clocks
+   running, for at least 2,048 cycles of clk_core.
 2. Release them in either order. The core leaves reset at the third rising
    edge of clk_core after ``rst_core_n`` rises.
 3. The block then raises an initialization request on ``tl_ack``, which the
    local transmit path must send as an initialization flit.
 
-Either domain can be reset alone, for at least 16 cycles of clk_core or 4
-cycles of clk_aon. The effect on the other domain is given in the
-specification, section 6.4. Both domains can be reset together at any
-time, also while the far end of the link runs, for the same 2,048 cycles
-as at power-up. That length lets every answer to an initialization
-request from before the reset arrive during it, because the reset
-restarts the request tags (specification, section 4.4).
+No port accepts a transfer while the logic behind it is in reset, and the
+valid, ready and acknowledgment outputs are low.
 
-4 Link initialization
-=====================
+5 Transaction layer
+===================
+
+The transaction layer moves transfers of two beats on ``tl_tx``, beat 0
+with ``tl_tx_first`` high and the kind on ``tl_tx_kind``, and beat 1 in the
+next cycle. It samples ``tl_tx_open`` with beat 0 of a sequenced codeword,
+puts ``tl_tx_seq`` into its header, and computes the CRC and parity. The
+block takes a beat 1 that claims to be a beat 0 as beat 1, and accepts and
+drops a beat 1 outside a transfer. These and a late beat 1 are faults of
+the transaction layer, whose outcome the interface gives in section 4.
+
+Acknowledgments leave ``tl_ack`` one a cycle, with no flow control. The
+transaction layer sends each as a control or initialization flit, in the
+order of ``tl_ack``, and sends every waiting one before its next sequenced
+codeword or configuration packet. It may replace a waiting ACK by a newer
+ACK. When ``rst_core_n`` falls it drops every flit that it has taken from
+``tl_ack`` and not yet sent.
+
+The block coalesces its ACKs. One ACK covers up to 16 in-order flits, and
+it comes at most 64 cycles after the first of them. The far end's retry
+timeout must allow for the delay and for a replay of a full window, about
+1,180 cycles, which the reset value of 2,048 cycles does. Window limits
+below 16 leave every ACK to the 64-cycle delay, and are meant for test
+and bring-up.
 
 After every reset of clk_core's domain the block waits for
-initialization. It asks the local transmit path for an initialization
-request flit, repeats the request every retry timeout until the far end
-answers, and keeps ``tl_tx_open`` low meanwhile. The transmit path must
-therefore be able to send control flits while ``tl_tx_open`` is low. Flits
-in flight at the reset are lost and are resent by the far end from its
-window. The rules are in the specification, section 4.4.
+initialization, keeps ``tl_tx_open`` low and repeats its request every
+retry timeout until the far end answers, so the transmit path must be able
+to send control flits while ``tl_tx_open`` is low. Flits in flight at the
+reset are lost and are resent by the far end from its window.
 
-The block coalesces its ACKs. One ACK on ``tl_ack`` covers up to 16
-flits, and it can come up to 64 cycles after the first of them. The
-transaction layer sends each acknowledgment flit as it leaves ``tl_ack``,
-in order and before its next sequenced codeword, and may replace a waiting
-ACK by a newer one. The far end's retry timeout must allow for the delay.
-It must exceed about 1,170 cycles, which the reset value of 2,048 cycles
-does (specification, section 4.3).
+Configuration packets are transfers of kind 2. Their fields, in beat 0,
+are given in the following table. A field of 0, and a window limit above
+256, leaves its register unchanged, and a new value takes effect in the
+second cycle after beat 0 is accepted.
 
-5 Scan
-======
+=========  ==============  ==========  =========================================
+Bits       Field           Reset       Use
+=========  ==============  ==========  =========================================
+8:0        window_limit    256         most outstanding codewords, 1 to 256
+31:16      retry_timeout   2048        cycles of clk_core before a replay or a
+                                       repeated initialization request
+47:32      idle_timer      64          idle cycles of clk_core before the
+                                       regional gates close and pm_idle rises
+=========  ==============  ==========  =========================================
 
-The block has 32 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
-each of at most 600 flops. The clk_aon registers are on chains of their
-own. Chains contain inverting scan flops, and the chain list in
-``build/pnr/scan_chains.txt`` gives the inversion count of each chain.
-``scan_mode`` must be static in functional use, and ``scan_en`` is
-also the test enable of the regional clock gates.
-
-6 Supply
-========
+6 Power
+=======
 
 The block is fed on M9 from VDD and VSS bumps on a 50 um grid for each
-rail, the two rails staggered by 25 um. The static IR-drop budget of 3% of
-the supply, counting 6 mW in each SRAM, is taken by the block alone, since
-it has no lower level. A chip that adds its own drop above M9 must take
-it from that budget.
+rail, the two rails staggered by 25 um. The block assumes that the first
+VDD bump sits 12.5 um in from the south-west corner of the die, and that
+each bump lands on a square pad of at least 16 um that joins every M9
+strap of its rail beneath it. The M9 straps of each rail are 1.6 um wide
+and 5.4 um apart, so every pad meets at least two of them wherever the
+grid falls. ``scripts/bump_sources.py`` writes the feed points of the
+sign-off configuration from the final layout and checks them against it.
 
-The block assumes that the first VDD bump sits 12.5 um in from the
-south-west corner of the die, and that each bump lands on a square pad
-of at least 16 um that joins every M9 strap of its rail beneath it. The
-M9 straps of each rail are 1.6 um wide and 5.4 um apart, so every pad
-meets at least two of them wherever the grid falls. The sign-off
-configuration feeds each pad as a column of points along each such
-strap over the pad's length; ``scripts/bump_sources.py`` writes those
-points from the final layout and checks them against the configuration.
+With that feed the static IR drop is 1.87% on VDD and 1.75% on VSS of the
+0.7 V supply at the workload, counting 6 mW in each SRAM (run
+signoff_04). The 6 mW is an assumed figure, since the SRAM model has no
+power data, so the drop is an estimate. The chip's own grid and package
+drop add to the block's, and the 3% budget of the specification is
+shared between them: the block leaves the chip 1.1% on VDD.
 
-7 Physical
-==========
+7 Test
+======
 
-The outline is 1.6:1, wide east-west. The SRAM row lies along the north
-edge, the PCS pins on the south edge grouped by 128-bit slice, the
-transaction-layer pins on the north edge grouped by the same slices, and
-the sideband, scan, reset and slow clock pins on the west edge. Signals
-route on M1 to M7, and M8 and M9 carry the supply mesh only.
+``scan_mode`` high selects clk_scan at both clock roots and must be
+static in functional use. ``scan_en`` is the shift enable of every scan
+flop and the test enable of the three regional clock gates. The block
+has 32 chains from ``scan_in[i]`` to ``scan_out[i]``, given in the
+following table. The scan flops have an inverting output, and
+``build/pnr/scan_chains.txt`` lists every chain in order with its flops.
+
+=========  =========  ======  ===========================================
+Chains     Clock      Flops   Note
+=========  =========  ======  ===========================================
+0 to 30    clk_core   465 or  alternately 465 and 466, by location
+                      466
+31         clk_aon    9       the power-state sideband
+=========  =========  ======  ===========================================
+
+``scan_out`` is the last flop of each chain gated by ``scan_en``, so it is
+low in functional use. The functional outputs are not held in shift: each
+is driven by a register that shifts with its chain, so they toggle while
+``scan_en`` is high, and the chip must ignore them while ``scan_mode`` is
+high.
+
+8 Views
+=======
+
+``make handoff`` builds every view from the committed sources into
+``build/handoff``, as the following table gives. ``make signoff``
+rebuilds the layout first and calls it.
+
+================================  ============================================
+File                              Content
+================================  ============================================
+toliman_fec.gds                   merged, filled layout that sign-off judges
+toliman_fec.lef                   abstract: signal pins on their edges and
+                                  layers, supply pins on every M8 and M9
+                                  strap, obstructions on M1 to M7
+toliman_fec_MODE_CORNER.lib       timing model of the func and shift modes at
+                                  SS, TT and FF, each from a session that
+                                  holds one corner, from constraints without
+                                  input drivers
+toliman_fec.v                     final netlist
+toliman_fec_supplies.v            final netlist with supply connections
+toliman_fec.spef                  extracted parasitics of the final layout
+func.sdc, shift.sdc               constraints of each mode as signed off
+clock_report.txt                  latency and skew per region at SS and FF,
+                                  gate-enable slack, idle ratio, clk_scan in
+                                  shift
+================================  ============================================
+
+The timing models agree with flat timing within 2.3 ps on input hold.
+Output paths read up to 47 ps pessimistic, because a model shares no
+clock path with the block's reference register, and the reset inputs
+read up to 326 ps optimistic, as section 4 gives (runs/views_01, on the
+layout of sign-off run 4). The
+models' clock-to-output arcs carry no derate, so the chip applies its own
+OCV derates to them.
+
+The following figures are estimates. Timing through the SRAM pins rests
+on the SRAM's typical-only timing view, which the constraints derate by
+10% at every corner. The IR drop rests on the assumed 6 mW a SRAM, and
+the power figures on the SRAM view's typical values.

@@ -596,3 +596,99 @@ synchronizer and continues to move traffic.
 
 A reset of both domains does what each reset alone does and also clears
 the request tag counter (section 4.4).
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is derived from the synthesized netlist, with every flop
+counted as its scan twin, and was frozen with the RTL. The figures are
+given in the following table, those of the current netlist from its
+floorplan report.
+
+=============================  ===========================  ===========================
+Figure                         Value                        Derivation
+=============================  ===========================  ===========================
+standard-cell area with scan   9,383 um2                    netlist of commit 3e52e01
+SRAM area                      14,045 um2                   ten macros of 16.72 x 84 um
+core                           267.462 x 168.480 um         frozen: 4,953 sites by 624
+                               (45,062 um2)                 rows, 624 a multiple of 8
+die                            276.48 x 172.80 um           1.6:1, core margin 2.16 um
+                               (47,775.7 um2)               north and south
+starting utilization           52.0%                        (9,383 + 14,045) / 45,062
+=============================  ===========================  ===========================
+
+The core height is a multiple of eight rows (2.16 um), so that SRAMs flush
+with the north edge have their pins on M4 tracks. The east and west
+margins (4.51 um) take up the rest of the 1.6:1 die.
+
+7.2 SRAM row and channels
+-------------------------
+
+The ten SRAMs form one row along the north core edge, in five pairs.
+Pair k holds slice k. Bank 0 is mirrored so that its pins face east,
+across a channel, to bank 1, whose pins face west. The outer banks sit
+flush with the west and east core edges. The row is 10 x 16.72 =
+167.2 um wide, which leaves each of the five channels (267.462 -
+167.2) / 5 = 20.05 um. A channel keeps at least 14 um of rows inside the
+2 um halos of its two banks, so the core could be no narrower than
+167.2 + 5 x 18 = 257.2 um. The band south of the row is 168.48 - 84 =
+84.5 um tall and holds the decoder, with its input registers along the
+south edge, and the clock root at the south centre.
+
+Each channel holds, at its north end, its slice's tl_tx input registers
+and tl_rx output registers, and the SRAM write and read registers below
+them. The north control registers sit in the middle channel beside their
+pins. Placement keeps a band of 24 um under the north edge for them.
+
+8 Clocking and power
+====================
+
+8.1 Clock tree
+--------------
+
+clk_core enters at the south centre and passes the root mux and the
+three regional gates within a few micrometres of its pin, so the gates'
+enables see the clock about 52 ps after the pin at SS. The tree below
+each gate is built of SLVT buffers on its own leaf nets, with trunks on
+M6 and M7 at double width and spacing. The SRAM clock pins are taken off
+the tree builder's macro tree and each is driven by a buffer beside the
+nearest leaf buffer of the replay tree, so that the SRAMs are clocked
+with the registers of their channel. The insertion budget is the
+specification's 350 ps, and the tree builder is bounded to 40 ps of
+skew. The measured figures, from the clock report on the final layout
+(run signoff_04), are given in the following table.
+
+=============================  ==========  ==========
+Figure                         SS          FF
+=============================  ==========  ==========
+insertion, clk_core            277 ps      179 ps
+skew over every region         30 ps       32 ps
+gate-enable slack, worst gate  154 ps      523 ps
+=============================  ==========  ==========
+
+The port budgets count from the mean clock arrival at the port
+registers, so the insertion delay does not eat into them, and the chip
+balances its tree to that arrival (integration notes, section 3).
+
+The SRAM has a typical-only timing view, which the constraints derate by
+10% at every corner, so the timing of every path through the SRAM pins
+is an estimate. So is the power of the SRAMs, which rests on the view's
+typical figures, 89.2 mW of the 138.9 mW at the workload (run
+signoff_04).
+
+8.2 Power grid
+--------------
+
+The grid runs on M1 rails, M5 and M6 straps at a pitch of 5.4 um (0.12 um
+and 0.288 um wide), and M8 and M9 straps of 1.6 um at the same pitch,
+with a pair of M8 straps in every gap between the M6 pairs. Each M5 strap
+of a net then meets an M8 strap of it every 5.4 um. The pitch of M8 and
+M9 was set by the static IR drop: with M8 straps 21.6 um apart, half of
+the drop lay below M9 and the block dropped 6.1% on VDD (runs/ir_01).
+The 3% budget of the specification is 21 mV of the 0.7 V supply. The
+block uses 13.1 mV on VDD and 12.3 mV on VSS at the workload (run
+signoff_04), with each bump fed as its 16 um pad on the M9 straps. The
+figure rests on the assumed 6 mW of each SRAM and is an estimate.

@@ -156,7 +156,33 @@ drivers left without. A model written so at FF (only as a test) gave
 failures. A model written with the driving cells left in the
 constraints came out equal to the one without, apart from the header.
 
-5 Not checked
+5 Layout of sign-off run 4
+==========================
+
+``make signoff`` of the clean checkout ran ``make check-models`` on the
+layout of sign-off run 4, and every port of every mode and corner passed
+again. The largest differences, model less flat in ps, are given in the
+following table.
+
+======  ======  ===========  ==========  ============  ===========  ============
+Mode    Corner  Input setup  Input hold  Output setup  Output hold  Reset setup
+======  ======  ===========  ==========  ============  ===========  ============
+func    SS      -            +2.3        -41.2         -41.9        +221.2
+func    TT      -            +2.3        -23.3         -23.9        +165.0
+func    FF      -            +2.3        -17.7         -18.1        +134.5
+shift   SS      -            -0.0        -47.1         -47.3        +326.0
+shift   TT      -            +0.0        -34.5         -34.5        +241.5
+shift   FF      -            +0.0        -26.3         -26.4        +195.1
+======  ======  ===========  ==========  ============  ===========  ============
+
+The report lists the most pessimistic and most optimistic port of each
+check. The input setup column is left empty because no input's setup
+difference was the extreme of its check. The causes are those of
+section 3. The tightest flat slack among the differing ports is that of
+``tl_tx_open`` hold at FF (76.4 ps flat, 58.3 ps through the model), and
+the resets have 840 ps or more of flat slack.
+
+6 Not checked
 =============
 
 The models were timed in the router's timer only. OpenSTA passes no
