@@ -33,6 +33,13 @@ signoff_02                 sign-off run    +65.9    0      +6.9    0         0  
 ir_01_grid                 final (ECO)     +58.7    0      +10.8   0         0 (router)   24,576
 route_04_scan_en_eco       final (ECO)     +28.1    0      +10.1   0         0 (router)   24,579
 signoff_03                 sign-off run    +27.5    0      +3.3    0         0            24,579
+clock_01_skew_trace        (trace)         -        -      -       -         -            -
+route_05 (first layout)    final (ECO)     +65.7    0      +11.1   0         0 (router)   24,552
+route_05 (FF pass)         final (ECO)     +71.1    0      +10.0   0         0 (router)   -
+route_06_config_capture    final (ECO)     +64.1    0      +10.1   3         0 (router)   24,712
+views_01_timing_models     views           -        -      -       -         -            -
+signoff_04                 sign-off run    +66.1    0      +10.6   3         0            24,712
+release_01                 release run     +66.1    0      +10.6   3         0            24,712
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -48,3 +55,13 @@ and ``route_04_scan_en_eco`` repairs the scan_en tree in the ECO; the
 figures of both are the flow's, and their records give sign-off's on
 the same layouts. The area column of these two rows and of ``signoff_03`` is the flow's
 design area. ``signoff_03`` is the first whole run that passes.
+
+``route_05`` brings the flow's hold at FF to sign-off's, first by an
+extraction that counts the vias and then by an ECO pass with FF alone.
+Its rows give the flow's figures of the first layout of the new RTL and
+of the layout after the FF pass. ``route_06`` moves the configuration
+load off the north pins. Its layout, rebuilt from a clean checkout, is
+the one that ``signoff_04`` and ``release_01`` judge, and its overflow
+column gives the global route's 3 tracks over on 3 edges, which
+detailed routing resolved. ``views_01`` checks the timing models against
+flat timing, and ``clock_01`` traces sign-off's clock_skew_ns.
