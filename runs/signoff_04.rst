@@ -26,6 +26,14 @@ and ended as follows.
 
 signoff/pending is empty. runs/signoff.csv holds the figures of this run.
 
+Synthesis gave 50,111 cells with 14,439 registers, against the 44,500
+cells that the plan's unit budgets sum to, and 52,785 before the RTL
+changes of this run. Placement, scan, the clock tree, 5,335 taps and the
+two ECO passes (2,077 hold buffers) took the block to 65,033 placed
+cells, against the plan's estimate of about 50,000. The plan's figures
+are estimates made before synthesis, and the cell ceiling of the limits
+(100,000) holds.
+
 2 Excerpts
 ==========
 
