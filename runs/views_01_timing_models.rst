@@ -182,6 +182,19 @@ section 3. The tightest flat slack among the differing ports is that of
 ``tl_tx_open`` hold at FF (76.4 ps flat, 58.3 ps through the model), and
 the resets have 840 ps or more of flat slack.
 
+The abstract check (``make check-abstract``) was run once by hand on a
+copy of the abstract of sign-off run 4 in which the M8 supply shapes
+were put on another layer, and failed as it must:
+
+::
+
+    FAIL abstract pin VDD is on ['M10', 'M9'], not on M8 and M9 alone
+    FAIL abstract pin VSS is on ['M10', 'M9'], not on M8 and M9 alone
+
+Neither the abstract check nor the model check has a bad case in
+``make checks-bad``, because CI builds no routed layout to derive one
+from.
+
 6 Not checked
 =============
 
