@@ -148,7 +148,20 @@ are offered with ``tl_tx_kind`` = 1, like control flits. The transmit path
 must send these flits in the order in which they leave ``tl_ack``. It may
 replace a waiting ACK by a newer ACK in its place, but must send every NAK
 and initialization flit, and must send every pending acknowledgment flit
-before its next sequenced codeword. When ``rst_core_n`` falls, the
+before its next sequenced codeword.
+
+While the block waits for initialization it repeats its request each
+time the retry timer expires. The cycle after the expiry is the repeat
+cycle, and the repeated request, with the next tag, is on ``tl_ack`` two
+cycles after it, or three cycles when an initialization answer leaves
+ahead of it. An answer whose beat 1 was on ``pcs_rx_data`` 10 cycles
+before the repeat cycle has its verdict in the repeat cycle and is
+ignored (section 9). Every request of a life is therefore on ``tl_ack``
+before ``tl_tx_open`` rises, and no initialization request leaves
+``tl_ack`` once ``tl_tx_open`` has risen, until the next reset of
+clk_core's domain (specification, section 4.4).
+
+When ``rst_core_n`` falls, the
 transmit path drops every flit that it has taken from ``tl_ack`` and not
 yet sent, because those flits belong to the life that the reset ends.
 
@@ -176,7 +189,7 @@ given by the following table.
 ============================================  =============================================
 Case                                          Outcome
 ============================================  =============================================
-received ACK and NAK in one cycle            cannot happen, since one flit carries at
+received ACK and NAK in one cycle             cannot happen, since one flit carries at
                                               most one acknowledgment and verdicts are
                                               at least two cycles apart
 ACK and NAK raised in one cycle               only when the coalescing delay ends in the
@@ -223,6 +236,17 @@ cycle
 initialization request received while         answered, expected not loaded; the wait
 waiting                                       goes on until an answer arrives
 initialization answer with an old tag         ignored; the wait goes on
+initialization answer with the latest tag,    ends the wait; the retry timer's expiry in
+verdict one cycle before the repeat cycle     the same cycle repeats no request, and
+                                              tl_tx_open rises two cycles after the
+                                              verdict
+initialization answer with the latest tag,    ignored as an answer to the request that
+verdict in the repeat cycle                   the repeat supersedes; the tag advances,
+                                              the repeated request leaves tl_ack two or
+                                              three cycles later, and the wait goes on
+                                              until its answer arrives
+initialization answer to the superseded       ignored, as an answer with an old tag
+request, verdict after the repeat cycle
 initialization request received with an       the pending ACK and NAK are cleared and
 ACK or NAK pending                            the answer is raised
 NAK or retry timeout during the post-replay   held; the replay begins when the hold

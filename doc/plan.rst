@@ -290,10 +290,11 @@ a replay. Acknowledgments outside these ranges are stale and ignored.
 
 The retry timer runs while the link is waiting for initialization, and
 while entries are outstanding and no replay is in progress or held. It
-restarts from zero when an acknowledgment retires an entry, when a replay
-ends and when it expires. When it reaches the retry timeout while
-waiting, it raises the initialization request again (section 4.4).
-Otherwise a replay starts.
+expires in the cycle in which it has run for ``retry_timeout`` cycles,
+and restarts from zero when it expires, when an acknowledgment retires an
+entry and when a replay ends. An expiry while waiting raises the
+initialization request again in the next cycle, which is called the
+repeat cycle (section 4.4). Otherwise a replay starts.
 
 The retry timeout must exceed the longest time in which the
 acknowledgment of a codeword that arrived can come back. That time is the
@@ -365,6 +366,45 @@ tag of the latest request, sets the expected number to the answer's number
 and ends the wait. Every other answer is ignored. The tag keeps an answer
 to an earlier request, still in flight after a repeat, from loading a
 number that the far end has since moved past.
+
+An answer's verdict cycle, at the end of which stage 11 takes its
+verdict, is the tenth cycle after the one in which its beat 1 is on
+``pcs_rx_data``. A request repeated in cycle ``r`` takes the next tag at
+the end of ``r`` and is output on ``tl_ack`` in cycle ``r + 2``, or in
+``r + 3`` when an initialization answer is output ahead of it. An answer
+whose verdict falls in ``r`` answers the request that the repeat
+supersedes and is ignored, although its tag still equals the tag counter
+in that cycle. For an answer that carries the tag of the request before
+the repeat, the outcome depends on its verdict cycle ``v`` as the
+following table gives.
+
+==============  ==============================================================
+Verdict cycle   Outcome
+==============  ==============================================================
+``v < r``       the wait ends and no request is repeated, also when the timer
+                expires in ``v`` itself (``v = r - 1``), and the tag counter
+                keeps its value
+``v = r``       ignored, the request is repeated with the next tag and the
+                wait goes on until an answer to it arrives
+``v > r``       ignored, as an answer with an earlier tag
+==============  ==============================================================
+
+The wait therefore ends only in a cycle without a repeat, and only with
+the answer to a request that has already been output on ``tl_ack``. No
+initialization request is output on ``tl_ack`` once ``tl_tx_open`` has
+risen, until the next reset of clk_core's domain, so the first sequenced
+codeword of a life always follows the last request of that life. An
+answer ends the wait only if its verdict falls before the next repeat
+cycle, which comes at least ``retry_timeout - 3`` cycles after its
+request was output on ``tl_ack``.
+
+If an answer in cycle ``r`` ended the wait as well, the repeated request
+would be output on ``tl_ack`` in the cycle in which ``tl_tx_open`` rises.
+A sequenced codeword offered in that cycle would leave ahead of the
+request, the request would set the far end's expected number back to that
+codeword's number, and the far end would deliver the codeword a second
+time after the NAK and the replay that follow. The pipeline model shows
+this case in a trace of 5 cycles.
 
 A request received while not waiting is handled by its row of the table in
 section 4.1. The pending ACK and NAK are dropped, because they count in the

@@ -221,6 +221,9 @@ The model leaves out the following.
   ACK pending when a NAK is raised is moved up as section 2.1 gives.
 - The length of a reset of both domains, which is reduced to the
   condition of section 2.1.
+- Events in one cycle. A timeout and the receipt of an answer are
+  separate steps, so an answer never meets the repeat of a request. The
+  pipeline model holds that case (section 3).
 - Runs with two resets and a fault, with more than two resets, and with
   two flits per direction and a fault or reset.
 
@@ -275,6 +278,11 @@ gate wake                              tl_tx_valid in ``v``, registered in
                                        ``v + 2``
 rx gate                                closes with the other gates, open in
                                        the cycle of any verdict
+retry timer expiry                     ``e``, registered as init_retry
+repeated request                       raised in ``e + 1``, the repeat cycle,
+                                       if the link still waits in that cycle
+initialization answer, latest tag      ends the wait at the end of ``c``,
+                                       unless ``c`` is a repeat cycle
 =====================================  ======================================
 
 A verdict stands for a codeword whose ``pcs_rx_early`` opened the rx gate
@@ -290,7 +298,9 @@ and starts nothing. A NAK or timeout during the hold is held and starts
 its replay when the hold ends, if entries remain.
 
 The environment delivers at most one verdict every second cycle, with ACK
-and NAK numbers from oldest - 1 to the end of the window. The transaction
+and NAK numbers from oldest - 1 to the end of the window. An answer with
+the latest tag comes at the earliest in the cycle in which its request is
+on tl_ack, and an answer with an earlier tag in any cycle. The transaction
 layer keeps the two beats of a transfer in consecutive cycles, may drop
 ``tl_tx_valid`` in any other cycle, and offers a waiting acknowledgment
 flit before anything else. ``pcs_tx_ready`` and the idle-timer decision
@@ -348,6 +358,8 @@ open differs from its true value        tl_tx_open with the gate closed is
                                         not its true value, or is low
 rx gate closed with uncovered flits     the rx gate is closed while a flit
                                         is uncovered
+initialization request after            tl_tx_open is high while a request
+tl_tx_open rose                         is pending or on tl_ack
 replay before a waiting flit            as in the message model, per cycle
 replay path returns to rest             some reachable state cannot reach an
                                         idle, initialized, empty window
@@ -363,8 +375,9 @@ codeword, a replay starting in the cycle of beat 1, a full-window replay,
 a discarded sequenced codeword, a window limit lowered below the count,
 both ends of the hold, a codeword stored as the gate opens, an ACK raised
 by the count and by the delay, the delay ending with an in-order verdict,
-with a request and in the cycle of a NAK, and a duplicate with uncovered
-flits.
+with a request and in the cycle of a NAK, a duplicate with uncovered
+flits, and an answer in the cycle in which the timer expires and in the
+repeat cycle.
 
 3.4 Not covered
 ---------------
@@ -372,6 +385,14 @@ flits.
 The model leaves out the following.
 
 - The numbers and tags carried on tl_ack, which are checked by kind only.
+  An answer is either of the latest tag or of an earlier one.
+- The round trip of a request. An answer with the latest tag may come in
+  the cycle in which its request is on tl_ack.
+- The far end. A request on tl_ack after ``tl_tx_open`` rose is the
+  failure, not the second delivery that it causes at the far end.
+- A transaction layer that registers tl_ack. The model's transaction
+  layer offers a flit from the cycle in which it is on tl_ack, so no
+  sequenced beat 0 is offered in that cycle.
 - The rx gate closing on its own while the replay gate is closed, the
   clk_aon sideband, and configuration of the retry timeout and idle
   timer.
@@ -388,23 +409,23 @@ Both models are run with ``make model``. Each verifier is generated with
 ``rumur --threads 2 --deadlock-detection stuck --pack-state off
 --set-capacity 1073741824``, compiled with ``cc -O2 -mcx16 -pthread`` and
 run under a 300-second limit, two verifiers at a time. The results of the
-last run are given below.
+last run of ``make model`` are given below.
 
 =======================  ===========  =======  ===============================
 Run                      States       Seconds  Configuration
 =======================  ===========  =======  ===============================
-link_messages_core_low   5,671,587    161      one flit per direction, faults,
+link_messages_core_low   5,671,587    207      one flit per direction, faults,
                                                one reset of one end's
                                                clk_core, distances 0 to 3
-link_messages_core_high  5,695,884    161      as above, distances 4 to 7
-link_messages_both       6,579,097    173      one flit per direction, faults,
+link_messages_core_high  5,695,884    208      as above, distances 4 to 7
+link_messages_both       6,579,097    189      one flit per direction, faults,
                                                one reset of both ends or of
                                                both domains of one end
-link_messages_resets2    4,683,822    100      one flit per direction, no
+link_messages_resets2    4,683,822    110      one flit per direction, no
                                                fault, two resets of any kind
-link_messages_depth2     944,008      14       two flits per direction, no
+link_messages_depth2     944,008      15       two flits per direction, no
                                                fault, no reset
-link_pipeline            237,877      77       one block, including the
+link_pipeline            238,084      93       one block, including the
                                                liveness proof
 =======================  ===========  =======  ===============================
 
@@ -426,7 +447,7 @@ run can return a different trace of about the same length.
 ========================
 
 The cases that the models forced are listed below with what was decided.
-Cases F1 to F4, F8, F14 and F17 have counterexamples in section 6.
+Cases F1 to F4, F8, F14, F17 and F18 have counterexamples in section 6.
 
 ====  ===========================================  ===========================
 Case  Situation                                    Decision
@@ -494,6 +515,12 @@ F16   in the model, later NAKs overtake a pending  the model moves a pending
       the far end                                  when a NAK is raised
 F17   the gates close with a flit uncovered, and   an uncovered flit counts
       its delay stops with the rx clock            as work of the rx region
+F18   an answer's verdict falls in the cycle in    the answer counts as one to
+      which the timer repeats the request, so the  the superseded request and
+      wait ends with the repeated request still    is ignored, and the wait
+      to leave tl_ack, which it does as            ends only with the answer
+      tl_tx_open rises                             to a request already on
+                                                   tl_ack
 ====  ===========================================  ===========================
 
 No check fails in the checked build. With the half-space switch set to
@@ -511,6 +538,20 @@ new life can end its wait with that old answer, though, while the answer
 to its own request is still in flight, and a second short reset turns
 this into the case of 6.1 (section 6.7). With the minimum length, the runs
 with one reset and faults and with two resets and no fault find no error.
+
+Neither model showed F18 under the earlier rule. In the message model a
+timeout and the receipt of an answer are separate steps. Taken in one
+order, the wait has ended and the timeout is disabled. Taken in the
+other, the repeat has already given the request a fresh tag and the
+answer is stale, so its runs had only the outcomes of the current rule.
+The pipeline model reached the cycle, but it raised the repeated request
+in the cycle of the expiry instead of one cycle later, let an answer with
+the latest tag arrive before its request had left tl_ack, and had no
+check on a request after the wait. It now has the registered expiry of
+replay_ctrl, answers that follow their request, and the check of section
+3.3. That check is made at tl_ack and ``tl_tx_open``, because the model's
+transaction layer never offers a sequenced codeword in the cycle in which
+a flit is on tl_ack (section 3.4).
 
 Case F16 concerns the model only. Without the move, the message model
 fails with an ACK of a number never sent after 47 steps. A receiver raises
@@ -694,3 +735,28 @@ The coalescing delay then stops with the rx clock, and the ACK is raised
 only after the next codeword opens the rx gate. A testbench sets an idle
 timer below 64, sends one sequenced codeword and checks that ``pm_idle``
 stays low until the ACK has left ``tl_ack``.
+
+6.9 Answer in the repeat cycle (F18)
+------------------------------------
+
+The pipeline model finds this case in 5 cycles when an answer whose
+verdict falls in the repeat cycle ends the wait, as under the earlier
+rule. Cycle 0 is the first cycle after the reset.
+
+1. The block outputs its first request, and the transaction layer sends
+   it in cycles 1 and 2.
+2. The retry timer expires in cycle 2, so cycle 3 is the repeat cycle.
+3. In cycle 3 the verdict of the answer to the first request ends the
+   wait, and the request is raised again with the next tag.
+4. In cycle 5 the repeated request is on tl_ack and ``tl_tx_open`` is
+   high.
+
+A sequenced codeword offered in cycle 5 is stored as number 0 and leaves
+ahead of the request. The far end delivers it, the request sets the far
+end's expected number back to 0, codeword 1 then arrives ahead and is
+NAKed, and the replay delivers codeword 0 a second time. With the current
+rule the answer in cycle 3 is ignored, and the wait ends only with the
+answer to the repeated request. To test the case, the far end's answer is
+timed so that its verdict falls in the cycle after the retry timer
+expires, and the check is that the block keeps ``tl_tx_open`` low, outputs
+the repeated request and ends the wait with the answer to it.

@@ -690,6 +690,45 @@ def check_repeated_request(end_class):
     return problems
 
 
+def check_answer_meets_repeat(end_class):
+    problems = []
+    timeout = link.RESET_RETRY_TIMEOUT
+
+    # verdict in the cycle before the repeat
+    end = end_class()
+    end.ack_take()
+    end.elapse(timeout - 1)
+    end.receive(answer_flit(6, 0))
+    end.elapse(1 + 3 * timeout)
+    if end.waiting or end.expected != 6 or not end.tx_open:
+        problems.append("answer before the repeat did not end the wait")
+    if request_tags(end) != [0] or end.pending:
+        problems.append("request repeated after the wait ended %s" % request_tags(end))
+
+    # verdict in the repeat cycle
+    end = end_class()
+    end.ack_take()
+    end.elapse(timeout)
+    end.receive(answer_flit(6, 0))
+    if not end.waiting or end.tx_open:
+        problems.append("answer in the repeat cycle ended the wait")
+    if acks_out(end) != [(link.TL_INIT_REQUEST, 0, 1)]:
+        problems.append("repeated request not raised with the next tag")
+
+    # verdict after the repeat cycle, then the answer to the repeat
+    end.elapse(1)
+    end.receive(answer_flit(6, 0))
+    if not end.waiting:
+        problems.append("answer after the repeat cycle ended the wait")
+    end.receive(answer_flit(7, 1))
+    if end.waiting or end.expected != 7:
+        problems.append("answer to the repeated request ignored")
+    end.elapse(3 * timeout)
+    if request_tags(end) != [0, 1] or end.pending:
+        problems.append("request after tl_tx_open rose %s" % request_tags(end))
+    return problems
+
+
 def check_stale_answer(end_class):
     problems = []
 
@@ -1182,6 +1221,27 @@ class TagKeptOnRepeat(link.LinkEnd):
         super()._repeat_request()
 
 
+class AnswerAtRepeatEndsWait(link.LinkEnd):
+    # In the repeat cycle the tag register still holds the superseded tag
+    def reset(self, aon=False):
+        self.superseded = None
+        super().reset(aon)
+
+    def elapse(self, cycles):
+        if cycles:
+            self.superseded = None
+        super().elapse(cycles)
+
+    def _repeat_request(self):
+        self.superseded = self.tag
+        super()._repeat_request()
+
+    def _on_answer(self, header, corrected, raised):
+        if header.ack_seq == self.superseded:
+            header.ack_seq = self.tag
+        return super()._on_answer(header, corrected, raised)
+
+
 class TagClearedByReset(link.LinkEnd):
     def reset(self, aon=False):
         super().reset(aon=True)
@@ -1306,6 +1366,7 @@ LINK_CASES = [
     (check_initialization,        NoAnswer),
     (check_request_tag,           AnyTagEndsWait),
     (check_repeated_request,      TagKeptOnRepeat),
+    (check_answer_meets_repeat,   AnswerAtRepeatEndsWait),
     (check_stale_answer,          TagClearedByReset),
     (check_request_while_waiting, RequestLoadsWhileWaiting),
     (check_request_while_linked,  RequestKeepsAcks),

@@ -28,6 +28,7 @@ const
   OPEN_AFTER_SEQ      : true;
   DRAIN_CYCLE         : true;
   UNCOVERED_IS_WORK   : true;
+  REPEAT_VOIDS_ANSWER : true;
 
 type
   sequence  : 0 .. SEQUENCE_COUNT - 1;
@@ -67,6 +68,7 @@ var
   oldest        : sequence;
   window_limit  : limit;
   timer         : 0 .. RETRY_TIMEOUT - 1;
+  init_retry    : boolean;
   phase         : replay_phase;
   read_pointer  : sequence;
   read_beat     : beat;
@@ -128,6 +130,7 @@ begin
        & !input_valid & !read_valid & buffer = 0 & !waiting
        & !answer_due & !request_due & !nak_due & !ack_due
        & tl_ack = NO_ACK & received = NO_RECEIVED & !verdict_last
+       & !init_retry
        & (!UNCOVERED_IS_WORK | uncovered = 0);
 end;
 
@@ -169,6 +172,7 @@ begin
   oldest := 0;
   window_limit := SLOT_COUNT;
   timer := 0;
+  init_retry := false;
   phase := IDLE;
   undefine read_pointer;
   undefine read_beat;
@@ -215,8 +219,10 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
 
   rule "cycle"
     -- Environment: one verdict every second cycle, legal transfers,
-    -- a transaction layer that sends its waiting flits first.
+    -- a transaction layer that sends its waiting flits first. An answer
+    -- with the latest tag comes only after that request has left.
     (verdict = NO_VERDICT | !verdict_last)
+    & (verdict != FRESH_ANSWER | !request_due)
     & ((verdict = GOT_ACK & number <= outstanding())
        | (verdict = GOT_NAK & number <= outstanding() + 1)
        | (verdict != GOT_ACK & verdict != GOT_NAK & number = 0))
@@ -372,7 +378,9 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
           end;
         end;
       case FRESH_ANSWER:
-        if waiting then
+        cover "answer in the cycle the timer expires" waiting & expire;
+        cover "answer in the cycle of a repeated request" waiting & init_retry;
+        if waiting & (!init_retry | !REPEAT_VOIDS_ANSWER) then
           new_waiting := false;
           nak_sent := false;
         end;
@@ -415,10 +423,13 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
     end;
 
     verdict_last := verdict != NO_VERDICT;
-    if expire & waiting then
+
+    -- Repeated request, raised in the cycle after the expiry
+    if init_retry & waiting then
       assert !request_due "initialization request lost";
       request_due := true;
     end;
+    init_retry := expire & waiting;
     tl_ack := out;
 
     -- Configuration, taken from the input register in the cycle after
@@ -654,6 +665,9 @@ invariant "window beyond its limit"
 
 invariant "rx gate closed with uncovered flits"
   !rx_open -> uncovered = 0;
+
+invariant "initialization request after tl_tx_open rose"
+  open -> !request_due & tl_ack != OUT_REQUEST;
 
 liveness "replay path returns to rest"
   phase = IDLE & !hold & outstanding() = 0 & buffer = 0 & !waiting & uncovered = 0;

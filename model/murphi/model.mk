@@ -123,5 +123,6 @@ model-traces: murphi-tool
 	$(call murphi_trace,pipeline_close_with_beat,link_pipeline,$(call murphi_earlier,CLOSE_SEES_VALID) $(call murphi_earlier,DRAIN_CYCLE),tl_tx_ready fell between the two beats)
 	$(call murphi_trace,short_domain_reset,link_messages,$(call murphi_earlier,BOTH_RESET_WAITS) $(MURPHI_EXACT) $(MURPHI_RESETS2) $(call murphi_set,CORE_RESETS,false) $(call murphi_set,BOTH_END_RESETS,false),retirement in a life with no delivery)
 	$(call murphi_trace,pipeline_uncovered_not_work,link_pipeline,$(call murphi_earlier,UNCOVERED_IS_WORK),rx gate closed with uncovered flits)
+	$(call murphi_trace,pipeline_answer_at_repeat,link_pipeline,$(call murphi_earlier,REPEAT_VOIDS_ANSWER),initialization request after tl_tx_open rose)
 
 .DEFAULT_GOAL := $(murphi_default_goal)
