@@ -28,11 +28,13 @@ fail() {
 
 case $mode in
     # RESET_X_EXTRA adds files, such as a unit not yet in rtl/, and
-    # modules missing from design.json are sought in rtl/.
+    # modules missing from the design file are sought in rtl/.
+    # RESET_X_DESIGN names another design file, such as an ECO's.
     rtl)
         label=rtl
-        mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-        [ ${#rtl[@]} -gt 0 ] || fail "design.json has no file list"
+        design=${RESET_X_DESIGN:-design.json}
+        mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+        [ ${#rtl[@]} -gt 0 ] || fail "$design has no file list"
         sources=("${rtl[@]}" ${RESET_X_EXTRA:-} -y rtl +libext+.sv tb/cells/*.v tb/fakeram_256x128.v)
         ;;
     netlist)
