@@ -36,6 +36,7 @@ $(STAMP)/sdc.sha: FORCE
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/route.mk
+-include tools/eco.mk
 -include tools/checks.mk
 -include tools/handoff.mk
 
@@ -50,28 +51,32 @@ help:
 # make test is the command that CI runs on every landing
 .PHONY: test ci-function ci-early
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Release 1.1 is signed off with its own configuration. The flow of
+# release 1.0, which CI runs through placement, keeps its own.
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+BASE_CONFIG    := signoff/$(TOP).toml
 SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 test:
 	scripts/ci_steps.sh
 
-ci-function:
+ci-function: eco-src
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 
 ci-early: $(BUILD)/pnr/6_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
+	signoff run $(BASE_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Rebuilds every stage that a committed input changed, runs the whole
-# sign-off, the project's own checks and the hand-off views.
+# Rebuilds the layout of release 1.0 from its commit and the ECO of
+# release 1.1 on it, runs the whole sign-off, the project's own checks
+# and the hand-off views of the ECO layout.
 .PHONY: signoff
 
-signoff: synth place final gds
+signoff: eco-gds eco-synth
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) checks || status=1; \
-	$(MAKE) handoff check-models || status=1; exit $$status
+	status=$$?; $(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-handoff || status=1; exit $$status

@@ -302,3 +302,65 @@ the following table.
      - Port timing of the ACK in interface section 6, and a row for
        other verdicts.
      - Bench acknowledgment timing check.
+
+5 Findings on release 1.0
+=========================
+
+The released specification, interface and RTL of release 1.0 were read
+against the requirements for functional faults, with two directed
+simulations and a sweep of the bench's seeds. The findings are listed in
+the following table. Release 1.1 fixes them by an ECO on the routed
+database of release 1.0 (README, section Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - After a core reset the retry timer expires in cycle x while the
+       block waits with tag 0 out. An answer with tag 0 whose verdict
+       falls in x + 1 ends the wait, and the repeat raised in the same
+       cycle advances the tag, so a request with tag 1 leaves
+       ``tl_ack`` in x + 3 as ``tl_tx_open`` rises. A sequenced beat 0
+       offered in x + 3 leaves ahead of it, the request resets the far
+       end's expected number, and the far end delivers flit 0 twice.
+     - high
+     - An answer whose verdict falls in the repeat cycle answers the
+       superseded request and is ignored (specification, section 4.4;
+       interface, sections 6 and 9). In seq_check, ``end_wait`` is
+       gated by ``init_retry``.
+     - Bench run init, answers at offsets -1, 0, +1 and +2 of the
+       expiry, and a check in every run that no request leaves
+       ``tl_ack`` once ``tl_tx_open`` has risen. Pipeline model case
+       F18 and its trace.
+   * - E2
+     - The coalescing delay raises an ACK in cycle t and a bad CRC
+       raises a NAK in t + 1. The ACK, chosen in t + 1 while only it was
+       pending, is on ``tl_ack`` in t + 2 with the NAK pending, and the
+       assertion "ACK sent while a NAK was due" stops the simulator on
+       legal traffic (errors seeds 2, 5 and 17, dual_replay seeds 2, 5,
+       7 and 18).
+     - low
+     - The assertion checks what was pending in the cycle that chose
+       the ACK. No logic change.
+     - Bench runs errors and dual_replay with those seeds.
+   * - E3
+     - Every run of the sign-off bench ran seed 1 alone, which hid E2.
+     - medium
+     - Several seeds of every run that draws faults or timing at random
+       (testbench README, section 3.1).
+     - The sign-off bench, whose list holds every seed.
+   * - E4
+     - In dual_replay seed 37, a replay started by a timeout of 60 was
+       judged against the timeout of 4,000 that a configuration packet
+       wrote just after the expiry ("replay from 632 without a NAK or
+       timeout").
+     - low
+     - The bench judges a replay against the timeouts in force while its
+       count ran, and a timeout lowered below the count ends it at once.
+     - dual_replay seed 37.

@@ -683,6 +683,50 @@ and tl_rx output registers, and the SRAM write and read registers below
 them. The north control registers sit in the middle channel beside their
 pins. Placement keeps a band of 24 um under the north edge for them.
 
+7.3 Spare cells
+---------------
+
+Spare cells serve later fixes that change metal and vias only. Their
+mix follows the fixes that a link-layer block usually needs, and the
+initialization fault of release 1.0, which in gates is one more input on
+the enable of the wait register and the expected number. A missing
+qualifier on an enable or a valid takes an AND, NAND or NOR gate and an
+inverter. A changed priority or select takes an AO22 as a 2:1 mux, or an
+AOI or OAI gate. A comparison bit takes an XOR gate, a held or delayed
+flag a flip-flop, and a rerouted long net a buffer.
+
+About 1% of the 65,033 standard cells of release 1.0 are spares, in
+twelve groups of 54 cells. A group holds the cells given in the
+following table, and one tie cell that holds every spare input low.
+
+=================  =====  ============================================
+Cell               Count  Use
+=================  =====  ============================================
+INVx1              8      inversion, with every other gate
+BUFx2              4      a rerouted net
+NAND2x1, NOR2x1    6, 6   a qualifier on an enable or a valid
+AND2x2, OR2x2      4, 4   the same, without an inverter
+AOI21x1, OAI21x1   4, 4   a term added to a condition
+AOI22x1, OAI22x1   3, 3   a changed priority
+AO22x1             3      a 2:1 mux, with an inverter on its select
+XOR2x1             2      a comparison bit
+DFFHQNx1           2      a held or delayed flag
+TIELOx1            1      the group's tie
+=================  =====  ============================================
+
+A fix is local to the unit that it changes, so the groups follow the
+units. One group sits in each channel between the banks of a pair, by
+the slice's store and tl registers, six in the decoder band south of
+the SRAM row (three columns and two rows, at 30, 55 and 80% of the core
+width and 30 and 70% of the band's height), and one in the west strip by
+the sideband and scan logic. No point of the standard-cell area then lies
+more than 57 um from a group centre, the farthest being the south-east
+corner of the core. The spares were added by the ECO of release 1.1,
+with their outputs open, and marked dont_touch so that no repair sizes
+or removes them. A spare flip-flop has its clock input tied low, so it is no sink of
+the clock tree. A fix that uses it takes its clock from a leaf net of the
+tree nearby, and must then be timed again.
+
 8 Clocking and power
 ====================
 

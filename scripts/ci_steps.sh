@@ -24,7 +24,7 @@ step() {
     fi
 }
 
-# Model and function
+# Model and function, the latter on release 1.1
 step model_tests       python3 -m pytest -q tests/test_model.py
 step function          make ci-function
 
@@ -33,6 +33,7 @@ step place             make place
 step landing_checks    make landing-checks
 step landing_bad       make landing-checks-bad
 step equivalence       make equivalence EQ_NETLIST=build/pnr/6_place.v
+step eco_equivalence   make eco-equivalence
 step early             make ci-early
 step floorplan         make check-floorplan
 step floorplan_bad     make check-floorplan-bad
