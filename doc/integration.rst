@@ -42,9 +42,10 @@ tl_tx_open, tl_tx_seq,
 tl_rx_valid, tl_rx_first,
 tl_ack_valid, tl_ack_kind,
 tl_ack_seq, tl_ack_tag
-clk_aon, clk_scan, rst_core_n, west   M4, M6    83.7 to 84.7 um
-rst_aon_n, pm_idle,
-pm_wake_req, pm_wake_ack,
+clk_aon, clk_scan,             west   M4, M6    83.7 to 84.7 um
+rst_core_n, rst_aon_n,
+pm_idle, pm_wake_req,
+pm_wake_ack,
 scan_mode, scan_en
 scan_in                        west   M4, M6    2.2 to 3.9 um
 scan_out                       west   M4, M6    40.0 to 42.2 um

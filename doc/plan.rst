@@ -710,22 +710,25 @@ AOI21x1, OAI21x1   4, 4   a term added to a condition
 AOI22x1, OAI22x1   3, 3   a changed priority
 AO22x1             3      a 2:1 mux, with an inverter on its select
 XOR2x1             2      a comparison bit
-DFFHQNx1           2      a held or delayed flag
+SDFHx1             2      a held or delayed flag
 TIELOx1            1      the group's tie
 =================  =====  ============================================
 
 A fix is local to the unit that it changes, so the groups follow the
 units. One group sits in each channel between the banks of a pair, by
-the slice's store and tl registers, six in the decoder band south of
-the SRAM row (three columns and two rows, at 30, 55 and 80% of the core
-width and 30 and 70% of the band's height), and one in the west strip by
-the sideband and scan logic. No point of the standard-cell area then lies
-more than 57 um from a group centre, the farthest being the south-east
-corner of the core. The spares were added by the ECO of release 1.1,
-with their outputs open, and marked dont_touch so that no repair sizes
-or removes them. A spare flip-flop has its clock input tied low, so it is no sink of
-the clock tree. A fix that uses it takes its clock from a leaf net of the
-tree nearby, and must then be timed again.
+the slice's store and tl registers, six in the decoder band south of the
+SRAM row (three columns and two rows, at 17, 50 and 83% of the core
+width and 30 and 70% of the band's height), and one in the west strip on
+the cells of the power-state sideband. No point of the standard-cell
+area then lies more than 52 um from a group's centre. The spares were
+added by the ECO of release 1.1 with their outputs open, and are marked
+dont_touch so that no repair sizes or removes them.
+
+The spare flip-flops are scan flops with D, SI, SE and the clock input
+tied low, so they are no sinks of the clock tree and no part of a chain.
+A fix that uses one takes its clock from a leaf net of the tree nearby
+and stitches it into a chain beside it, and the block must then be timed
+again.
 
 8 Clocking and power
 ====================

@@ -27,11 +27,12 @@ set spare_group {
 set spare_tie        TIELOx1_ASAP7_75t_R
 
 # Groups south of the SRAM row, as fractions of the band below it
-set spare_band_columns {0.3 0.55 0.8}
+set spare_band_columns {0.17 0.5 0.83}
 set spare_band_rows    {0.3 0.7}
 
 # West strip, on the power-state sideband
 set spare_west_unit  u_pm
 
-# Cells of a group lie within this distance of its centre
+# A group starts in a square of side twice this around its centre, and
+# legalization spreads it to about 9 um from the centre.
 set spare_spread     6.0

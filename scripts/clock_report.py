@@ -111,7 +111,12 @@ def clock_part(args, report, work):
     cells = gn.library(args.platform)
     netlist = gn.read_def(args.def_file)
     registers = gn.clock_regions(netlist, cells, [args.clock, args.aon_clock])
-    report.note(f"design   {args.def_file}, {len(registers)} register clock pins")
+
+    # Spare flops have their clock tied and take no part in any tree
+    tied = [register for register in registers if register.clock == "tied"]
+    registers = [register for register in registers if register.clock != "tied"]
+    report.note(f"design   {args.def_file}, {len(registers)} register clock pins, "
+                f"{len(tied)} tied clock pins of spare flops left out")
 
     # Regions and gates
     groups = {}
@@ -190,7 +195,8 @@ def clock_part(args, report, work):
 def shift_part(args, report, work):
     cells = gn.library(args.platform)
     netlist = gn.read_def(args.def_file)
-    registers = gn.clock_regions(netlist, cells, [args.clock, args.aon_clock])
+    registers = [register for register in gn.clock_regions(netlist, cells, [args.clock, args.aon_clock])
+                 if register.clock != "tied"]
     shift_work = work / "shift"
     shift_work.mkdir(parents=True, exist_ok=True)
     pins_file = shift_work / "clock_pins.txt"

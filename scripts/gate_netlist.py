@@ -723,6 +723,8 @@ def trace_clock(net, netlist, cells, driver, roots=None):
                 raise InputError(f"{cell.name} has {len(clock_pins)} clock pins")
             net = netlist.pins[instance].get(clock_pins[0])
             continue
+        if cell.kind == "logic" and not cell.inputs():
+            return ClockPath(gates, ("constant", instance), set(), inversions, depth)
         follower = cell.follower()
         if follower is not None:
             inversions += follower[2]
@@ -773,6 +775,11 @@ def clock_regions(netlist, cells, clocks, gate_pattern=r"(?:^|[./])u_(\w+?)_gate
     registers = []
     for instance, cell, pin, net in register_clocks(netlist, cells):
         path = trace_clock(net, netlist, cells, driver, roots)
+
+        # A spare flop's clock is tied, so it belongs to no clock
+        if path.root[0] == "constant":
+            registers.append(Register(instance, pin, cell.kind, "tied", "tied", path))
+            continue
         reached = [clock for clock in clocks if clock in path.sources]
         if len(reached) != 1:
             raise InputError(f"{instance} is clocked from {path.root[1]}, which "
