@@ -255,3 +255,75 @@ The following figures are estimates. Timing through the SRAM pins rests
 on the SRAM's typical-only timing view, which the constraints derate by
 10% at every corner. The IR drop rests on the assumed 6 mW a SRAM, and
 the power figures on the SRAM view's typical values.
+
+9 Release 1.1
+=============
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0.
+The pins, their order and shapes, the outline, the placement of every
+cell of release 1.0 and the clock tree are unchanged, which sign-off's
+frozen check holds against the 1.0 database. The block is therefore a
+drop-in replacement at every view.
+
+9.1 Behaviour at the ports
+--------------------------
+
+While the block waits for initialization, an initialization answer whose
+verdict falls in the cycle in which the retry timer repeats the request
+is ignored, as an answer to the superseded request, and the repeated
+request leaves ``tl_ack`` as usual (specification, section 4.4). No
+initialization request leaves ``tl_ack`` once ``tl_tx_open`` has risen,
+until the next core reset. Release 1.0 ended the wait on such an answer
+and still sent the repeated request, which could let the far end deliver
+one flit twice. A transaction layer needs no change for 1.1.
+
+The assertion in seq_check on an ACK sent while a NAK was due fired in
+release 1.0 on legal traffic, when a bad codeword's NAK was raised in
+the cycle that chose a coalesced ACK. In release 1.1 it checks what was
+pending when the ACK was chosen. A chip simulation that runs the RTL of
+release 1.0 with assertions on can stop on that false alarm.
+
+9.2 Views
+---------
+
+Every view of section 8 is rebuilt from the ECO layout. The netlists,
+SPEF, GDS and timing models change with the patch and the spare cells,
+the abstract only where a spare cell lies under its obstructions, which
+cover M1 to M7 whole. The clk_core insertion is 277.2 ps at SS and
+179.1 ps at FF, within 0.1 ps of release 1.0, and the skew over every
+register 29.7 ps at SS and 31.9 ps at FF (clock report, make
+eco-checks).
+
+9.3 Spare cells
+---------------
+
+Twelve groups of 54 spare cells (648 in all, plan section 7.3) serve
+later fixes that change metal and vias only. Each group holds inverters,
+buffers, NAND, NOR, AND, OR, AOI, OAI, AO22, XOR gates and two scan
+flip-flops, with every input tied low by the group's own TIELO cell and
+every output open. All are dont_touch. The groups lie as the following
+table gives, in um from the south-west die corner (lower-left corners of
+their cells, run eco_01).
+
+=========  ===============  ===============  =================================
+Group      x                y                Place
+=========  ===============  ===============  =================================
+channel0   25.3 to 36.2     122.6 to 131.8   channel of SRAM pair 0
+channel1   78.8 to 89.3     122.6 to 131.8   channel of SRAM pair 1
+channel2   132.1 to 142.8   122.3 to 132.0   channel of SRAM pair 2
+channel3   185.7 to 196.3   122.6 to 131.8   channel of SRAM pair 3
+channel4   239.1 to 249.8   122.6 to 132.0   channel of SRAM pair 4
+band0      44.0 to 54.5     21.6 to 30.5     decoder band, south-west
+band1      131.9 to 142.8   21.3 to 31.6     decoder band, south centre
+band2      220.5 to 231.0   21.6 to 30.5     decoder band, south-east
+band3      44.0 to 54.5     55.4 to 64.8     decoder band, north-west
+band4      131.7 to 142.8   54.8 to 65.1     decoder band, north centre
+band5      220.4 to 231.0   54.8 to 64.5     decoder band, north-east
+west       11.2 to 23.9     81.8 to 91.0     west strip, power-state sideband
+=========  ===============  ===============  =================================
+
+Their cells are named ``spare_GROUP_NN``, the tie cell
+``spare_GROUP_tie`` and its net ``spare_GROUP_low``. A spare flip-flop
+has its clock tied low. A fix that uses it takes its clock from a
+nearby leaf net of the clock tree and places it on a scan chain, and
+the block is then timed and checked again.
