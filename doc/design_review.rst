@@ -364,3 +364,79 @@ database of release 1.0 (README, section Release 1.1).
      - The bench judges a replay against the timeouts in force while its
        count ran, and a timeout lowered below the count ends it at once.
      - dual_replay seed 37.
+
+6 Findings on the change of release 1.1
+=======================================
+
+The changed sections of the specification (4.3, 4.4 and 7.3, interface
+sections 6 and 9), the RTL patch and the netlist patch with its scripts
+were reviewed in the same way, by a reviewer who had no part in the
+change, working concrete cases against the requirements. The findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The cone copy reused a routed net wherever the old netlist had a
+       gate of the same name and function above it. Repair in release
+       1.0 had rebuffered nets with inverters and kept gate names on new
+       functions, so four cone inputs read the complement: with request
+       tag 0x007 and a matching answer the wait did not end, and tag
+       0x001 with answer tag 0x007 ended it.
+     - high
+     - The copy reuses no gate, only registers, macros and ports.
+     - Sign-off equiv on the ECO layout, which had failed with 14
+       registers and passes (runs/eco_01).
+   * - V2
+     - Repair of the patch ran on placement estimates over the whole
+       block and added 67 cells on port, scan-in and gate-enable nets
+       outside the patch.
+     - medium
+     - Every cell and net of the start is held during repair, and every
+       start cell is locked during legalization.
+     - Sign-off frozen check: 0 cells moved or resized, 5 repair cells.
+   * - V3
+     - Buffers of the BUFx4f family were not seen as buffers, so a cone
+       that reads an input port would have been wired ahead of its port
+       buffer.
+     - low
+     - The cell family pattern takes the suffix f.
+     - No cone of this ECO reads a port.
+   * - V4
+     - The list of changed end points comes from an inconclusive
+       equivalence run, which could leave out a point that it cannot
+       decide.
+     - low
+     - The list is refused when any point is undecided. Completeness
+       rests on sign-off's equiv of the routed layout.
+     - Sign-off equiv. README and runs/eco_01 state it.
+   * - V5
+     - Plan 7.3 gave 57 um to the farthest group where the layout had
+       59.2 um, the west group lay 45 um from the sideband, and the
+       spread setting did not describe the placed groups.
+     - low
+     - Band columns at 17, 50 and 83%, the west group on the sideband's
+       cells by query, 52 um measured on the layout.
+     - runs/eco_01 (51.7 um, group extents).
+   * - V6
+     - Spare flip-flops without scan could not be put on a chain by a
+       metal-only change.
+     - low
+     - The spare flip-flops are scan flops with D, SI, SE and clock tied
+       low.
+     - Plan 7.3 and integration notes, section 9.3.
+
+The reviewer also noted, without a failing case here, that a constant
+input of a copied cone had no tie (one is now added per constant), and
+that the revised assertion only restates the priority of the ACK select.
+The cycle table of section 4.4 was simulated on seq_check and
+replay_ctrl with a retry timeout of 20 and agreed with the RTL, and no
+other way was found for a request to leave ``tl_ack`` after
+``tl_tx_open`` rose.

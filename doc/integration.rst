@@ -74,9 +74,9 @@ clk_scan   west edge          200 MHz from the tester, used only while
 The clk_core insertion delay inside the block, from the pin to the
 latest register, is 277 ps at SS and 179 ps at FF, and the skew across
 every register of every region is 30 ps at SS and 32 ps at FF (clock
-report, run signoff_04). The chip balances its own clk_core tree to the
+report, run signoff_05). The chip balances its own clk_core tree to the
 mean arrival at the block's port registers (236 ps at SS and 144 ps at
-FF, from sign-off run 4),
+FF, from sign-off run 5),
 because the PCS and transaction-layer budgets (330 ps and 470 ps of
 outside delay) count from that arrival. The clock report in the hand-off
 folder gives latency and skew per region at SS and FF.
@@ -187,7 +187,7 @@ sign-off configuration from the final layout and checks them against it.
 
 With that feed the static IR drop is 1.87% on VDD and 1.75% on VSS of the
 0.7 V supply at the workload, counting 6 mW in each SRAM (run
-signoff_04). The 6 mW is an assumed figure, since the SRAM model has no
+signoff_05). The 6 mW is an assumed figure, since the SRAM model has no
 power data, so the drop is an estimate. The chip's own grid and package
 drop add to the block's, and the 3% budget of the specification is
 shared between them: the block leaves the chip 1.1% on VDD.
@@ -247,7 +247,7 @@ The timing models agree with flat timing within 2.3 ps on input hold.
 Output paths read up to 47 ps pessimistic, because a model shares no
 clock path with the block's reference register, and the reset inputs
 read up to 326 ps optimistic, as section 4 gives (runs/views_01, on the
-layout of sign-off run 4). The
+layout of release 1.0, sign-off run 4). The
 models' clock-to-output arcs carry no derate, so the chip applies its own
 OCV derates to them.
 
@@ -287,9 +287,13 @@ release 1.0 with assertions on can stop on that false alarm.
 ---------
 
 Every view of section 8 is rebuilt from the ECO layout. The netlists,
-SPEF, GDS and timing models change with the patch and the spare cells,
-the abstract only where a spare cell lies under its obstructions, which
-cover M1 to M7 whole. The clk_core insertion is 277.2 ps at SS and
+SPEF, GDS and timing models change with the patch and the spare cells.
+The LEF abstract is byte for byte that of release 1.0, both written by
+``make`` from their layouts. The timing models agree with flat timing
+as in release 1.0: every port lies within its flat slack, output paths
+read up to 47.3 ps pessimistic (scan_out, shift SS) and the reset inputs
+up to 325.9 ps optimistic (rst_core_n, shift SS), as section 8 explains
+(make eco-handoff). The clk_core insertion is 277.2 ps at SS and
 179.1 ps at FF, within 0.1 ps of release 1.0, and the skew over every
 register 29.7 ps at SS and 31.9 ps at FF (clock report, make
 eco-checks).

@@ -24,7 +24,7 @@ Record                     Stage reached   Setup    TNS    Hold    Overflow  DRC
 synth_trial                synthesis       +14.9    0      -       -         -            22,058
 place_01_outline_grid      power grid      -        -      -       -         -            23,434
 place_02_north_registers   placement       +69.4    0      -8.8    -         -            -
-place_03_ports_by_name     placement       +59.3    0      -11.2   0 (probe) -            23,988
+place_03_ports_by_name     placement       +59.3    0      -11.2   0, probe  -            23,988
 route_01_clock_tree        clock tree      +18.5    0      +3.1    -         -            -
 route_03_global_route      global route    +35.0    0      +8.7    394 to 0  -            -
 route_02_hold_and_ports    final (ECO)     +47.6    0      +10.1   0         0 (router)   -
@@ -40,6 +40,10 @@ route_06_config_capture    final (ECO)     +64.1    0      +10.1   3         0 (
 views_01_timing_models     views           -        -      -       -         -            -
 signoff_04                 sign-off run    +66.1    0      +10.6   3         0            24,712
 release_01                 release run     +66.1    0      +10.6   3         0            24,712
+bench_01_answer_at_repeat  bench           -        -      -       -         -            -
+eco_01_release_1_1         final (ECO)     +64.2    0      +10.1   -         0 (router)   24,788
+signoff_05                 sign-off run    +66.3    0      +10.6   -         0            24,788
+release_02                 release run     +66.3    0      +10.6   -         0            24,788
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -65,3 +69,10 @@ the one that ``signoff_04`` and ``release_01`` judge, and its overflow
 column gives the global route's 3 tracks over on 3 edges, which
 detailed routing resolved. ``views_01`` checks the timing models against
 flat timing, and ``clock_01`` traces sign-off's clock_skew_ns.
+
+Release 1.1 starts at ``bench_01``, which shows the initialization fault
+E1 on release 1.0 and its cases passing on release 1.1. ``eco_01`` is the
+functional ECO on the routed database of release 1.0, whose figures are
+the flow's, and ``signoff_05`` and ``release_02`` judge its layout from a
+clean checkout. The ECO routes only the changed nets, so it has no
+global-route overflow of its own.
