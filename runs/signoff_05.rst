@@ -25,6 +25,11 @@ follows, with the frozen check judged against the 1.0 database.
     rebuilt, levels, faults, record
 
 signoff/pending is empty. runs/signoff.csv holds the figures of this run.
+The whole ``make signoff`` exited with 0 after 78 minutes, with
+``make eco-checks`` and ``make eco-handoff`` passing on the same build:
+the abstract check (2,686 signal pins on their edges, supplies on M8 and
+M9, M1 to M7 blocked) and the model check (every port of func and shift
+at SS, TT and FF within its flat slack).
 
 2 Excerpts
 ==========
