@@ -63,21 +63,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=errors",
-      "+test=replay",
-      "+test=config",
+      "+test=workload +seed=2,3",
+      "+test=errors +seed=1,2,3,4,5,17",
+      "+test=replay +seed=1,2,3,4",
+      "+test=config,resets",
       "+test=idle",
-      "+test=resets",
       "+test=reset_start +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_start +seed=2 +verilator+rand+reset+1",
-      "+test=init",
-      "+test=lost_ack",
-      "+test=dual_replay",
-      "+test=decode"
+      "+test=init +seed=1,2,3",
+      "+test=lost_ack +seed=1,2,3",
+      "+test=dual_replay +seed=1,2,3,5,7,18,37",
+      "+test=decode +seed=1,2,3"
     ]
   },
   "spec": "doc/plan.rst",

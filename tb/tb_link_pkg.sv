@@ -117,6 +117,10 @@ package tb_link_pkg;
   // Far-end link end
   // ------------------------------------------------------------------
 
+  // A restart by the block's request moves delivery back only after a
+  // reset of the block, one by the far end's own answer after its reset
+  typedef enum int { DELIVERY_FLIT, DELIVERY_BY_REQUEST, DELIVERY_BY_ANSWER } delivery_t;
+
   class far_end;
 
     // settings
@@ -164,9 +168,9 @@ package tb_link_pkg;
     seq_t ack_value;
 
     // flits for the upper layer, with a mark where delivery restarts
-    seq_t  delivered_seq [$];
-    flit_t delivered_flit [$];
-    bit    delivered_restart [$];
+    seq_t      delivered_seq [$];
+    flit_t     delivered_flit [$];
+    delivery_t delivered_mark [$];
 
     // statistics
     int duplicates;
@@ -318,7 +322,7 @@ package tb_link_pkg;
           if (number == expected) begin
             delivered_seq.push_back(number);
             delivered_flit.push_back(f);
-            delivered_restart.push_back(1'b0);
+            delivered_mark.push_back(DELIVERY_FLIT);
             expected = expected + 1;
             nak_sent = 0;
             count_flit(number);
@@ -351,7 +355,7 @@ package tb_link_pkg;
             nak_queue.delete();
             delivered_seq.push_back(number);
             delivered_flit.push_back('0);
-            delivered_restart.push_back(1'b1);
+            delivered_mark.push_back(DELIVERY_BY_REQUEST);
           end
         end
         KIND_ANSWER: begin
@@ -361,7 +365,7 @@ package tb_link_pkg;
             expected = number;
             delivered_seq.push_back(number);
             delivered_flit.push_back('0);
-            delivered_restart.push_back(1'b1);
+            delivered_mark.push_back(DELIVERY_BY_ANSWER);
             waiting = 0;
             request_pending = 0;
             request_timer = 0;
