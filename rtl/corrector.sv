@@ -6,6 +6,7 @@ module corrector (
   input  logic         clk,
   input  logic         reset,
   input  logic         check_enable,
+  input  logic         test_enable,
   input  logic [639:0] line_data,
   input  logic         solver_valid,
   input  logic         decodable,
@@ -24,6 +25,7 @@ module corrector (
   logic [639:0] corrected;
   logic [63:0]  hit_first;
   logic [63:0]  hit_second;
+  logic         data_clk;
 
   // ----------------------------------------------------------------
   // Symbol corrections
@@ -45,10 +47,19 @@ module corrector (
   // Stage 10 and 11 outputs
   // ----------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // The data register loads only the two beats of a decoded codeword
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (solver_valid | dec_valid),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk)
     dec_beat_data <= corrected;
+
+  always_ff @(posedge clk)
     dec_good_code <= decodable;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -10,6 +10,7 @@ module decoder #(
   input  logic         clk,
   input  logic         reset,
   input  logic         check_enable,
+  input  logic         test_enable,
   input  logic         early_q,
   input  logic [639:0] pcs_rx_data,
   input  logic         pcs_rx_valid,
@@ -52,6 +53,7 @@ module decoder #(
     .clk          (clk),
     .reset        (reset),
     .check_enable (check_enable),
+    .test_enable  (test_enable),
     .early_q      (early_q),
     .pcs_rx_data  (pcs_rx_data),
     .pcs_rx_valid (pcs_rx_valid),
@@ -111,11 +113,14 @@ module decoder #(
   // Beat 0 leaves in cycle 9 and beat 1 in cycle 10, counted from beat 1
   // at the pins.
   delay_line #(
-    .STAGES (9)
+    .ENTRIES (9)
   ) u_delay_line (
-    .clk      (clk),
-    .beat_in  (beat_data),
-    .beat_out (line_data)
+    .clk           (clk),
+    .reset         (reset),
+    .test_enable   (test_enable),
+    .beat_in_valid (first_beat | last_beat),
+    .beat_in       (beat_data),
+    .beat_out      (line_data)
   );
 
   // ----------------------------------------------------------------
@@ -126,6 +131,7 @@ module decoder #(
     .clk             (clk),
     .reset           (reset),
     .check_enable    (check_enable),
+    .test_enable     (test_enable),
     .line_data       (line_data),
     .solver_valid    (solver_valid),
     .decodable       (decodable),

@@ -3,21 +3,65 @@
 // ------------------------------------------------------------------
 
 module delay_line #(
-  parameter int STAGES = 9
+  parameter int ENTRIES = 9
 ) (
   input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic         beat_in_valid,
   input  logic [639:0] beat_in,
   output logic [639:0] beat_out
 );
 
-  logic [STAGES*640-1:0] line;
+  logic [ENTRIES-1:0] slot_q;
+  logic [639:0]       entry [ENTRIES];
 
-  // Every stage holds the complement of the one before. The library's
-  // flip-flops have only an inverted output, so this leaves no inverter
-  // between stages.
-  always_ff @(posedge clk)
-    line <= ~{line[(STAGES-1)*640-1:0], beat_in};
+  // ----------------------------------------------------------------
+  // Slot ring
+  // ----------------------------------------------------------------
 
-  assign beat_out = line[STAGES*640-1 -: 640] ^ {640{STAGES % 2 == 1}};
+  // One slot is both written and read in each cycle, so an entry is read
+  // exactly ENTRIES cycles after it was written and just before it is
+  // overwritten.
+  always_ff @(posedge clk) begin
+    if (reset)
+      slot_q <= ENTRIES'(1);
+    else
+      slot_q <= {slot_q[ENTRIES-2:0], slot_q[ENTRIES-1]};
+  end
+
+  // ----------------------------------------------------------------
+  // Entries
+  // ----------------------------------------------------------------
+
+  // Each entry has its own clock gate and takes only framed beats
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+
+    logic         entry_clk;
+    logic [639:0] entry_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (beat_in_valid & slot_q[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry_q <= beat_in;
+
+    assign entry[e] = entry_q;
+
+  end
+
+  // ----------------------------------------------------------------
+  // Read
+  // ----------------------------------------------------------------
+
+  always_comb begin
+    beat_out = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      beat_out = beat_out | (entry[e] & {640{slot_q[e]}});
+  end
 
 endmodule

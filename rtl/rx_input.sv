@@ -6,6 +6,7 @@ module rx_input (
   input  logic         clk,
   input  logic         reset,
   input  logic         check_enable,
+  input  logic         test_enable,
   input  logic         early_q,
   input  logic [639:0] pcs_rx_data,
   input  logic         pcs_rx_valid,
@@ -16,13 +17,25 @@ module rx_input (
 );
 
   logic beat_valid;
+  logic beat_clk;
 
   // ----------------------------------------------------------------
   // Input registers
   // ----------------------------------------------------------------
 
+  // The data register loads only in the two beat slots that early_q
+  // frames, so the syndrome and CRC trees stay still between codewords.
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (early_q | first_beat),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk)
+    beat_data <= pcs_rx_data;
+
   always_ff @(posedge clk) begin
-    beat_data  <= pcs_rx_data;
     beat_valid <= pcs_rx_valid;
     frame_ok   <= pcs_rx_valid & beat_valid;
   end

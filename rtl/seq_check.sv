@@ -6,6 +6,7 @@ module seq_check (
   input  logic         clk,
   input  logic         reset,
   input  logic         check_enable,
+  input  logic         test_enable,
   input  logic         dec_valid,
   input  logic         dec_good_code,
   input  logic [31:0]  dec_crc_residue,
@@ -383,13 +384,28 @@ module seq_check (
 
     logic [SLICE_BITS-1:0] beat_data_q;
     logic [SLICE_BITS-1:0] rx_data_q;
+    logic                  beat_clk;
+    logic                  rx_clk;
 
-    always_ff @(posedge clk) begin
-      if (dec_beat_valid)
-        beat_data_q <= dec_beat_data[k*SLICE_BITS +: SLICE_BITS];
-      if (beat_valid_q && beat_forward_q)
-        rx_data_q <= beat_data_q;
-    end
+    clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (dec_beat_valid),
+      .test_enable (test_enable),
+      .gated_clk   (beat_clk)
+    );
+
+    clock_gate u_rx_data_gate (
+      .clk         (clk),
+      .enable      (beat_valid_q & beat_forward_q),
+      .test_enable (test_enable),
+      .gated_clk   (rx_clk)
+    );
+
+    always_ff @(posedge beat_clk)
+      beat_data_q <= dec_beat_data[k*SLICE_BITS +: SLICE_BITS];
+
+    always_ff @(posedge rx_clk)
+      rx_data_q <= beat_data_q;
 
     assign tl_rx_data[k*SLICE_BITS +: SLICE_BITS] = rx_data_q;
 

@@ -6,6 +6,7 @@ module tx_mux (
   input  logic         clk,
   input  logic         reset,
   input  logic         check_enable,
+  input  logic         test_enable,
   input  logic         send_valid,
   input  logic         send_first,
   input  logic [639:0] send_data,
@@ -34,6 +35,7 @@ module tx_mux (
   logic         out_first_q;
   logic [639:0] out_data_q;
   logic         taken_q;
+  logic         out_clk;
 
   assign count   = write_pointer - read_pointer;
   assign queued  = count != 3'd0;
@@ -43,11 +45,27 @@ module tx_mux (
   // Queue
   // Every offered beat is written, also when it goes straight to the
   // output register, so that pcs_tx_ready only moves the pointers.
-  always_ff @(posedge clk) begin
-    if (send_valid) begin
-      queue_data[write_pointer[1:0]]  <= send_data;
-      queue_first[write_pointer[1:0]] <= send_first;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_queue
+
+    logic         queue_clk;
+    logic [639:0] data_q;
+    logic         first_q;
+
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (send_valid & (write_pointer[1:0] == 2'(e))),
+      .test_enable (test_enable),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      data_q  <= send_data;
+      first_q <= send_first;
     end
+
+    assign queue_data[e]  = data_q;
+    assign queue_first[e] = first_q;
+
   end
 
   always_ff @(posedge clk) begin
@@ -79,10 +97,15 @@ module tx_mux (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop)
-      out_data_q <= queued ? queue_data[read_pointer[1:0]] : send_data;
-  end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk)
+    out_data_q <= queued ? queue_data[read_pointer[1:0]] : send_data;
 
   assign pcs_tx_valid = out_valid_q;
   assign pcs_tx_first = out_first_q;
