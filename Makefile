@@ -39,6 +39,7 @@ $(STAMP)/sdc.sha: FORCE
 -include tools/eco.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/trace.mk
 
 .PHONY: help
 help:

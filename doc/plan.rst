@@ -208,9 +208,18 @@ to 8 compute the two-error
 formulas for every codeword, with ``S1 / sigma1`` formed as
 ``(S1 D) / N1``, so their values are defined in every class.
 
-Beat 0 enters the delay line one cycle before beat 1, so one 640-bit line
-of 11 stages holds every beat in flight. The solver is pipelined at one
-codeword per cycle, so back-to-back codewords never queue.
+The delay line holds each beat for the nine cycles from stage 1 to stage
+10. It is a ring of nine 640-bit entries, one of which is selected in each
+cycle by a one-hot slot register that advances every cycle. The selected
+entry is read, and in the same cycle it is written if the input register
+holds beat 0 or beat 1 of a framed codeword, so a beat is read exactly nine
+cycles after it was written and just before its entry is reused. Each entry
+has its own clock gate (section 6.5), so only the entry that takes a beat
+is clocked. An entry that held no beat is read as stale data, which the
+corrector never uses, because it takes the line only in the two cycles of
+a decoded codeword. The slot register is reset to entry 0, and the entries
+have no reset. The solver is pipelined at one codeword per cycle, so
+back-to-back codewords never queue.
 
 A codeword's beats arrive on consecutive cycles. ``pcs_rx_early`` is high
 exactly one cycle before each beat 0, and may coincide with beat 1 of the
@@ -637,6 +646,51 @@ synchronizer and continues to move traffic.
 A reset of both domains does what each reset alone does and also clears
 the request tag counter (section 4.4).
 
+6.5 Unit clock gates
+--------------------
+
+Inside the regions, every wide data register is clocked through a unit
+gate of its own, so that at full load it is clocked only for the beats it
+takes. A beat is valid in 62.5% of the cycles at the workload (664 M
+beats per second each way), while a region gate stays open in every
+cycle. The unit gates are the same kit ICG as the regional gates, with
+``scan_en`` as test enable, and every enable is formed from registers of
+the unit, so it arrives early in the cycle. The following table lists
+them with the share of cycles in which each is expected to pass an edge
+at the workload.
+
+=====================  ======  ============  ============================  ==========
+Register group         Region  Bits x gates  Enable                        Clocked
+=====================  ======  ============  ============================  ==========
+delay line entries     rx      640 x 9       framed beat and slot of the   6.9%
+                                             entry
+rx_input beat data     rx      640 x 1       beat 0 or beat 1 slot, from   62.5%
+                                             ``pcs_rx_early``
+corrector beat data    rx      640 x 1       beat 0 or beat 1 of a         62.5%
+                                             decoded codeword
+seq_check stage 11     rx      128 x 5       decoded beat valid            62.5%
+tl_rx data             rx      128 x 5       beat forwarded on ``tl_rx``   62.5% or
+                                                                           less
+tx_mux queue entries   tx      640 x 4       beat offered and write        15.6%
+                                             pointer at the entry
+pcs_tx data            tx      640 x 1       output register advances      62.5%
+                                             with a beat
+=====================  ======  ============  ============================  ==========
+
+A unit gate sits under its regional gate, so the registers behind it are
+also behind a regional gate and close with it. The rx_input gate opens in
+the cycle after ``pcs_rx_early`` and the one after it, which are the two
+slots that frame a codeword, and the register holds the last beat between
+codewords. The syndrome and CRC trees then see no change between
+codewords. The data registers of the corrector, seq_check and tx_mux
+load only with a beat, as they did before through enables, so
+``tl_rx_data`` and ``pcs_tx_data`` still change only with a beat.
+
+The enables of the unit gates meet the clock at the gate, which is about
+one third of the insertion delay after the pin, and not at the root as
+those of the regional gates do. The worst enable is that of the pcs_tx
+gate, which depends on ``pcs_tx_ready`` at its pin (330 ps input delay).
+
 7 Floorplan
 ===========
 
@@ -779,3 +833,35 @@ The 3% budget of the specification is 21 mV of the 0.7 V supply. The
 block uses 13.1 mV on VDD and 12.3 mV on VSS at the workload (run
 signoff_04), with each bump fed as its 16 um pad on the M9 straps. The
 figure rests on the assumed 6 mW of each SRAM and is an estimate.
+
+8.3 Standard-cell power
+-----------------------
+
+The chip carries 72 blocks, so the standard-cell power at full load is
+budgeted at 42.3 mW, 15% below the 49.8 mW of release 1.1 (sign-off run
+signoff_05, power at TT on the workload, SRAMs excluded). Half of that
+figure was in flip-flops that were clocked in every cycle. The budget
+below derives release 1.2's figure from release 1.1's by unit, scaling
+the power of each gated register group by the share of cycles in which
+it is clocked (section 6.5).
+
+==========================  ============  ============  =================================
+Part                        1.1 (mW)      1.2 (mW)      Basis
+==========================  ============  ============  =================================
+delay line registers        10.1          0.7           6.9% of cycles
+delay line read mux         0             1.0           640 nine-way AND-OR trees
+tx_mux registers            4.3           1.1           15.6% and 62.5% of cycles
+seq_check registers         2.6           1.7           data at 62.5% of cycles
+rx_input registers          1.7           1.1           62.5% of cycles
+corrector registers         1.2           0.8           62.5% of cycles
+clock leaf buffers          6.5           2.8           11,520 of 14,448 leaf loads behind
+                                                        unit gates, clocked 24% on average
+enable multiplexers         about 1       0             replaced by the gates
+other cells                 22.4          22.4          unchanged
+total                       49.8          about 31.6
+==========================  ============  ============  =================================
+
+The scaling takes a register's power as proportional to its clock edges,
+which overstates the saving where data toggles dominate, so the budget
+is held with a margin of about 10 mW rather than at the derived figure.
+The measured figures are in the run records.
