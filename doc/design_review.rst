@@ -440,3 +440,63 @@ The cycle table of section 4.4 was simulated on seq_check and
 replay_ctrl with a retry timeout of 20 and agreed with the RTL, and no
 other way was found for a request to leave ``tl_ack`` after
 ``tl_tx_open`` rose.
+
+7 Findings on release 1.1
+=========================
+
+The handling of acknowledgment flits in release 1.1 was measured against a
+transaction layer that takes ``tl_ack`` late, with a directed simulation of
+replay_ctrl, replay_store and tx_mux at a lag of 0 to 3 cycles, the whole
+bench with a lag of 1, and pipeline models whose transaction layer lags by
+one cycle. No flit was lost or sent twice, and no livelock was found. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At a lag of 1, a NAK in cycle 40 and ``tl_ack_valid`` in 41 drop
+       ``tl_tx_ready`` and start a replay of codewords 0 to 2 in 42, and
+       the flit leaves only in 58. A timeout in the cycle of
+       ``tl_ack_valid`` does the same, and so does a lag of 0 when
+       ``tl_ack_valid`` falls in the cycle of a beat 1. The flit waits
+       behind one replay.
+     - low
+     - replay_ctrl counts the flits raised on ``tl_ack`` whose beat 0
+       has not moved, and starts no replay while the count is not 0 or
+       in the cycle of ``tl_ack_valid`` (interface, section 4.1). A lag
+       of 0 to 3 cycles is supported, and the worst-case wait behind a
+       replay is given in interface, section 6.
+     - Directed lag bench tb/lag (lags 0 to 3). Pipeline model check
+       "replay before a waiting flit" at lags 0 and 1, and the trace
+       pipeline_lag_before_flit.
+   * - T2
+     - At a lag of 1, a sequenced beat 0 offered in the cycle of
+       ``tl_ack_valid`` leaves ahead of the flit, against the rule that
+       every pending flit goes before the next sequenced codeword. No
+       bench check orders a flit from ``tl_ack`` against the next
+       sequenced codeword on ``pcs_tx``.
+     - low
+     - A flit waits from the cycle after its ``tl_ack_valid``, so that
+       beat 0 may leave first (interface, sections 4.1 and 6). No logic
+       change.
+     - Directed lag bench tb/lag (lags 0 to 3). Pipeline model check
+       "sequenced codeword ahead of a waiting flit" at lag 1, with its
+       cover of a sequenced beat 0 in the cycle of ``tl_ack``.
+   * - T3
+     - The post-replay hold lets a waiting flit out between two replays
+       only for a lag of up to 2 cycles. At 3 the hold ends on the idle
+       cycle before the flit is offered, and replay 2 starts while it
+       waits.
+     - low
+     - As T1. The count keeps replay 2 back until the flit's beat 0 has
+       moved or an idle cycle from the third cycle after
+       ``tl_ack_valid`` on shows that none waits.
+     - Directed lag bench tb/lag (lags 0 to 3). Pipeline model check
+       "replay before a waiting flit".

@@ -96,7 +96,10 @@ the regional gates open, so ``pm_idle`` stays low until beat 1 moves.
 registers, with no combinational path from the tl_tx inputs. The next value
 of ``tl_tx_ready`` depends on whether beat 0 moved in the current cycle. ``tl_tx_ready`` is low while the replay
 gate is closed, during reset, during a replay, and when the transmit
-buffers are full. After ``tl_tx_valid`` rises while the replay gate is
+buffers are full. It also falls for a replay that is due, in the cycle
+after one in which no beat 0 moved, unless a flit from ``tl_ack`` can
+wait (section 4.1).
+After ``tl_tx_valid`` rises while the replay gate is
 closed, ``tl_tx_ready`` rises in the second cycle.
 
 ``tl_tx_open`` must be sampled with beat 0 of a sequenced codeword. The
@@ -111,9 +114,54 @@ an accepted beat 0 as beat 1 whatever ``tl_tx_first`` and ``tl_tx_kind``
 say, and accepts and drops a beat with ``tl_tx_first`` low outside a
 transfer. Both are transaction-layer faults.
 
-While an acknowledgment or initialization flit from ``tl_ack`` waits to be
-sent, the transaction layer must offer it, with ``tl_tx_valid`` high,
-before any sequenced codeword or configuration packet.
+4.1 Flits from tl_ack
+---------------------
+
+An acknowledgment or initialization flit raised on ``tl_ack`` in cycle
+``c`` waits from cycle ``c + 1`` until its beat 0 moves on ``tl_tx``. While
+a flit waits, the transaction layer must offer it, with ``tl_tx_valid``
+high, before any sequenced codeword or configuration packet. A sequenced
+or configuration beat 0 offered in cycle ``c`` itself may therefore move
+ahead of the flit.
+
+The lag ``L`` of a flit is the number of cycles from ``c`` to the cycle
+``c + L`` in which it is first offered with ``tl_tx_valid`` high. When a
+transfer is in progress in cycle ``c + L``, the flit is offered in the
+cycle after that transfer's beat 1 has moved, and a flit queued behind
+another is offered in the cycle after the beat 1 of the one before it.
+The block supports a lag of 0 to 3 cycles. For such a transaction layer
+no replay starts while a flit waits, so every waiting flit moves on
+``tl_tx`` ahead of the next replay and leaves ``pcs_tx`` ahead of every
+codeword that the replay sends.
+
+To keep this order, replay_ctrl counts the flits raised on ``tl_ack``
+whose beat 0 has not yet moved, as the following table gives. In the
+cycle of ``tl_ack_valid`` and while the count is not 0, no replay starts
+and ``tl_tx_ready`` is not lowered for one, so a flit offered when the
+buffers have room moves at once.
+
+=============================================  ==============================
+Event in a cycle                               Count
+=============================================  ==============================
+``tl_ack_valid``                               + 1, up to 3
+control beat 0 moves                           - 1, down to 0
+``tl_ack_valid`` and a control beat 0 moves    unchanged
+sequenced, configuration or reserved beat 0    0, or 1 with ``tl_ack_valid``
+moves
+``tl_tx_ready`` high outside a transfer and    0, or 1 with ``tl_ack_valid``
+``tl_tx_valid`` low, three or more cycles
+after the last ``tl_ack_valid``
+count at 3                                     falls only to 0, as above
+reset                                          0
+=============================================  ==============================
+
+A count of 3 stands for a queue that may be longer, so control beats no
+longer count it down. The count assumes that every control transfer
+carries a flit from ``tl_ack``. A transaction layer that also sends control
+flits of its own can let a replay start ahead of a waiting flit. The
+replay that is due waits until the transaction layer has started the
+flits that it holds, offers a sequenced codeword, or leaves
+``tl_tx_valid`` low three or more cycles after the last ``tl_ack_valid``.
 
 5 Transmit output (pcs_tx)
 ==========================
@@ -148,7 +196,30 @@ are offered with ``tl_tx_kind`` = 1, like control flits. The transmit path
 must send these flits in the order in which they leave ``tl_ack``. It may
 replace a waiting ACK by a newer ACK in its place, but must send every NAK
 and initialization flit, and must send every pending acknowledgment flit
-before its next sequenced codeword.
+before its next sequenced codeword, counted from the cycle after the
+flit's ``tl_ack_valid`` (section 4.1).
+
+A flit waits behind a replay only when its ``tl_ack_valid`` falls while
+that replay runs, since a ``tl_ack_valid`` in the cycle in which a replay
+would start keeps it back. For a transaction layer within the supported
+lag the flit then waits for that replay alone. A replay of ``N``
+codewords that starts in cycle ``s`` ends when the PCS takes its last
+beat, and with ``pcs_tx_ready`` high the flit's beat 0 is on ``pcs_tx`` in
+cycle ``s + 2N + 10``. For ``tl_ack_valid`` in ``s + 1`` this is ``2N + 9``
+cycles, or 521 cycles for a replay of 256 codewords, the window limit.
+At the link rate of one codeword in 3.2 cycles the same replay takes about
+3.2 ``N`` + 9 cycles, or 828 cycles. Each flit queued ahead of it adds two
+cycles. Without a replay, a flit of lag ``L`` offered with the buffers
+empty is on ``pcs_tx`` in cycle ``c + L + 2``.
+
+A transaction layer beyond the supported lag can let a replay start
+ahead of the flit once its count has been cleared. Replays start at
+least 12 cycles apart, the first no earlier than ``c + 5``, and the
+post-replay hold lets the flit out ahead of the next replay once it is
+offered. A flit of lag ``L`` above 3 can therefore wait behind at most
+``ceil((L - 4) / 12)`` replays, which is one replay up to a lag of 16
+cycles. Each of these replays sends at most 256 codewords, so each adds
+at most 522 cycles with ``pcs_tx_ready`` high.
 
 While the block waits for initialization it repeats its request each
 time the retry timer expires. The cycle after the expiry is the repeat
@@ -251,6 +322,13 @@ initialization request received with an       the pending ACK and NAK are cleare
 ACK or NAK pending                            the answer is raised
 NAK or retry timeout during the post-replay   held; the replay begins when the hold
 hold                                          ends, if entries remain
+NAK or retry timeout while a flit from        held; tl_tx_ready stays high and the
+tl_ack can wait, or in the cycle of           replay begins after the flit's transfer,
+tl_ack_valid                                  or when the count of section 4.1 is 0
+tl_ack_valid during a replay                  the flit waits for the replay and leaves
+                                              ahead of the next one
+sequenced or configuration beat 0 in the      may move ahead of the flit, which waits
+cycle of tl_ack_valid                         from the next cycle
 initialization answer while not waiting       ignored
 reset of clk_core during a transfer           the transfer is lost; the transfer rules
                                               hold until tl_tx_ready falls, in the third

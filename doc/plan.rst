@@ -334,6 +334,21 @@ layer offers a waiting control flit before anything else (interface,
 section 4), such a flit always goes out between two replays, and two ends
 that replay together still exchange their ACKs.
 
+A flit raised on ``tl_ack`` in cycle ``c`` waits from cycle ``c + 1``, and
+the transaction layer may take up to 3 cycles to offer it, or longer
+behind a transfer in progress or other flits (interface, section 4.1).
+No replay starts in cycle ``c`` or while the block counts a flit that can
+still wait. The count rises with each flit raised, falls with each
+control beat 0 on ``tl_tx``, and is cleared by a sequenced or
+configuration beat 0, or by an idle cycle from ``c + 3`` on. During that
+time ``tl_tx_ready`` is not lowered for the replay, so the flit moves
+first and the replay begins after its beat 1. A flit therefore waits
+behind a replay only when it is raised while that replay runs, and then
+behind that one replay alone, which is at most 256 codewords (521 cycles
+with ``pcs_tx_ready`` high, about 828 at the link rate). A transaction
+layer slower than 3 cycles loses this order, and each of its flits can
+wait behind one replay for every 12 cycles of lag beyond 4.
+
 4.4 Link initialization
 -----------------------
 

@@ -23,7 +23,9 @@ model checker, which explores every reachable state.
   block, seq_check and replay_ctrl with the replay store, transmit buffer,
   rx gate and replay gate around them, and advances one clk_core cycle per
   step.
-  The far end and the transaction layer are its environment.
+  The far end and the transaction layer are its environment. It is run
+  once with a transaction layer that offers a flit from the cycle in
+  which it is on tl_ack, and once with one that registers tl_ack.
 
 Each model carries switches that restore earlier rules of the
 specification. The checked build uses the current rules. The earlier
@@ -283,6 +285,12 @@ repeated request                       raised in ``e + 1``, the repeat cycle,
                                        if the link still waits in that cycle
 initialization answer, latest tag      ends the wait at the end of ``c``,
                                        unless ``c`` is a repeat cycle
+flit count of replay_ctrl              + 1 for a flit on tl_ack, - 1 for a
+                                       control beat 0, cleared by another
+                                       beat 0 or by an idle cycle from the
+                                       third cycle after tl_ack on
+replay start with a flit counted       kept back, also in the cycle in which
+                                       a flit is on tl_ack
 =====================================  ======================================
 
 A verdict stands for a codeword whose ``pcs_rx_early`` opened the rx gate
@@ -303,7 +311,11 @@ the latest tag comes at the earliest in the cycle in which its request is
 on tl_ack, and an answer with an earlier tag in any cycle. The transaction
 layer keeps the two beats of a transfer in consecutive cycles, may drop
 ``tl_tx_valid`` in any other cycle, and offers a waiting acknowledgment
-flit before anything else. ``pcs_tx_ready`` and the idle-timer decision
+flit before anything else. It takes a flit from tl_ack into its queue in
+the cycle in which the flit is on tl_ack (lag 0), or one cycle later when
+``TL_LAG`` is 1, which stands for a transaction layer that registers
+tl_ack once. With lag 1 it may offer a sequenced codeword in the cycle
+in which a flit is on tl_ack, and the flit waits from the next cycle. ``pcs_tx_ready`` and the idle-timer decision
 are free inputs.
 
 3.2 Sizes
@@ -320,6 +332,8 @@ transmit buffer          3 beats             set by tx_mux
 retry timeout            3 cycles            1 to 65535 cycles
 ACK count                2 flits             16 flits
 ACK delay                4 cycles            64 cycles
+transaction-layer lag    0 or 1 cycle        0 to 3 cycles
+flit count               0 to 3              0 to 3
 resets per run           any                 any
 =======================  ==================  ==============================
 
@@ -360,7 +374,14 @@ rx gate closed with uncovered flits     the rx gate is closed while a flit
                                         is uncovered
 initialization request after            tl_tx_open is high while a request
 tl_tx_open rose                         is pending or on tl_ack
-replay before a waiting flit            as in the message model, per cycle
+replay before a waiting flit            a replay starts while a flit from
+                                        tl_ack waits, from the cycle after
+                                        it was on tl_ack until its beat 1
+                                        moves, or while a flit that waited
+                                        at the end of the last replay is
+                                        unsent
+sequenced codeword ahead of a waiting   a sequenced beat 0 moves while a
+flit                                    flit waits
 replay path returns to rest             some reachable state cannot reach an
                                         idle, initialized, empty window
                                         with no flit uncovered
@@ -376,8 +397,12 @@ a discarded sequenced codeword, a window limit lowered below the count,
 both ends of the hold, a codeword stored as the gate opens, an ACK raised
 by the count and by the delay, the delay ending with an in-order verdict,
 with a request and in the cycle of a NAK, a duplicate with uncovered
-flits, and an answer in the cycle in which the timer expires and in the
-repeat cycle.
+flits, an answer in the cycle in which the timer expires and in the
+repeat cycle, a replay kept back for a counted flit, and, with lag 1, a
+sequenced codeword in the cycle in which a flit is on tl_ack. The check
+on a sequenced codeword ahead of a waiting flit holds by the transaction
+layer's rule, and it confirms that the lag-1 queue keeps the rule from
+the cycle after tl_ack.
 
 3.4 Not covered
 ---------------
@@ -390,9 +415,14 @@ The model leaves out the following.
   the cycle in which its request is on tl_ack.
 - The far end. A request on tl_ack after ``tl_tx_open`` rose is the
   failure, not the second delivery that it causes at the far end.
-- A transaction layer that registers tl_ack. The model's transaction
-  layer offers a flit from the cycle in which it is on tl_ack, so no
-  sequenced beat 0 is offered in that cycle.
+- Transaction-layer lags of 2 and 3 cycles, which the block supports.
+  The two runs cover lags 0 and 1, and the directed lag bench covers 0
+  to 3. A run with a lag of 2 was not made.
+- Control flits that the transaction layer sends on its own. Every
+  control transfer of the model carries a flit from tl_ack, as the flit
+  count assumes.
+- More than two flits waiting. A flit raised while two wait is dropped,
+  which stands for an ACK that a newer one replaces.
 - The rx gate closing on its own while the replay gate is closed, the
   clk_aon sideband, and configuration of the retry timeout and idle
   timer.
@@ -425,9 +455,17 @@ link_messages_resets2    4,683,822    110      one flit per direction, no
                                                fault, two resets of any kind
 link_messages_depth2     944,008      15       two flits per direction, no
                                                fault, no reset
-link_pipeline            238,084      93       one block, including the
-                                               liveness proof
+link_pipeline            602,145      240      one block, including the
+                                               liveness proof, lag 0
+link_pipeline_lag1       661,889      256      as above, lag 1
 =======================  ===========  =======  ===============================
+
+The two pipeline rows come from runs of the same commands made one at a
+time, with other jobs on the machine, after the flit count of section
+3.1 was added. The message model did not change, and its rows are from
+the last full run of ``make model``, which was not repeated. The flit
+count raised the pipeline model from 238,084 states in 93 seconds, so
+both pipeline runs now use most of the limit.
 
 Run times depend on the load of the machine. The two runs of
 link_messages_core took 161 to 233 seconds in repeated runs, and a split
@@ -447,7 +485,8 @@ run can return a different trace of about the same length.
 ========================
 
 The cases that the models forced are listed below with what was decided.
-Cases F1 to F4, F8, F14, F17 and F18 have counterexamples in section 6.
+Cases F1 to F4, F8, F14, F17, F18 and F19 have counterexamples in
+section 6.
 
 ====  ===========================================  ===========================
 Case  Situation                                    Decision
@@ -521,6 +560,12 @@ F18   an answer's verdict falls in the cycle in    the answer counts as one to
       to leave tl_ack, which it does as            ends only with the answer
       tl_tx_open rises                             to a request already on
                                                    tl_ack
+F19   a transaction layer that registers tl_ack    a flit waits from the
+      lets a sequenced codeword move in the cycle  cycle after tl_ack, and
+      of tl_ack, and a NAK then starts a replay    replay_ctrl starts no
+      in the cycle of its beat 1 while the flit    replay while it counts a
+      waits                                        flit that can wait, for a
+                                                   lag of up to 3 cycles
 ====  ===========================================  ===========================
 
 No check fails in the checked build. With the half-space switch set to
@@ -760,3 +805,31 @@ answer to the repeated request. To test the case, the far end's answer is
 timed so that its verdict falls in the cycle after the retry timer
 expires, and the check is that the block keeps ``tl_tx_open`` low, outputs
 the repeated request and ends the wait with the answer to it.
+
+6.10 Replay ahead of a late flit (F19)
+--------------------------------------
+
+The pipeline model finds this case in 7 cycles with a transaction layer
+of lag 1 and the replay start of release 1.1, which does not count the
+flits from tl_ack. Cycle 0 is the first cycle after the reset.
+
+1. The block outputs its request, which is on tl_ack in cycle 1, and
+   the answer's verdict in cycle 1 ends the wait. The transaction layer
+   sends a control flit in cycles 1 and 2.
+2. A duplicate in cycle 3 raises an ACK, which is on tl_ack in cycle 5.
+3. In cycle 5 a sequenced beat 0 moves, as the rule allows in the cycle
+   of tl_ack, and the verdict of a NAK of the window's first codeword is
+   taken.
+4. In cycle 6, the cycle of beat 1, the NAK starts a replay, while the
+   ACK flit waits from that cycle on.
+
+The ACK then leaves behind the replay. With the flit count, the replay
+is kept back until the ACK's beat 0 has moved in cycle 7, and the model
+starts it in cycle 8, with the ACK's beat 1. ``make model-traces`` keeps
+this trace as pipeline_lag_before_flit. The earlier check alone, on a
+flit that waited at the end of the last replay, finds no error in this
+variant (903,653 states), so a failure of that check with a lagging
+transaction layer was not reproduced with this model. To test the case, a transaction layer of lag 1 offers a
+sequenced codeword in the cycle of ``tl_ack_valid`` while a NAK arrives,
+and the check is that the flit is accepted on ``tl_tx`` before the first
+replayed beat 0 leaves ``pcs_tx``.

@@ -16,6 +16,7 @@ module replay_ctrl (
   input  logic [15:0] retry_timeout,
   input  logic        closing,
   input  logic        waiting,
+  input  logic        tl_ack_valid,
   input  logic        received_ack_valid,
   input  logic        received_ack_nak,
   input  logic [11:0] received_ack_seq,
@@ -59,6 +60,8 @@ module replay_ctrl (
   logic        request_q;
   logic        replaying_q;
   logic        hold_q;
+  logic [1:0]  flit_count_q;
+  logic [1:0]  flit_settle_q;
   logic [11:0] read_seq_q;
   logic [11:0] read_stop_q;
   logic        read_second_q;
@@ -152,6 +155,51 @@ module replay_ctrl (
   assign init_retry = init_retry_q;
 
   // ----------------------------------------------------------------
+  // Flits from tl_ack
+  // ----------------------------------------------------------------
+
+  // Counts the flits raised on tl_ack whose beat 0 has not moved, and
+  // keeps replays back while one can wait. The transaction layer may
+  // offer a flit up to three cycles late. A sequenced or configuration
+  // beat 0 clears the count, because no flit can wait then, and so does
+  // an idle cycle once every flit raised is due. At 3 the queue may be
+  // longer, so control beats no longer count it down.
+  logic       flit_expected;
+  logic       flit_settled;
+  logic       beat_slot;
+  logic       data_first;
+  logic       control_first;
+  logic [1:0] flit_base;
+
+  assign flit_expected = tl_ack_valid || (flit_count_q != 2'd0);
+  assign flit_settled  = flit_settle_q == 2'd0;
+  assign beat_slot     = ready_q && !in_transfer_q;
+  assign data_first    = accept_first && (tl_tx_kind != KIND_CONTROL);
+  assign control_first = accept_first && (tl_tx_kind == KIND_CONTROL);
+
+  assign flit_base = (data_first || (beat_slot && !tl_tx_valid && flit_settled)) ? 2'd0 : flit_count_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flit_count_q  <= '0;
+      flit_settle_q <= '0;
+    end
+    else begin
+      if (tl_ack_valid && !control_first && (flit_base != 2'd3))
+        flit_count_q <= flit_base + 2'd1;
+      else if (control_first && !tl_ack_valid && (flit_base != 2'd0) && (flit_base != 2'd3))
+        flit_count_q <= flit_base - 2'd1;
+      else
+        flit_count_q <= flit_base;
+
+      if (tl_ack_valid)
+        flit_settle_q <= 2'd2;
+      else if (!flit_settled)
+        flit_settle_q <= flit_settle_q - 2'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Replay
   // ----------------------------------------------------------------
 
@@ -163,7 +211,7 @@ module replay_ctrl (
 
   // A replay starts once ready is low outside a transfer, so the last
   // new beat is written one edge before the first read is issued.
-  assign replay_due   = request_q && !hold_q && !replaying_q;
+  assign replay_due   = request_q && !hold_q && !replaying_q && !flit_expected;
   assign replay_start = replay_due && !ready_q && !in_transfer_q;
   assign reading      = read_seq_q != read_stop_q;
 

@@ -284,6 +284,7 @@ module toliman_fec #(
     .retry_timeout      (retry_timeout),
     .closing            (closing),
     .waiting            (waiting),
+    .tl_ack_valid       (tl_ack_valid),
     .received_ack_valid (received_ack_valid),
     .received_ack_nak   (received_ack_nak),
     .received_ack_seq   (received_ack_seq),

@@ -13,6 +13,15 @@ const
   RETRY_TIMEOUT  : 3;
   QUEUE_LIMIT    : 2;
 
+  -- Cycles from tl_ack to the first offer of its flit, 0 or 1. With 1
+  -- the transaction layer registers tl_ack once.
+  TL_LAG         : 0;
+
+  -- Flits from tl_ack that replay_ctrl counts before it stops counting
+  -- down, and cycles after tl_ack until an idle cycle clears the count
+  FLIT_LIMIT     : 3;
+  FLIT_SETTLE    : 2;
+
   -- Acknowledgment coalescing, 16 flits and 64 cycles in the block
   ACK_COUNT      : 2;
   ACK_DELAY      : 4;
@@ -29,6 +38,7 @@ const
   DRAIN_CYCLE         : true;
   UNCOVERED_IS_WORK   : true;
   REPEAT_VOIDS_ANSWER : true;
+  REPLAY_WAITS_FOR_FLIT : true;
 
 type
   sequence  : 0 .. SEQUENCE_COUNT - 1;
@@ -74,6 +84,8 @@ var
   read_beat     : beat;
   read_stop     : sequence;
   hold          : boolean;
+  flit_count    : 0 .. FLIT_LIMIT;
+  flit_settle   : 0 .. FLIT_SETTLE;
   ready         : boolean;
   open          : boolean;
 
@@ -178,6 +190,8 @@ begin
   undefine read_beat;
   undefine read_stop;
   hold := false;
+  flit_count := 0;
+  flit_settle := 0;
   ready := false;
   open := false;
 
@@ -261,8 +275,15 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
   var rx_clocked     : boolean;
   var delay_ends     : boolean;
   var nak_raised     : boolean;
+  var on_port        : ack_kind;
+  var in_transfer    : boolean;
+  var flit_expected  : boolean;
+  var flit_base      : 0 .. FLIT_LIMIT;
   begin
     idle_before := region_idle();
+    on_port := tl_ack;
+    in_transfer := second_due;
+    flit_expected := REPLAY_WAITS_FOR_FLIT & (on_port != NO_ACK | flit_count > 0);
 
     -- Transfer handshake
     moved_first := ready & (offer = OFFER_SEQUENCED | offer = OFFER_CONTROL | offer = OFFER_CONFIG);
@@ -451,6 +472,10 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
       undefine second_number;
       if offer = OFFER_SEQUENCED then
         assert phase != ACTIVE & phase != DRAINING "codeword stored during a replay";
+        if CONTROL_BEFORE_DATA then
+          assert control_queue = 0 "sequenced codeword ahead of a waiting flit";
+        end;
+        cover "sequenced codeword in the cycle of tl_ack" TL_LAG = 0 | on_port != NO_ACK;
         cover "sequenced codeword discarded" !open;
         cover "sequenced codeword stored as the gate opens" open & woken;
         if open then
@@ -490,8 +515,10 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
       elsif phase = DRAINING then
         new_phase := DRAINING;
       elsif want & count > 0 then
-        if !new_hold & !moved_first then
+        cover "replay kept back for a flit" flit_expected & !new_hold & !moved_first;
+        if !new_hold & !moved_first & !flit_expected then
           assert !starved "replay starts before the control flit that waited for the last one";
+          assert control_queue = 0 "replay starts before the control flit that waits";
           cover "replay starts in the cycle of beat 1" moved_second;
           cover "replay of a full window" count = SLOT_COUNT;
           new_phase := ACTIVE;
@@ -583,7 +610,10 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
     end;
 
     -- Transaction layer queue of acknowledgment flits
-    if out != NO_ACK & control_queue < QUEUE_LIMIT then
+    if TL_LAG = 0 & out != NO_ACK & control_queue < QUEUE_LIMIT then
+      control_queue := control_queue + 1;
+    end;
+    if TL_LAG = 1 & on_port != NO_ACK & control_queue < QUEUE_LIMIT then
       control_queue := control_queue + 1;
     end;
 
@@ -614,6 +644,29 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
       timer := new_timer;
       phase := new_phase;
       hold := new_hold;
+
+      -- Flits raised on tl_ack and not yet started on tl_tx. The settle
+      -- count is cleared with the flit count, to keep equal states equal.
+      flit_base := flit_count;
+      if (moved_first & offer != OFFER_CONTROL)
+         | (ready & !in_transfer & offer = NO_OFFER & flit_settle = 0) then
+        flit_base := 0;
+      end;
+      flit_count := flit_base;
+      if on_port != NO_ACK & !(moved_first & offer = OFFER_CONTROL) & flit_base < FLIT_LIMIT then
+        flit_count := flit_base + 1;
+      elsif moved_first & offer = OFFER_CONTROL & on_port = NO_ACK
+            & flit_base > 0 & flit_base < FLIT_LIMIT then
+        flit_count := flit_base - 1;
+      end;
+      if on_port != NO_ACK then
+        flit_settle := FLIT_SETTLE;
+      elsif flit_settle > 0 then
+        flit_settle := flit_settle - 1;
+      end;
+      if flit_count = 0 then
+        flit_settle := 0;
+      end;
       room := buffer + (input_valid & input_send ? 1 : 0) + (read_valid ? 1 : 0) + 2 <= BUFFER_BEATS;
       if !HOLD_WAITS_FOR_ROOM & hold then
         room := true;

@@ -42,9 +42,12 @@ MURPHI_DEPTH2    := $(call murphi_set,CHANNEL_DEPTH,2) \
                     $(call murphi_set,RESET_LIMIT,0) \
                     $(call murphi_set,FAULTS,false)
 
+# A transaction layer that registers tl_ack once
+MURPHI_LAG1      := $(call murphi_set,TL_LAG,1)
+
 MURPHI_RUNS := link_messages_core_low link_messages_core_high \
                link_messages_both link_messages_resets2 \
-               link_messages_depth2 link_pipeline
+               link_messages_depth2 link_pipeline link_pipeline_lag1
 
 murphi_earlier = -e 's/^\(  $(1) *\): true;/\1: false;/'
 MURPHI_EXACT  := -e 's/^\(  EXACT_OFFSET *\): false;/\1: true;/' \
@@ -105,6 +108,8 @@ model: murphi-tool
 	$(call murphi_config,link_messages_resets2,$(MURPHI_RESETS2))
 	$(call murphi_config,link_messages_depth2,$(MURPHI_DEPTH2))
 	cp $(MURPHI_SOURCE)/link_pipeline.m $(MURPHI_BUILD)/link_pipeline.m
+	sed $(MURPHI_LAG1) $(MURPHI_SOURCE)/link_pipeline.m > $(MURPHI_BUILD)/link_pipeline_lag1.m
+	! cmp -s $(MURPHI_SOURCE)/link_pipeline.m $(MURPHI_BUILD)/link_pipeline_lag1.m
 	$(MAKE) --no-print-directory -j2 $(MURPHI_RUNS:%=murphi-run-%)
 	for run in $(MURPHI_RUNS); do grep "^$$run " $(MURPHI_BUILD)/summary.txt; done
 
@@ -124,5 +129,6 @@ model-traces: murphi-tool
 	$(call murphi_trace,short_domain_reset,link_messages,$(call murphi_earlier,BOTH_RESET_WAITS) $(MURPHI_EXACT) $(MURPHI_RESETS2) $(call murphi_set,CORE_RESETS,false) $(call murphi_set,BOTH_END_RESETS,false),retirement in a life with no delivery)
 	$(call murphi_trace,pipeline_uncovered_not_work,link_pipeline,$(call murphi_earlier,UNCOVERED_IS_WORK),rx gate closed with uncovered flits)
 	$(call murphi_trace,pipeline_answer_at_repeat,link_pipeline,$(call murphi_earlier,REPEAT_VOIDS_ANSWER),initialization request after tl_tx_open rose)
+	$(call murphi_trace,pipeline_lag_before_flit,link_pipeline,$(MURPHI_LAG1) $(call murphi_earlier,REPLAY_WAITS_FOR_FLIT),replay starts before the control flit that waits)
 
 .DEFAULT_GOAL := $(murphi_default_goal)
