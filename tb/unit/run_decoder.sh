@@ -5,17 +5,18 @@
 
 cd "$(dirname "$0")/../.." || exit 1
 
-build=build/dec/bench
+build=${UNIT_BUILD:-build/dec}/decoder_tb
 mkdir -p "$build"
 
 sources="rtl/fec_pkg.sv rtl/rx_input.sv rtl/syndrome.sv rtl/crc_check.sv rtl/solver.sv
          rtl/delay_line.sv rtl/corrector.sv rtl/decoder.sv tb/unit/decoder_tb.sv"
 
 # The model is compiled without optimization, which shortens the build by
-# a third and costs little in a run this short. A bench that cannot be
-# built fails.
+# a third and costs little in a run this short. Clock gates and kit
+# cells are found in rtl/ and tb/cells. A bench that cannot be built
+# fails.
 if ! verilator --binary --timing --assert -j 2 -Wno-fatal --timescale 1ns/1ps -CFLAGS -O0 \
-       --top-module decoder_tb -Mdir "$build" $sources > "$build/build.log" 2>&1; then
+       -y rtl -y tb/cells +libext+.sv+.v --top-module decoder_tb -Mdir "$build" $sources > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "BENCH FAIL"
   exit 1

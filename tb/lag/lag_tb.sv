@@ -1,0 +1,772 @@
+// ------------------------------------------------------------------
+// lag_tb.sv    tl_ack flits against replays with a lagging TL
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module lag_tb;
+
+  import tb_fec_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Block and clocks
+  // ----------------------------------------------------------------
+
+  logic         clk_core = 1'b0;
+  logic         clk_aon  = 1'b0;
+  logic         rst_core_n;
+  logic         rst_aon_n;
+  logic [639:0] pcs_rx_data;
+  logic         pcs_rx_valid;
+  logic         pcs_rx_early;
+  logic [639:0] pcs_tx_data;
+  logic         pcs_tx_valid;
+  logic         pcs_tx_first;
+  logic         pcs_tx_ready;
+  logic [639:0] tl_tx_data;
+  logic         tl_tx_valid;
+  logic         tl_tx_first;
+  logic [1:0]   tl_tx_kind;
+  logic         tl_tx_ready;
+  logic         tl_tx_open;
+  logic [11:0]  tl_tx_seq;
+  logic [639:0] tl_rx_data;
+  logic         tl_rx_valid;
+  logic         tl_rx_first;
+  logic         tl_ack_valid;
+  logic [1:0]   tl_ack_kind;
+  logic [11:0]  tl_ack_seq;
+  logic [11:0]  tl_ack_tag;
+  logic         pm_idle;
+  logic         pm_wake_ack;
+  logic [31:0]  scan_out;
+
+  always #0.5 clk_core = !clk_core;
+  always #5.0 clk_aon  = !clk_aon;
+
+  toliman_fec dut (
+    .clk_core     (clk_core),
+    .clk_aon      (clk_aon),
+    .clk_scan     (1'b0),
+    .rst_core_n   (rst_core_n),
+    .rst_aon_n    (rst_aon_n),
+    .pcs_rx_data  (pcs_rx_data),
+    .pcs_rx_valid (pcs_rx_valid),
+    .pcs_rx_early (pcs_rx_early),
+    .pcs_tx_data  (pcs_tx_data),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_first (pcs_tx_first),
+    .pcs_tx_ready (pcs_tx_ready),
+    .tl_tx_data   (tl_tx_data),
+    .tl_tx_valid  (tl_tx_valid),
+    .tl_tx_first  (tl_tx_first),
+    .tl_tx_kind   (tl_tx_kind),
+    .tl_tx_ready  (tl_tx_ready),
+    .tl_tx_open   (tl_tx_open),
+    .tl_tx_seq    (tl_tx_seq),
+    .tl_rx_data   (tl_rx_data),
+    .tl_rx_valid  (tl_rx_valid),
+    .tl_rx_first  (tl_rx_first),
+    .tl_ack_valid (tl_ack_valid),
+    .tl_ack_kind  (tl_ack_kind),
+    .tl_ack_seq   (tl_ack_seq),
+    .tl_ack_tag   (tl_ack_tag),
+    .pm_idle      (pm_idle),
+    .pm_wake_req  (1'b0),
+    .pm_wake_ack  (pm_wake_ack),
+    .scan_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (32'd0),
+    .scan_out     (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Records of one case
+  // ----------------------------------------------------------------
+
+  typedef struct {
+    flit_t    codeword;
+    bit [1:0] kind;
+    seq_t     seq;
+    seq_t     tag;
+    longint   raised;
+    longint   offer_from;
+    longint   sent_first;
+    longint   sent_last;
+  } ack_flit_t;
+
+  typedef struct {
+    longint start;
+    longint first_offer;
+    longint accepted;
+    bit     stored;
+    seq_t   seq;
+    flit_t  codeword;
+  } data_flit_t;
+
+  typedef struct {
+    flit_t  codeword;
+    longint first;
+    longint last;
+  } sent_t;
+
+  typedef struct {
+    longint start;
+    longint first;
+    longint last;
+    int     count;
+  } replay_t;
+
+  typedef struct {
+    longint from;
+    longint to;
+  } window_t;
+
+  ack_flit_t  acks [$];
+  data_flit_t datas [$];
+  sent_t      sent [$];
+  replay_t    replays [$];
+  longint     causes [$];
+  window_t    stalls [$];
+
+  beat_t      rx_beat [longint];
+  bit         rx_early [longint];
+  bit         ready_seen [longint];
+
+  longint cycle;
+  int     lag;
+  int     failures;
+  int     case_failures;
+  int     delay_margin;
+  string  case_name;
+
+  // ----------------------------------------------------------------
+  // Transaction layer
+  // ----------------------------------------------------------------
+
+  int     ack_next;
+  int     data_next;
+  bit     config_due;
+  beat_t  config_beat;
+  bit     in_transfer;
+  beat_t  second_beat;
+  flit_t  data_cache;
+  seq_t   data_cache_seq;
+  bit     data_cache_valid;
+  beat_t  tx_beat0;
+  longint tx_beat0_cycle;
+  bit     tx_have_beat0;
+  int     answer_count;
+
+  function automatic flit_t ack_codeword(bit [1:0] kind, seq_t seq, seq_t tag);
+    case (kind)
+      OUT_ACK:     return make_control(ACKKIND_ACK, seq);
+      OUT_NAK:     return make_control(ACKKIND_NAK, seq);
+      OUT_REQUEST: return make_init(KIND_REQUEST, seq, tag);
+      default:     return make_init(KIND_ANSWER, seq, tag);
+    endcase
+  endfunction
+
+  function automatic bit flit_known();
+    return ack_next < acks.size() && (acks[ack_next].raised < cycle || lag == 0);
+  endfunction
+
+  function automatic bit stalled(longint at);
+    foreach (stalls[i])
+      if (at >= stalls[i].from && at <= stalls[i].to)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Beat 1 of a flit on pcs_rx in cycle at, early valid two cycles before
+  function automatic void send_rx(flit_t f, longint at);
+    if (rx_beat.exists(at - 1) || rx_beat.exists(at) || rx_early.exists(at - 2))
+      fail_case($sformatf("setup: pcs_rx slots at %0d taken twice", at));
+    rx_early[at - 2] = 1'b1;
+    rx_beat[at - 1]  = f[639:0];
+    rx_beat[at]      = f[1279:640];
+  endfunction
+
+  function automatic void fail_case(string what);
+    case_failures++;
+    failures++;
+    $display("LAG FAIL lag %0d %s: %s", lag, case_name, what);
+    $error("lag %0d %s: %s", lag, case_name, what);
+  endfunction
+
+  // One cycle: outputs are read at the falling edge and inputs driven
+  // for the next rising edge, so a handshake is decided here.
+  task automatic step();
+    bit offer_ack;
+    bit offer_data;
+
+    @(negedge clk_core);
+    cycle++;
+
+    // tl_ack
+    if (tl_ack_valid && rst_core_n) begin
+      ack_flit_t entry;
+      entry.kind       = tl_ack_kind;
+      entry.seq        = tl_ack_seq;
+      entry.tag        = tl_ack_tag;
+      entry.codeword   = ack_codeword(tl_ack_kind, tl_ack_seq, tl_ack_tag);
+      entry.raised     = cycle;
+      entry.offer_from = cycle + lag;
+      entry.sent_first = -1;
+      entry.sent_last  = -1;
+      acks.push_back(entry);
+      if (tl_ack_kind == OUT_REQUEST) begin
+        longint at = cycle + 20 + 4 * answer_count;
+        answer_count++;
+        send_rx(make_init(KIND_ANSWER, 12'd0, tl_ack_tag), at);
+      end
+    end
+
+    // pcs_rx
+    pcs_rx_early = rx_early.exists(cycle);
+    pcs_rx_valid = rx_beat.exists(cycle);
+    if (rx_beat.exists(cycle))
+      pcs_rx_data = rx_beat[cycle];
+
+    // pcs_tx
+    pcs_tx_ready = !stalled(cycle);
+    if (pcs_tx_valid && pcs_tx_ready && rst_core_n) begin
+      if (pcs_tx_first) begin
+        tx_beat0       = pcs_tx_data;
+        tx_beat0_cycle = cycle;
+        tx_have_beat0  = 1'b1;
+      end
+      else if (tx_have_beat0) begin
+        sent_t entry;
+        entry.codeword = {pcs_tx_data, tx_beat0};
+        entry.first    = tx_beat0_cycle;
+        entry.last     = cycle;
+        sent.push_back(entry);
+        tx_have_beat0 = 1'b0;
+      end
+      else
+        fail_case($sformatf("beat 1 without beat 0 on pcs_tx in cycle %0d", cycle));
+    end
+
+    // tl_tx
+    ready_seen[cycle] = tl_tx_ready;
+    tl_tx_valid = 1'b0;
+    tl_tx_first = 1'b0;
+    tl_tx_kind  = TX_SEQUENCED;
+    if (!rst_core_n) begin
+      in_transfer = 1'b0;
+    end
+    else if (in_transfer) begin
+      tl_tx_valid = 1'b1;
+      tl_tx_data  = second_beat;
+      if (tl_tx_ready)
+        in_transfer = 1'b0;
+      else
+        fail_case($sformatf("tl_tx_ready low for beat 1 in cycle %0d", cycle));
+    end
+    else begin
+      // A flit that is due displaces a data beat 0 that has not moved.
+      // New data waits while the TL knows of a flit, from the cycle
+      // after tl_ack_valid, as a TL that registers tl_ack would.
+      offer_ack  = ack_next < acks.size() && acks[ack_next].offer_from <= cycle;
+      offer_data = !offer_ack && !config_due && data_next < datas.size() && datas[data_next].start <= cycle
+                && (datas[data_next].first_offer >= 0 || !flit_known());
+      if (offer_ack) begin
+        tl_tx_valid = 1'b1;
+        tl_tx_first = 1'b1;
+        tl_tx_kind  = TX_CONTROL;
+        tl_tx_data  = acks[ack_next].codeword[639:0];
+        second_beat = acks[ack_next].codeword[1279:640];
+        if (tl_tx_ready) begin
+          in_transfer = 1'b1;
+          ack_next++;
+        end
+      end
+      else if (config_due) begin
+        tl_tx_valid = 1'b1;
+        tl_tx_first = 1'b1;
+        tl_tx_kind  = TX_CONFIG;
+        tl_tx_data  = config_beat;
+        second_beat = beat_t'(random_flit());
+        if (tl_tx_ready) begin
+          in_transfer = 1'b1;
+          config_due  = 1'b0;
+        end
+      end
+      else if (offer_data) begin
+        if (!data_cache_valid || data_cache_seq != tl_tx_seq) begin
+          data_cache       = make_sequenced(tl_tx_seq);
+          data_cache_seq   = tl_tx_seq;
+          data_cache_valid = 1'b1;
+        end
+        if (datas[data_next].first_offer < 0)
+          datas[data_next].first_offer = cycle;
+        tl_tx_valid = 1'b1;
+        tl_tx_first = 1'b1;
+        tl_tx_kind  = TX_SEQUENCED;
+        tl_tx_data  = data_cache[639:0];
+        second_beat = data_cache[1279:640];
+        if (tl_tx_ready) begin
+          datas[data_next].accepted = cycle;
+          datas[data_next].stored   = tl_tx_open;
+          datas[data_next].seq      = tl_tx_seq;
+          datas[data_next].codeword = data_cache;
+          data_cache_valid = 1'b0;
+          in_transfer      = 1'b1;
+          data_next++;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_until(longint last);
+    while (cycle < last)
+      step();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Case set-up
+  // ----------------------------------------------------------------
+
+  function automatic void clear_case();
+    acks.delete();
+    datas.delete();
+    sent.delete();
+    replays.delete();
+    causes.delete();
+    stalls.delete();
+    rx_beat.delete();
+    rx_early.delete();
+    ready_seen.delete();
+    ack_next         = 0;
+    data_next        = 0;
+    config_due       = 1'b0;
+    in_transfer      = 1'b0;
+    data_cache_valid = 1'b0;
+    tx_have_beat0    = 1'b0;
+    answer_count     = 0;
+    case_failures    = 0;
+  endfunction
+
+  function automatic void add_data(longint start);
+    data_flit_t entry;
+    entry.start       = start;
+    entry.first_offer = -1;
+    entry.accepted    = -1;
+    entry.stored      = 1'b0;
+    entry.seq         = '0;
+    entry.codeword    = '0;
+    for (int i = data_next; i < datas.size(); i++)
+      if (datas[i].start > start) begin
+        datas.insert(i, entry);
+        return;
+      end
+    datas.push_back(entry);
+  endfunction
+
+  // Core reset, initialization, and a configuration packet. Returns the
+  // first cycle with tl_tx_open high.
+  task automatic start_case(int retry_timeout, output longint start);
+    longint deadline;
+    clear_case();
+    rst_core_n = 1'b0;
+    repeat (32) step();
+    rst_core_n = 1'b1;
+    deadline   = cycle + 5000;
+    while (!tl_tx_open && cycle < deadline)
+      step();
+    if (!tl_tx_open) begin
+      fail_case("setup: initialization did not end");
+      start = cycle;
+      return;
+    end
+    start       = cycle;
+    config_beat = make_config(256, retry_timeout, 8000);
+    config_due  = 1'b1;
+  endtask
+
+  // The in-order flit whose coalescing delay raises an ACK: its beat 0
+  // is on tl_rx 12 cycles after its beat 1 on pcs_rx, and the ACK 64
+  // cycles after that.
+  function automatic longint ack_by_delay(longint ack_cycle);
+    send_rx(make_sequenced(12'd0), ack_cycle - 76);
+    return ack_cycle;
+  endfunction
+
+  // A bad flit raises a NAK, which leaves tl_ack 12 cycles after its beat 1
+  function automatic longint nak_by_error(longint ack_cycle, bit missing);
+    flit_t bad;
+    if (missing)
+      bad = make_sequenced(12'd1);
+    else
+      bad = add_symbol_errors(make_sequenced(12'd0), 6, CLASS_ANY);
+    send_rx(bad, ack_cycle - 12);
+    return ack_cycle;
+  endfunction
+
+  // A NAK of the far end reaches the transmit side in the cycle after
+  // its verdict, 11 cycles after its beat 1 on pcs_rx.
+  function automatic void far_nak(longint at);
+    send_rx(make_control(ACKKIND_NAK, 12'd0), at - 11);
+    causes.push_back(at);
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  function automatic bit same_flit(flit_t a, flit_t b);
+    return a == b;
+  endfunction
+
+  // Replays are runs of sequenced codewords sent before, in order
+  function automatic void find_replays();
+    bit   seen [4096];
+    bit   previous_replayed;
+    seq_t previous_seq;
+    foreach (seen[i])
+      seen[i] = 1'b0;
+    previous_replayed = 1'b0;
+    previous_seq      = '0;
+    foreach (sent[i]) begin
+      bit   replayed;
+      seq_t number;
+      number   = flit_seq(sent[i].codeword);
+      replayed = flit_kind(sent[i].codeword) == KIND_SEQUENCED && seen[number];
+      if (replayed) begin
+        if (!(previous_replayed && number == previous_seq + 12'd1)) begin
+          replay_t entry;
+          entry.start = sent[i].first;
+          while (entry.start > 0 && !(ready_seen.exists(entry.start - 1) && ready_seen[entry.start - 1]))
+            entry.start--;
+          entry.first = sent[i].first;
+          entry.last  = sent[i].last;
+          entry.count = 0;
+          replays.push_back(entry);
+        end
+        replays[replays.size() - 1].last = sent[i].last;
+        replays[replays.size() - 1].count++;
+      end
+      if (flit_kind(sent[i].codeword) == KIND_SEQUENCED)
+        seen[number] = 1'b1;
+      previous_replayed = replayed;
+      previous_seq      = number;
+    end
+  endfunction
+
+  function automatic longint first_sent(flit_t codeword);
+    foreach (sent[i])
+      if (same_flit(sent[i].codeword, codeword))
+        return sent[i].first;
+    return -1;
+  endfunction
+
+  function automatic int stall_cycles(longint from, longint to);
+    int count = 0;
+    for (longint at = from; at <= to; at++)
+      if (stalled(at))
+        count++;
+    return count;
+  endfunction
+
+  function automatic string flit_name(ack_flit_t flit);
+    string kind_name;
+    case (flit.kind)
+      OUT_ACK:     kind_name = "ACK";
+      OUT_NAK:     kind_name = "NAK";
+      OUT_REQUEST: kind_name = "request";
+      default:     kind_name = "answer";
+    endcase
+    return $sformatf("%s %0d of tl_ack_valid in cycle %0d", kind_name, flit.seq, flit.raised);
+  endfunction
+
+  // Judges every flit of tl_ack in the case. Returns the delay of the
+  // flit raised in cycle focus, or -1.
+  function automatic int judge(longint focus);
+    int     focus_delay = -1;
+    longint previous    = -1;
+
+    find_replays();
+    if (replays.size() < causes.size())
+      fail_case($sformatf("setup: %0d replays on pcs_tx for %0d NAKs and timeouts",
+                          replays.size(), causes.size()));
+
+    foreach (acks[i]) begin
+      int    copies = 0;
+      int    delay;
+      int    limit;
+      string name = flit_name(acks[i]);
+
+      foreach (sent[j])
+        if (same_flit(sent[j].codeword, acks[i].codeword)) begin
+          if (copies == 0) begin
+            acks[i].sent_first = sent[j].first;
+            acks[i].sent_last  = sent[j].last;
+          end
+          copies++;
+        end
+      if (copies != 1) begin
+        fail_case($sformatf("%s left pcs_tx %0d times", name, copies));
+        continue;
+      end
+
+      // tl_ack order
+      if (acks[i].sent_first < previous)
+        fail_case($sformatf("%s left pcs_tx ahead of an earlier flit of tl_ack", name));
+      previous = acks[i].sent_first;
+
+      // No replay begins while the flit waits
+      foreach (replays[k])
+        if (replays[k].start > acks[i].raised && replays[k].first <= acks[i].sent_last)
+          fail_case($sformatf("%s left pcs_tx in cycle %0d, behind a replay that began in cycle %0d (tl_tx_ready low from there) with its first beat in cycle %0d",
+                              name, acks[i].sent_first, replays[k].start, replays[k].first));
+
+      // A NAK or timeout planned from one cycle before tl_ack_valid on
+      // must not start its replay by that cycle, or the case tests nothing
+      for (int k = 0; k < causes.size() && k < replays.size(); k++)
+        if (acks[i].raised == focus && causes[k] >= focus - 1 && replays[k].start <= focus)
+          fail_case($sformatf("setup: the replay of cycle %0d began in cycle %0d, before the flit waited",
+                              causes[k], replays[k].start));
+
+      // Nor leaves a sequenced codeword offered once the flit waits
+      foreach (datas[j])
+        if (datas[j].first_offer > acks[i].raised && datas[j].stored) begin
+          longint data_sent = first_sent(datas[j].codeword);
+          if (data_sent >= 0 && data_sent < acks[i].sent_first)
+            fail_case($sformatf("%s left pcs_tx in cycle %0d, behind sequenced codeword %0d offered from cycle %0d",
+                                name, acks[i].sent_first, datas[j].seq, datas[j].first_offer));
+        end
+
+      // Delay bounds: offered in c + lag and on pcs_tx two cycles later,
+      // two more for the one transfer that can be ahead of it here, or
+      // s + 2N + 10 behind a replay of N codewords that began in s by
+      // tl_ack_valid, each plus the cycles with pcs_tx_ready low from
+      // then on. The end of a replay is not seen at the ports, so the
+      // later bound is taken.
+      delay = int'(acks[i].sent_first - acks[i].raised);
+      limit = lag + delay_margin + stall_cycles(acks[i].raised, acks[i].sent_first);
+      foreach (replays[k])
+        if (replays[k].start <= acks[i].raised) begin
+          int behind = int'(replays[k].start + 2 * replays[k].count + 10 - acks[i].raised)
+                     + stall_cycles(replays[k].start, acks[i].sent_first);
+          if (behind > limit)
+            limit = behind;
+        end
+      if (delay > limit)
+        fail_case($sformatf("%s left pcs_tx %0d cycles after tl_ack_valid, limit %0d", name, delay, limit));
+      if (acks[i].raised == focus)
+        focus_delay = delay;
+    end
+    return focus_delay;
+  endfunction
+
+  // One line a case, with cycles relative to tl_ack_valid
+  function automatic void report(string stall_name, longint focus, longint start, int delay);
+    string replay_text = "no replay";
+    if (replays.size() > 0)
+      replay_text = $sformatf("replay %+0d/%+0d", replays[replays.size() - 1].start - focus,
+                              replays[replays.size() - 1].first - focus);
+    $display("lag %0d  %-14s %-12s tl_ack at %4d  flit %+3d  %-16s %s",
+             lag, case_name, stall_name, focus - start, delay, replay_text,
+             case_failures == 0 ? "pass" : "FAIL");
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Cases
+  // ----------------------------------------------------------------
+
+  typedef enum int {
+    CASE_NAK,
+    CASE_TIMEOUT,
+    CASE_BEAT0,
+    CASE_BEAT1,
+    CASE_DATA
+  } case_kind_t;
+
+  // Runs on, then checks that the planned tl_ack came when planned
+  task automatic finish(longint focus, longint start, string stall_name);
+    int delay;
+    bit found = 1'b0;
+    run_until(focus + 160);
+    foreach (acks[i])
+      if (acks[i].raised == focus)
+        found = 1'b1;
+    if (!found)
+      fail_case($sformatf("setup: no tl_ack_valid in the planned cycle %0d", focus - start));
+    delay = judge(focus);
+    report(stall_name, focus, start, delay);
+  endtask
+
+  // A NAK or timeout at an offset from tl_ack_valid, a transfer in
+  // progress, or data due around it
+  task automatic run_case(case_kind_t kind, int offset, bit stall);
+    longint start;
+    longint focus;
+    string  stall_name = stall ? "ready low 5" : "ready high";
+
+    case (kind)
+      CASE_NAK:     case_name = $sformatf("nak %+0d", offset);
+      CASE_TIMEOUT: case_name = $sformatf("timeout %+0d", offset);
+      CASE_BEAT0:   case_name = "beat 0 at ack";
+      CASE_BEAT1:   case_name = "beat 1 at ack";
+      default:      case_name = $sformatf("data %+0d", offset);
+    endcase
+
+    start_case(kind == CASE_TIMEOUT ? 200 : 2048, start);
+    for (int i = 0; i < 3; i++)
+      add_data(start + 4);
+
+    case (kind)
+      CASE_NAK: begin
+        focus = start + 90;
+        if (offset > 0)
+          void'(nak_by_error(focus, 1'b0));
+        else
+          void'(ack_by_delay(focus));
+        far_nak(focus + offset);
+      end
+      CASE_TIMEOUT: begin
+        // The timer counts from the cycle after the first codeword is
+        // stored and expires in its 200th cycle.
+        while (datas[0].accepted < 0 && cycle < start + 100)
+          step();
+        focus = datas[0].accepted + 200 - offset;
+        causes.push_back(focus + offset);
+        if (offset == 0)
+          void'(nak_by_error(focus, 1'b1));
+        else if (offset > 0)
+          void'(nak_by_error(focus, 1'b0));
+        else
+          void'(ack_by_delay(focus));
+      end
+      CASE_BEAT0, CASE_BEAT1: begin
+        focus = ack_by_delay(start + 90);
+        add_data(kind == CASE_BEAT0 ? focus : focus - 1);
+        far_nak(focus);
+      end
+      default: begin
+        focus = ack_by_delay(start + 90);
+        add_data(focus + offset);
+      end
+    endcase
+
+    // The stall holds a codeword in the transmit buffers when the flit
+    // is offered
+    if (stall) begin
+      add_data(focus - 5);
+      stalls.push_back('{focus - 2, focus + 2});
+    end
+    finish(focus, start, stall_name);
+  endtask
+
+  // Two replays. A second NAK arrives in the hold after the first
+  // replay, three cycles after its last beat on pcs_tx, and the flit is
+  // raised at an offset from that last beat. The last beat is measured
+  // in a run without the flit.
+  task automatic run_hold(int offset, bit stall);
+    longint start;
+    longint focus;
+    longint first_end;
+    string  stall_name = stall ? "ready low 5" : "ready high";
+
+    case_name = "hold dry run";
+    start_case(2048, start);
+    for (int i = 0; i < 3; i++)
+      add_data(start + 4);
+    far_nak(start + 100);
+    if (stall)
+      stalls.push_back('{start + 108, start + 112});
+    run_until(start + 200);
+    find_replays();
+    if (replays.size() != 1) begin
+      fail_case($sformatf("setup: %0d replays in the dry run", replays.size()));
+      return;
+    end
+    first_end = replays[0].last - start;
+
+    case_name = $sformatf("hold end %+0d", offset);
+    start_case(2048, start);
+    for (int i = 0; i < 3; i++)
+      add_data(start + 4);
+    far_nak(start + 100);
+    if (stall)
+      stalls.push_back('{start + 108, start + 112});
+    focus = start + first_end + offset;
+    void'(ack_by_delay(focus));
+    far_nak(start + first_end + 3);
+    finish(focus, start, stall_name);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------
+
+  int lags [$];
+  int hold_offsets [7] = '{-2, 0, 1, 2, 3, 4, 5};
+
+  initial begin
+    string lag_list;
+    int    seed;
+
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_seed(seed);
+    if (!$value$plusargs("delay_margin=%d", delay_margin))
+      delay_margin = 4;
+    if ($value$plusargs("lag=%s", lag_list)) begin
+      for (int i = 0; i < lag_list.len(); i++)
+        if (lag_list[i] >= "0" && lag_list[i] <= "9")
+          lags.push_back(lag_list[i] - "0");
+    end
+    else
+      lags = '{0, 1, 2, 3};
+
+    failures     = 0;
+    cycle        = 0;
+    lag          = 0;
+    case_name    = "power-up";
+    pcs_rx_data  = '0;
+    pcs_rx_valid = 1'b0;
+    pcs_rx_early = 1'b0;
+    pcs_tx_ready = 1'b1;
+    tl_tx_data   = '0;
+    tl_tx_valid  = 1'b0;
+    tl_tx_first  = 1'b0;
+    tl_tx_kind   = '0;
+    clear_case();
+
+    // Both resets at power-up, long enough for four clk_aon cycles
+    rst_core_n = 1'b0;
+    rst_aon_n  = 1'b0;
+    repeat (64) step();
+    rst_aon_n = 1'b1;
+
+    foreach (lags[l]) begin
+      lag = lags[l];
+      if (lag > 3) begin
+        $error("lag %0d is outside 0 to 3", lag);
+        failures++;
+        continue;
+      end
+      for (int stall = 0; stall < 2; stall++) begin
+        for (int offset = -1; offset <= 1; offset++)
+          run_case(CASE_NAK, offset, stall);
+        for (int offset = -1; offset <= 1; offset++)
+          run_case(CASE_TIMEOUT, offset, stall);
+        run_case(CASE_BEAT0, 0, stall);
+        run_case(CASE_BEAT1, 0, stall);
+        run_case(CASE_DATA, 0, stall);
+        run_case(CASE_DATA, 1, stall);
+        foreach (hold_offsets[h])
+          run_hold(hold_offsets[h], stall);
+      end
+    end
+
+    if (failures == 0)
+      $display("LAG BENCH PASS");
+    else
+      $display("LAG BENCH FAIL %0d", failures);
+    $finish;
+  end
+
+endmodule
