@@ -37,7 +37,7 @@ if {$::clock_tree_built} {
 # ------------------------------------------------------------------
 
 # Functional use: both root muxes select the functional clocks, every
-# flop takes D, and the regional ICGs follow their enables alone.
+# flop takes D, and every ICG follows its enable alone.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -24,7 +24,7 @@ if {$::clock_tree_built} {
 }
 
 # scan_mode = 1 switches both root muxes (clock_mux) to clk_scan, and
-# scan_en opens every regional ICG, so clk_scan reaches every register
+# scan_en opens every ICG, regional and unit gates, so clk_scan reaches every register
 # and SRAM unchanged. No generated clock is needed.
 
 # ------------------------------------------------------------------

@@ -197,10 +197,15 @@ shared between them: the block leaves the chip 1.1% on VDD.
 
 ``scan_mode`` high selects clk_scan at both clock roots and must be
 static in functional use. ``scan_en`` is the shift enable of every scan
-flop and the test enable of the three regional clock gates. The block
+flop and the test enable of every clock gate, the three regional gates and
+the unit gates below them. The block
 has 32 chains from ``scan_in[i]`` to ``scan_out[i]``, given in the
 following table. The scan flops have an inverting output, and
 ``build/pnr/scan_chains.txt`` lists every chain in order with its flops.
+Shift leaves every register at a test value, so both resets must be
+asserted for their minimum lengths (section 4) before functional
+traffic. The slot ring of the delay line also returns to a single slot
+within nine cycles on its own.
 
 =========  =========  ======  ===========================================
 Chains     Clock      Flops   Note

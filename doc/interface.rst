@@ -135,10 +135,15 @@ no replay starts while a flit waits, so every waiting flit moves on
 codeword that the replay sends.
 
 To keep this order, replay_ctrl counts the flits raised on ``tl_ack``
-whose beat 0 has not yet moved, as the following table gives. In the
-cycle of ``tl_ack_valid`` and while the count is not 0, no replay starts
-and ``tl_tx_ready`` is not lowered for one, so a flit offered when the
-buffers have room moves at once.
+whose beat 0 has not yet moved, as the following table gives. While the
+count is not 0 no replay starts, and neither in the cycle of
+``tl_ack_valid`` nor while the count is not 0 is ``tl_tx_ready`` lowered
+for one, so a flit offered when the buffers have room moves at once. A
+due replay starts in the first cycle in which ``tl_tx_ready`` is low
+outside a transfer and the count is 0. A flit raised in that cycle waits
+behind the replay, so a stream of flits (duplicates are answered at once)
+cannot hold a due replay back for longer than the transfer of the flits
+counted before ``tl_tx_ready`` falls.
 
 =============================================  ==============================
 Event in a cycle                               Count
@@ -146,8 +151,9 @@ Event in a cycle                               Count
 ``tl_ack_valid``                               + 1, up to 3
 control beat 0 moves                           - 1, down to 0
 ``tl_ack_valid`` and a control beat 0 moves    unchanged
-sequenced, configuration or reserved beat 0    0, or 1 with ``tl_ack_valid``
-moves
+sequenced or configuration beat 0 moves        0, or 1 with ``tl_ack_valid``
+reserved beat 0 moves                          unchanged, or + 1 with
+                                               ``tl_ack_valid``
 ``tl_tx_ready`` high outside a transfer and    0, or 1 with ``tl_ack_valid``
 ``tl_tx_valid`` low, three or more cycles
 after the last ``tl_ack_valid``
@@ -200,8 +206,7 @@ before its next sequenced codeword, counted from the cycle after the
 flit's ``tl_ack_valid`` (section 4.1).
 
 A flit waits behind a replay only when its ``tl_ack_valid`` falls while
-that replay runs, since a ``tl_ack_valid`` in the cycle in which a replay
-would start keeps it back. For a transaction layer within the supported
+that replay runs or in the cycle in which it starts. For a transaction layer within the supported
 lag the flit then waits for that replay alone. A replay of ``N``
 codewords that starts in cycle ``s`` ends when the PCS takes its last
 beat, and with ``pcs_tx_ready`` high the flit's beat 0 is on ``pcs_tx`` in
@@ -322,11 +327,12 @@ initialization request received with an       the pending ACK and NAK are cleare
 ACK or NAK pending                            the answer is raised
 NAK or retry timeout during the post-replay   held; the replay begins when the hold
 hold                                          ends, if entries remain
-NAK or retry timeout while a flit from        held; tl_tx_ready stays high and the
-tl_ack can wait, or in the cycle of           replay begins after the flit's transfer,
-tl_ack_valid                                  or when the count of section 4.1 is 0
-tl_ack_valid during a replay                  the flit waits for the replay and leaves
-                                              ahead of the next one
+NAK or retry timeout while a flit from        held while the count of section 4.1 is
+tl_ack can wait, or in the cycle of           not 0; tl_tx_ready is not lowered for
+tl_ack_valid                                  it then or in the cycle of tl_ack_valid,
+                                              so the flit moves first
+tl_ack_valid in the cycle in which a          the replay starts, and the flit waits for
+replay starts, or during a replay             it and leaves ahead of the next one
 sequenced or configuration beat 0 in the      may move ahead of the flit, which waits
 cycle of tl_ack_valid                         from the next cycle
 initialization answer while not waiting       ignored

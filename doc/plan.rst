@@ -337,14 +337,14 @@ that replay together still exchange their ACKs.
 A flit raised on ``tl_ack`` in cycle ``c`` waits from cycle ``c + 1``, and
 the transaction layer may take up to 3 cycles to offer it, or longer
 behind a transfer in progress or other flits (interface, section 4.1).
-No replay starts in cycle ``c`` or while the block counts a flit that can
-still wait. The count rises with each flit raised, falls with each
+No replay starts while the block counts a flit that can still wait, and
+``tl_tx_ready`` is not lowered for a replay in cycle ``c``. The count rises with each flit raised, falls with each
 control beat 0 on ``tl_tx``, and is cleared by a sequenced or
 configuration beat 0, or by an idle cycle from ``c + 3`` on. During that
 time ``tl_tx_ready`` is not lowered for the replay, so the flit moves
 first and the replay begins after its beat 1. A flit therefore waits
-behind a replay only when it is raised while that replay runs, and then
-behind that one replay alone, which is at most 256 codewords (521 cycles
+behind a replay only when it is raised while that replay runs or in the
+cycle in which it starts, and then behind that one replay alone, which is at most 256 codewords (521 cycles
 with ``pcs_tx_ready`` high, about 828 at the link rate). A transaction
 layer slower than 3 cycles loses this order, and each of its flits can
 wait behind one replay for every 12 cycles of lag beyond 4.
@@ -669,8 +669,10 @@ gate of its own, so that at full load it is clocked only for the beats it
 takes. A beat is valid in 62.5% of the cycles at the workload (664 M
 beats per second each way), while a region gate stays open in every
 cycle. The unit gates are the same kit ICG as the regional gates, with
-``scan_en`` as test enable, and every enable is formed from registers of
-the unit, so it arrives early in the cycle. The following table lists
+``scan_en`` as test enable. Every enable is formed from registers
+(``early_q`` of the gate control, the unit's own framing and valid
+registers, the window pointers of replay_store), except that of the
+pcs_tx data gate, which also depends on ``pcs_tx_ready`` at its pin. The following table lists
 them with the share of cycles in which each is expected to pass an edge
 at the workload.
 

@@ -117,6 +117,7 @@ module decoder #(
   ) u_delay_line (
     .clk           (clk),
     .reset         (reset),
+    .check_enable  (check_enable),
     .test_enable   (test_enable),
     .beat_in_valid (first_beat | last_beat),
     .beat_in       (beat_data),

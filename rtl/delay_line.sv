@@ -7,6 +7,7 @@ module delay_line #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,
   input  logic         test_enable,
   input  logic         beat_in_valid,
   input  logic [639:0] beat_in,
@@ -22,12 +23,14 @@ module delay_line #(
 
   // One slot is both written and read in each cycle, so an entry is read
   // exactly ENTRIES cycles after it was written and just before it is
-  // overwritten.
+  // overwritten. Slot 0 is entered only when no lower slot is set, so a
+  // ring left with no bit or several bits by scan shift returns to one
+  // bit within ENTRIES cycles, also without a reset.
   always_ff @(posedge clk) begin
     if (reset)
       slot_q <= ENTRIES'(1);
     else
-      slot_q <= {slot_q[ENTRIES-2:0], slot_q[ENTRIES-1]};
+      slot_q <= {slot_q[ENTRIES-2:0], ~|slot_q[ENTRIES-2:0]};
   end
 
   // ----------------------------------------------------------------
@@ -63,5 +66,13 @@ module delay_line #(
     for (int e = 0; e < ENTRIES; e++)
       beat_out = beat_out | (entry[e] & {640{slot_q[e]}});
   end
+
+  // ----------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------
+
+  always @(posedge clk)
+    if (!reset && check_enable)
+      slot_one_hot : assert ($onehot(slot_q));
 
 endmodule

@@ -174,7 +174,7 @@ module replay_ctrl (
   assign flit_expected = tl_ack_valid || (flit_count_q != 2'd0);
   assign flit_settled  = flit_settle_q == 2'd0;
   assign beat_slot     = ready_q && !in_transfer_q;
-  assign data_first    = accept_first && (tl_tx_kind != KIND_CONTROL);
+  assign data_first    = accept_first && ((tl_tx_kind == KIND_SEQUENCED) || (tl_tx_kind == KIND_CONFIG));
   assign control_first = accept_first && (tl_tx_kind == KIND_CONTROL);
 
   assign flit_base = (data_first || (beat_slot && !tl_tx_valid && flit_settled)) ? 2'd0 : flit_count_q;
@@ -211,8 +211,12 @@ module replay_ctrl (
 
   // A replay starts once ready is low outside a transfer, so the last
   // new beat is written one edge before the first read is issued.
+  // Once ready is low for a replay, a flit raised in the start cycle
+  // waits behind that replay. Otherwise a stream of duplicate ACKs
+  // would hold the replay back for as long as the stream lasts.
   assign replay_due   = request_q && !hold_q && !replaying_q && !flit_expected;
-  assign replay_start = replay_due && !ready_q && !in_transfer_q;
+  assign replay_start = request_q && !hold_q && !replaying_q && (flit_count_q == 2'd0)
+                     && !ready_q && !in_transfer_q;
   assign reading      = read_seq_q != read_stop_q;
 
   assign pending_after_take = pending_q - {2'b00, taken};
@@ -302,7 +306,7 @@ module replay_ctrl (
     else begin
       pending_q <= pending_next;
       ready_q   <= in_transfer_next
-                || (!replay_due && !replaying_q && !closing && (pending_next <= CREDITS - 3'd2));
+                || (!replay_due && !replay_start && !replaying_q && !closing && (pending_next <= CREDITS - 3'd2));
       open_q    <= !waiting && (count < {3'b000, window_limit});
     end
   end
