@@ -92,12 +92,20 @@ checks-bad:
 	@status=0; \
 	$(call bad_case,gated_share,$(CHECKS_ENV) $(PYTHON) scripts/gated_share.py \
 	    --netlist $(BAD)/gated/netlist.v --stage bad --report $(BAD_LOGS)/gated_share.txt,^FAIL gated_share_bad_pct,1) \
+	$(call bad_case,gated_share_unit,$(CHECKS_ENV) $(PYTHON) scripts/gated_share.py \
+	    --netlist $(BAD)/gated_unit/netlist.v --stage bad --report $(BAD_LOGS)/gated_share_unit.txt,^FAIL unit_gates_without_region_bad,1) \
 	$(call bad_case,vt_share,$(CHECKS_ENV) $(PYTHON) scripts/vt_share.py \
 	    --netlist $(BAD)/vt/netlist.v --report $(BAD_LOGS)/vt_share.txt,^FAIL slvt_share_pct,1) \
 	$(call bad_case,clock_report,$(CHECKS_ENV) $(PYTHON) scripts/clock_report.py \
 	    --def $(BAD)/clock/placed.def --sdc $(BAD)/clock/func.sdc \
 	    --power-reports $(BAD)/clock/power_workload.json $(BAD)/clock/power_idle.json \
 	    --work $(BAD_LOGS)/clock --report $(BAD_LOGS)/clock_report.txt,^FAIL ((insertion|skew)_clk_core_(ss|ff)_ps|idle_ratio_pct),5) \
+	$(call bad_case,clock_report_unit,$(CHECKS_ENV) $(PYTHON) scripts/clock_report.py \
+	    --def $(BAD)/clock_unit/placed.def --sdc $(BAD)/clock_unit/func.sdc \
+	    --power-reports $(BAD)/clock_unit/power_workload.json $(BAD)/clock_unit/power_idle.json \
+	    --work $(BAD_LOGS)/clock_unit --report $(BAD_LOGS)/clock_report_unit.txt,^FAIL unit_gates_in_regions,1) \
+	$(call bad_case,compare_abstract,$(PYTHON) scripts/compare_abstract.py \
+	    --reference $(BAD)/abstract/released.lef --lef $(BAD)/abstract/changed.lef,^FAIL (size|pin order|layers|pin shapes):,4) \
 	$(call bad_case,reset_x,$(CHECKS_ENV) CHECKS_BUILD=$(BAD_LOGS) tools/reset_x.sh sources bad \
 	    $(BAD)/reset_x/toliman_fec.sv,^FAIL (tl_ack_seq|pm_wake_ack) is X,2) \
 	$(call bad_case,scan_shift,$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py \

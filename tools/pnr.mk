@@ -10,7 +10,7 @@ OPENROAD    ?= openroad
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON      ?= python3
 
-PNR_STAGES  := floorplan pdn scan_swap global_place scan_stitch place
+PNR_STAGES  := floorplan pdn scan_swap global_place scan_stitch spares place
 PNR_ENV      = THREADS=$(THREADS) PNR_BUILD=$(PNR) PNR_SDC=$(PNR_SDC) FLOW_HOME=$(FLOW_HOME)
 
 .PHONY: place $(filter-out place,$(PNR_STAGES)) picture check-floorplan check-floorplan-bad
@@ -21,6 +21,7 @@ pdn: $(PNR)/2_pdn.odb
 scan_swap: $(PNR)/3_scan_swap.odb
 global_place: $(PNR)/4_global_place.odb $(PNR)/4_global_place.v
 scan_stitch: $(PNR)/5_scan_stitch.odb
+spares: $(PNR)/5_1_spares.odb
 picture: doc/layout_placed.png
 
 # ------------------------------------------------------------------
@@ -35,6 +36,7 @@ settings_pdn          := Power grid and taps
 settings_scan_swap    := Scan
 settings_global_place := Placement
 settings_scan_stitch  := Scan
+settings_spares       := Spare cells
 settings_place        := Placement
 
 $(PNR)/settings/%.tcl: flow/settings.tcl
@@ -53,8 +55,11 @@ $(STAMP)/pnr_netlist.sha: $(PNR_NETLIST) FORCE
 $(STAMP)/pnr_sdc.sha: FORCE
 	@scripts/content_stamp.sh $@ $(PNR_SDC)
 
+# The floorplan also reads the pins of release 1.0
+inputs_floorplan := flow/frozen_pins.tcl
+
 $(STAMP)/pnr_%.sha: $(PNR)/settings/%.tcl FORCE
-	@scripts/content_stamp.sh $@ flow/$*.tcl flow/session.tcl $(PNR)/settings/$*.tcl
+	@scripts/content_stamp.sh $@ flow/$*.tcl flow/session.tcl $(PNR)/settings/$*.tcl $(inputs_$*)
 
 # ------------------------------------------------------------------
 # Stages
@@ -87,7 +92,12 @@ $(PNR)/4_global_place.v: $(PNR)/4_global_place.odb
 
 $(PNR)/scan_chains.txt: $(PNR)/5_scan_stitch.odb
 
-$(PNR)/6_place.odb: $(PNR)/5_scan_stitch.odb $(STAMP)/pnr_sdc.sha $(STAMP)/pnr_place.sha
+# Spare groups go in after the chains are stitched, so that their
+# flip-flops join no chain, and are legalized with the rest.
+$(PNR)/5_1_spares.odb: $(PNR)/5_scan_stitch.odb $(STAMP)/pnr_spares.sha
+	$(call pnr_stage,spares,PNR_INPUT=$<)
+
+$(PNR)/6_place.odb: $(PNR)/5_1_spares.odb $(STAMP)/pnr_sdc.sha $(STAMP)/pnr_place.sha
 	$(call pnr_stage,place,PNR_INPUT=$<)
 
 $(PNR)/6_place.def $(PNR)/6_place.v: $(PNR)/6_place.odb
