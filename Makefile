@@ -36,9 +36,9 @@ $(STAMP)/sdc.sha: FORCE
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/route.mk
--include tools/eco.mk
 -include tools/checks.mk
 -include tools/handoff.mk
+-include tools/base.mk
 -include tools/trace.mk
 
 .PHONY: help
@@ -52,32 +52,39 @@ help:
 # make test is the command that CI runs on every landing
 .PHONY: test ci-function ci-early
 
-# Release 1.1 is signed off with its own configuration. The flow of
-# release 1.0, which CI runs through placement, keeps its own.
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-BASE_CONFIG    := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS  ?=
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 
 test:
 	scripts/ci_steps.sh
 
-ci-function: eco-src
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 
 ci-early: $(BUILD)/pnr/6_place.def
-	signoff run $(BASE_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
+
+# Directed lag bench of the top and the unit testbenches
+.PHONY: lag-bench unit-benches
+
+lag-bench:
+	tools/lag_bench.sh
+
+unit-benches:
+	status=0; tb/unit/link_units.sh || status=1; tb/unit/run_decoder.sh || status=1; exit $$status
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-# Rebuilds the layout of release 1.0 from its commit and the ECO of
-# release 1.1 on it, runs the whole sign-off, the project's own checks
-# and the hand-off views of the ECO layout.
+# Rebuilds every stage that a committed input changed and the layout
+# of release 1.0 from its commit, which the frozen check compares with,
+# then runs the whole sign-off, the project's own checks and the
+# hand-off views.
 .PHONY: signoff
 
-signoff: eco-gds eco-synth
+signoff: base synth place final gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-handoff || status=1; exit $$status
+	status=$$?; $(MAKE) checks trace-compare || status=1; \
+	$(MAKE) handoff check-models || status=1; exit $$status

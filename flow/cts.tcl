@@ -16,7 +16,8 @@ proc microns {value} {
 
 # The root muxes are the cells on the clk_core and clk_aon ports, each
 # with the inverter on its select input. The regional gates are the
-# ICG cells.
+# ICG cells at the top level. Unit gates inside the units stay where
+# placement put them.
 proc select_inverter {mux} {
     foreach iterm [$mux getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -45,11 +46,13 @@ set core_mux [port_logic clk_core]
 set aon_mux  [port_logic clk_aon]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_\w+_gate\.} [$inst getName]]} {
+        lappend gates $inst
+    }
 }
 set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
 if {[llength $gates] != 3} {
-    error "found [llength $gates] clock gates, expected 3"
+    error "found [llength $gates] regional clock gates, expected 3"
 }
 
 # Cells go into the lowest rows, side by side from the clk_core pin

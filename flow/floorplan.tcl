@@ -126,75 +126,45 @@ foreach inst $srams {
 # Pins
 # ------------------------------------------------------------------
 
-proc bus_bits {port first count} {
-    set bits {}
-    for {set bit $first} {$bit < $first + $count} {incr bit} {
-        lappend bits "$port\[$bit\]"
+# Every signal pin takes its layer and box from the routed layout of
+# release 1.0, so that the block stays a drop-in replacement. place_pins
+# would place them anew from the netlist's connections. In that layout
+# the pins are grouped by port name: data buses by slice, tl_* controls
+# over the middle channel, pcs_* controls at the south centre, clk_core
+# at the south edge centre and the rest on the west edge below the SRAM
+# row.
+source [file join [file dirname [info script]] frozen_pins.tcl]
+if {$frozen_pin_units != $dbu} {
+    error "frozen pins are in units of $frozen_pin_units a micron, the design in $dbu"
+}
+
+set tech [$db getTech]
+set pinned [dict create]
+foreach entry $frozen_pins {
+    lassign $entry name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin $name of release 1.0 is no port of the netlist"
     }
-    return $bits
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    dict set pinned $name 1
 }
-
-proc edge_span {edge low high} {
-    return [format "%s:%.3f-%.3f" $edge $low $high]
-}
-
-set die [$block getDieArea]
-set die_lx [microns [$die xMin]]
-set die_ly [microns [$die yMin]]
-set die_ux [microns [$die xMax]]
-set centre [expr {($core_lx + $core_ux) / 2.0}]
-
-# Ports by name: data buses by slice, tl_* controls over the middle
-# channel, pcs_* controls at the south centre, the rest on the west edge
-set north_controls {}
-set south_controls {}
-set west {}
 foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND} || $port eq "clk_core"} continue
-    if {[regexp {^(tl_tx_data|tl_rx_data|pcs_rx_data|pcs_tx_data)\[} $port]} continue
-    if {[string match tl_* $port]} {
-        lappend north_controls $port
-    } elseif {[string match pcs_* $port]} {
-        lappend south_controls $port
-    } else {
-        lappend west $port
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $pinned [$bterm getName]]} {
+        error "port [$bterm getName] has no pin in release 1.0"
     }
 }
-
-place_pin -pin_name clk_core -layer M5 -location [list $centre $die_ly] -force_to_die_boundary
-
-for {set slice 0} {$slice < $sram_pairs} {incr slice} {
-    set pair_lx [expr {$core_lx + $slice * $pair_pitch}]
-    set channel_lx [expr {$pair_lx + $sram_width}]
-    set channel_ux [expr {$channel_lx + $channel}]
-    set north [concat [bus_bits tl_tx_data [expr {128 * $slice}] 128] \
-                      [bus_bits tl_rx_data [expr {128 * $slice}] 128]]
-    set south [concat [bus_bits pcs_rx_data [expr {128 * $slice}] 128] \
-                      [bus_bits pcs_tx_data [expr {128 * $slice}] 128]]
-    if {$slice == $sram_pairs / 2} {
-        set north [concat $north $north_controls]
-    }
-    set_io_pin_constraint -pin_names $north -region [edge_span top \
-        [expr {$channel_lx - $north_pin_spread}] [expr {$channel_ux + $north_pin_spread}]]
-    set_io_pin_constraint -pin_names $south -region [edge_span bottom \
-        [expr {$pair_lx - $south_pin_spread}] [expr {$pair_lx + $pair_pitch + $south_pin_spread}]]
-}
-
-set_io_pin_constraint -pin_names $south_controls -region [edge_span bottom \
-    [expr {$centre - $centre_pin_span / 2}] [expr {$centre + $centre_pin_span / 2}]]
-
-# The west pins stay below the SRAM row.
-set_io_pin_constraint -pin_names $west -region [edge_span left $core_ly [expr {$sram_y - $halo}]]
-
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver
 
 # ------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------
 
+set die [$block getDieArea]
 set report [open $build/reports/floorplan.txt w]
-puts $report [format "%-28s %10.3f %10.3f" "die width height (um)" [expr {$die_ux - $die_lx}] [microns [expr {[$die yMax] - [$die yMin]}]]]
+puts $report [format "%-28s %10.3f %10.3f" "die width height (um)" [microns [$die dx]] [microns [$die dy]]]
+puts $report [format "%-28s %10d" "signal pins as release 1.0" [dict size $pinned]]
 puts $report [format "%-28s %10.3f %10.3f" "core width height (um)" $core_width $core_height]
 puts $report [format "%-28s %10.1f" "core area (um2)" [expr {$core_width * $core_height}]]
 puts $report [format "%-28s %10.1f" "cell area with scan (um2)" $cell_area]

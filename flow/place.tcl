@@ -22,7 +22,8 @@ connect_supplies
 # ------------------------------------------------------------------
 
 # Every SE pin must hang on the tree below the scan_en port, through
-# buffers and inverters only.
+# buffers and inverters only. Spare flip-flops have SE tied low and are
+# counted apart.
 set nets       [list [[$block findBTerm scan_en] getNet]]
 set se_pins    0
 set tree_cells 0
@@ -42,8 +43,15 @@ while {[llength $nets] > 0} {
     }
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set driver [[[$inst findITerm SE] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        incr spare_flops
+    } else {
+        incr flops
+    }
 }
 if {$se_pins != $flops} {
     error "scan_en reaches $se_pins SE pins of $flops scan flops"
@@ -96,6 +104,7 @@ set table [open $reports/place.txt a]
 puts $table [format "%-28s %8d" "scan_en flop SE pins" $se_pins]
 puts $table [format "%-28s %8d" "scan_en tree cells" $tree_cells]
 puts $table [format "%-28s %8d" "scan_en largest fanout" $fanout_max]
+puts $table [format "%-28s %8d" "spare flops, SE tied" $spare_flops]
 close $table
 
 puts [exec cat $reports/place.txt]

@@ -226,9 +226,10 @@ proc report_stage {stage} {
 # ------------------------------------------------------------------
 
 # Walks the clk_core network from the port and returns {register or
-# SRAM clock pin: region}. Each clock gate starts the region named
-# after its instance (u_rx_gate is rx), and what no gate passes is
-# ungated.
+# SRAM clock pin: region}. Each regional gate at the top level starts
+# the region named after its instance (u_rx_gate is rx), a unit gate
+# inside a unit stays in the region of the gate above it, and what no
+# gate passes is ungated.
 proc clock_regions {} {
     set found [dict create]
     set queue [list [list [[$::block findBTerm clk_core] getNet] ungated]]
@@ -241,7 +242,8 @@ proc clock_regions {} {
             set master [$inst getMaster]
             set pin    "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
             if {[string match ICG* [$master getName]]} {
-                regexp {^u_(.*)_gate} [$inst getName] -> gated
+                set gated $region
+                regexp {^u_(\w+)_gate\.} [$inst getName] -> gated
                 lappend queue [list [[$inst findITerm GCLK] getNet] $gated]
             } elseif {[$master isBlock] || [$master isSequential]} {
                 dict set found $pin $region

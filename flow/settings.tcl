@@ -37,6 +37,8 @@ set frozen_rows      624
 set slice_pattern    {slice\D*(\d+)}
 set bank_pattern     {bank\D*(\d+)}
 
+# Pins come from flow/frozen_pins.tcl. The checks hold them to these
+# spans and layers.
 set north_pin_spread 8.0
 set south_pin_spread 0.0
 set centre_pin_span  12.0
@@ -95,3 +97,41 @@ set scan_out_gate    AND2x2_ASAP7_75t_R
 set place_density    0.65
 set north_band       24.0
 set setup_margin     0.0
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# One group: cell, count. Twelve groups of 54 with their tie cells are
+# about 1% of the standard cells.
+set spare_group {
+    INVx1_ASAP7_75t_R    8
+    BUFx2_ASAP7_75t_R    4
+    NAND2x1_ASAP7_75t_R  6
+    NOR2x1_ASAP7_75t_R   6
+    AND2x2_ASAP7_75t_R   4
+    OR2x2_ASAP7_75t_R    4
+    AOI21x1_ASAP7_75t_R  4
+    OAI21x1_ASAP7_75t_R  4
+    AOI22x1_ASAP7_75t_R  3
+    OAI22x1_ASAP7_75t_R  3
+    AO22x1_ASAP7_75t_R   3
+    XOR2x1_ASAP7_75t_R   2
+    SDFHx1_ASAP7_75t_R   2
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+
+# Decoder band groups, as fractions of the core width and of the band
+# below the SRAM row
+set spare_band_columns {0.17 0.5 0.83}
+set spare_band_rows    {0.3 0.7}
+
+# West strip group, on the power-state sideband
+set spare_west_unit    u_pm
+
+# A channel counts once it is this wide between its banks
+set spare_channel_min  10.0
+
+# A group starts in a square of side twice this around its centre, and
+# legalization spreads it to about 9 um from the centre.
+set spare_spread       6.0

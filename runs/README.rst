@@ -44,6 +44,8 @@ bench_01_answer_at_repeat  bench           -        -      -       -         -  
 eco_01_release_1_1         final (ECO)     +64.2    0      +10.1   -         0 (router)   24,788
 signoff_05                 sign-off run    +66.3    0      +10.6   -         0            24,788
 release_02                 release run     +66.3    0      +10.6   -         0            24,788
+route_07 (B, 1.1 RTL)      final (ECO)     +53.2    0      +10.2   0         0 (router)   24,677
+route_07 (C, gated RTL)    final (ECO)     +60.7    0      +10.3   0         0 (router)   24,974
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -76,3 +78,8 @@ functional ECO on the routed database of release 1.0, whose figures are
 the flow's, and ``signoff_05`` and ``release_02`` judge its layout from a
 clean checkout. The ECO routes only the changed nets, so it has no
 global-route overflow of its own.
+
+Release 1.2 starts at ``route_07``, the first new layouts from the
+sources since release 1.0, with the spare groups placed by the flow and
+every signal pin as in release 1.0. Its rows give the flow's figures of
+the layout of the release 1.1 RTL and of the RTL with unit clock gates.

@@ -557,9 +557,15 @@ def check_chains(design, masters, chains, settings, report):
     report.check("no chain ends on a synchronizer stage 1", not ending,
                  f"{len(ending)} chains" + (f", such as {ending[0]}" if ending else ""))
 
+    # Spare flops have their clock tied low and stay off the chains
+    def tied(name):
+        driver = driver_of.get(pin_net.get((name, "CLK")))
+        return driver is not None and driver[0] != "PIN" and \
+            design["components"][driver[0]]["master"].startswith("TIELO")
+
     listed = [name for flops in chains.values() for name, _ in flops]
     scan_flops = {name for name, component in design["components"].items()
-                  if component["master"].startswith("SDFH")}
+                  if component["master"].startswith("SDFH") and not tied(name)}
     twice = len(listed) - len(set(listed))
     report.check("every scan flop in one chain", set(listed) == scan_flops and twice == 0,
                  f"{len(scan_flops)} scan flops, {len(set(listed))} listed, "

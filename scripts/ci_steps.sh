@@ -24,16 +24,17 @@ step() {
     fi
 }
 
-# Model and function, the latter on release 1.1
+# Model and function
 step model_tests       python3 -m pytest -q tests/test_model.py
 step function          make ci-function
+step lag_bench         make lag-bench
+step unit_benches      make unit-benches
 
 # Flow through placement, with its gates
 step place             make place
 step landing_checks    make landing-checks
 step landing_bad       make landing-checks-bad
 step equivalence       make equivalence EQ_NETLIST=build/pnr/6_place.v
-step eco_equivalence   make eco-equivalence
 step early             make ci-early
 step floorplan         make check-floorplan
 step floorplan_bad     make check-floorplan-bad

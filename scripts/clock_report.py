@@ -118,6 +118,12 @@ def clock_part(args, report, work):
     report.note(f"design   {args.def_file}, {len(registers)} register clock pins, "
                 f"{len(tied)} tied clock pins of spare flops left out")
 
+    # Every unit gate must sit below a regional gate
+    orphans = sorted({register.unit_gates[-1] for register in registers if register.region == "other_gate"})
+    report.judge("unit_gates_in_regions", not orphans,
+                 f"{len(orphans)} unit gates with no regional gate above them"
+                 + (f", such as {orphans[0]}" if orphans else ""))
+
     # Regions and gates
     groups = {}
     for register in registers:
@@ -178,11 +184,23 @@ def clock_part(args, report, work):
                      f"{skew:.1f} (at most {args.max_skew_ps:.0f}, over {len(core)} registers)")
 
         # The enable slack is only reported here. Its sign is judged at
-        # sign-off with the other gating checks.
+        # sign-off with the other gating checks. Regional gates stand
+        # alone, and unit gates of one generate loop form a group that
+        # gives its worst gate.
+        by_group = {}
         for enable, clock_pin in zip(enables, gate_clocks):
-            gate = re.sub(r"[./]u_icg$", "", enable.rsplit("/", 1)[0]).replace(".", "_")
-            report.figure(f"latency_{gate}_clock_pin_{tag}_ps", result["arrival"][clock_pin][0])
-            report.figure(f"enable_slack_{gate}_{tag}_ps", result["enable"][enable])
+            gate = enable.rsplit("/", 1)[0]
+            slack, latency = result["enable"][enable], result["arrival"][clock_pin][0]
+            report.note(f"gate {gate} {tag}: enable slack {slack:.1f} ps, clock pin {latency:.1f} ps")
+            by_group.setdefault(gn.gate_group(gate).replace(".", "_"), []).append((slack, latency, gate))
+        for group, members in sorted(by_group.items()):
+            if len(members) > 1:
+                report.figure(f"gates_{group}_{tag}", len(members))
+            report.figure(f"latency_{group}_clock_pin_{tag}_ps", max(latency for _, latency, _ in members))
+            report.figure(f"enable_slack_{group}_{tag}_ps", min(slack for slack, _, _ in members))
+        slack, _, gate = min(member for members in by_group.values() for member in members)
+        report.note(f"worst enable at {corner}: {gate}")
+        report.figure(f"enable_slack_worst_{tag}_ps", slack)
 
 
 # ------------------------------------------------------------------

@@ -764,11 +764,17 @@ class Register:
     clock: str
     region: str
     path: ClockPath
+    unit_gates: list = field(default_factory=list)
 
 
-def clock_regions(netlist, cells, clocks, gate_pattern=r"(?:^|[./])u_(\w+?)_gate[./]"):
+REGIONAL_GATE = r"^u_(\w+?)_gate[./]"
+
+
+def clock_regions(netlist, cells, clocks, gate_pattern=REGIONAL_GATE):
     """Each register's clock, of those given, and its region: the name in
-    the nearest regional gate's instance, or ungated."""
+    its regional gate's instance, ungated, or other_gate where only
+    unit gates lie on its clock path. Unit gates below the regional
+    gate are listed, nearest first."""
     driver = netlist.drivers(cells)
     pattern = re.compile(gate_pattern)
     roots = {}
@@ -784,7 +790,28 @@ def clock_regions(netlist, cells, clocks, gate_pattern=r"(?:^|[./])u_(\w+?)_gate
         if len(reached) != 1:
             raise InputError(f"{instance} is clocked from {path.root[1]}, which "
                              f"{'no clock port' if not reached else ' and '.join(reached)} reaches")
-        regional = [found.group(1) for found in (pattern.search(gate + ".") for gate in path.gates) if found]
-        region = regional[0] if regional else ("other_gate" if path.gates else "ungated")
-        registers.append(Register(instance, pin, cell.kind, reached[0], region, path))
+
+        # The path lists its gates from the register towards the root
+        regional = [(index, found.group(1)) for index, found in
+                    enumerate(pattern.search(gate + ".") for gate in path.gates) if found]
+        if len(regional) > 1:
+            raise InputError(f"{instance} lies behind {len(regional)} regional gates: "
+                             + ", ".join(path.gates[index] for index, _ in regional))
+        if regional:
+            index, region = regional[0]
+            if index != len(path.gates) - 1:
+                raise InputError(f"{instance}: unit gate {path.gates[-1]} lies above "
+                                 f"regional gate {path.gates[index]}")
+            units = path.gates[:index]
+        else:
+            region = "other_gate" if path.gates else "ungated"
+            units = list(path.gates)
+        registers.append(Register(instance, pin, cell.kind, reached[0], region, path, units))
     return registers
+
+
+def gate_group(name):
+    """A gate's instance without its ICG cell and generate indices, so
+    that g_entry[3].u_entry_gate.u_icg joins g_entry.u_entry_gate."""
+    name = re.sub(r"[./]u_icg$", "", name)
+    return re.sub(r"\[\d+\]", "", name)

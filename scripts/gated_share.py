@@ -26,7 +26,7 @@ def main():
                                                            "platforms", "asap7"))
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--other-clocks", nargs="*", default=["clk_aon"])
-    parser.add_argument("--gate-pattern", default=r"(?:^|[./])u_(\w+?)_gate[./]")
+    parser.add_argument("--gate-pattern", default=gn.REGIONAL_GATE, help="regional gates at the top level")
     parser.add_argument("--min-pct", type=float, default=90.0)
     parser.add_argument("--report", default=None)
     args = parser.parse_args()
@@ -56,19 +56,30 @@ def main():
         return 2
 
     # Counting
+    # A register behind a unit gate counts for the regional gate above
+    # it. A unit gate with no regional gate above counts as no gate.
     regions = Counter()
     srams = Counter()
     other_domains = Counter()
     ungated_units = Counter()
+    unit_gated = Counter()
+    unit_gates = set()
+    orphans = Counter()
     for register in registers:
         if register.clock != args.clock:
             other_domains[register.clock] += 1
-        elif register.kind == "macro":
+            continue
+        unit_gates.update(register.unit_gates)
+        if register.region == "other_gate":
+            orphans.update(register.unit_gates[-1:])
+        if register.kind == "macro":
             srams[register.region] += 1
-        else:
-            regions[register.region] += 1
-            if register.region == "ungated":
-                ungated_units[unit_of(register.instance)] += 1
+            continue
+        regions[register.region] += 1
+        if register.unit_gates and register.region != "other_gate":
+            unit_gated[register.region] += 1
+        if register.region == "ungated":
+            ungated_units[unit_of(register.instance)] += 1
 
     # Figures
     total = sum(regions.values())
@@ -79,6 +90,9 @@ def main():
     say(f"FIGURE gated_registers_{stage} {gated}")
     for region in sorted(regions):
         say(f"FIGURE registers_{region}_{stage} {regions[region]}")
+    for region in sorted(unit_gated):
+        say(f"FIGURE unit_gated_registers_{region}_{stage} {unit_gated[region]}")
+    say(f"FIGURE unit_gates_{stage} {len(unit_gates)}")
     for region in sorted(srams):
         say(f"FIGURE sram_clocks_{region}_{stage} {srams[region]}")
     for domain in sorted(other_domains):
@@ -89,6 +103,10 @@ def main():
     lines.append("ungated clk_core registers by unit")
     for unit, count in ungated_units.most_common():
         lines.append(f"    {unit:<32} {count:8d}")
+    lines.append("")
+    lines.append("unit gates by group")
+    for group, count in sorted(Counter(gn.gate_group(gate) for gate in unit_gates).items()):
+        lines.append(f"    {group:<48} {count:4d}")
 
     if total == 0:
         say(f"FAIL gated_share_{stage}_pct: no register on {args.clock}")
@@ -97,6 +115,11 @@ def main():
         passed = share >= args.min_pct
         say(f"{'PASS' if passed else 'FAIL'} gated_share_{stage}_pct {share:.2f} "
             f"(at least {args.min_pct:.0f}, {gated} of {total} registers)")
+    if orphans:
+        gate, count = orphans.most_common(1)[0]
+        say(f"FAIL unit_gates_without_region_{stage} {len(orphans)} (such as {gate}, "
+            f"which clocks {count} of them with no regional gate above it)")
+        passed = False
     report_path.write_text("\n".join(lines) + "\n")
     return 0 if passed else 1
 
