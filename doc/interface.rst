@@ -141,9 +141,15 @@ count is not 0 no replay starts, and neither in the cycle of
 for one, so a flit offered when the buffers have room moves at once. A
 due replay starts in the first cycle in which ``tl_tx_ready`` is low
 outside a transfer and the count is 0. A flit raised in that cycle waits
-behind the replay, so a stream of flits (duplicates are answered at once)
-cannot hold a due replay back for longer than the transfer of the flits
-counted before ``tl_tx_ready`` falls.
+behind the replay.
+
+Flits hold a due replay back for at most 15 cycles. After that
+``tl_tx_ready`` falls and the replay starts whatever the count, and the
+flits that are counted then wait behind it. This bound matters only for
+a stream of flits, one every ``L + 1`` cycles or closer at a lag of
+``L``, which the block raises when the far end replays, since it
+answers each duplicate at once. A flit that is not part of such a
+stream never waits behind a replay for a lag of 0 to 3.
 
 =============================================  ==============================
 Event in a cycle                               Count
@@ -206,7 +212,8 @@ before its next sequenced codeword, counted from the cycle after the
 flit's ``tl_ack_valid`` (section 4.1).
 
 A flit waits behind a replay only when its ``tl_ack_valid`` falls while
-that replay runs or in the cycle in which it starts. For a transaction layer within the supported
+that replay runs or in the cycle in which it starts, or when a stream
+of flits has held the replay back for 15 cycles (section 4.1). For a transaction layer within the supported
 lag the flit then waits for that replay alone. A replay of ``N``
 codewords that starts in cycle ``s`` ends when the PCS takes its last
 beat, and with ``pcs_tx_ready`` high the flit's beat 0 is on ``pcs_tx`` in
@@ -328,9 +335,12 @@ ACK or NAK pending                            the answer is raised
 NAK or retry timeout during the post-replay   held; the replay begins when the hold
 hold                                          ends, if entries remain
 NAK or retry timeout while a flit from        held while the count of section 4.1 is
-tl_ack can wait, or in the cycle of           not 0; tl_tx_ready is not lowered for
-tl_ack_valid                                  it then or in the cycle of tl_ack_valid,
-                                              so the flit moves first
+tl_ack can wait, or in the cycle of           not 0, for at most 15 cycles;
+tl_ack_valid                                  tl_tx_ready is not lowered for it then
+                                              or in the cycle of tl_ack_valid, so the
+                                              flit moves first
+replay held for 15 cycles by a stream of      tl_tx_ready falls and the replay starts;
+flits                                         the counted flits wait behind it
 tl_ack_valid in the cycle in which a          the replay starts, and the flit waits for
 replay starts, or during a replay             it and leaves ahead of the next one
 sequenced or configuration beat 0 in the      may move ahead of the flit, which waits

@@ -338,7 +338,11 @@ A flit raised on ``tl_ack`` in cycle ``c`` waits from cycle ``c + 1``, and
 the transaction layer may take up to 3 cycles to offer it, or longer
 behind a transfer in progress or other flits (interface, section 4.1).
 No replay starts while the block counts a flit that can still wait, and
-``tl_tx_ready`` is not lowered for a replay in cycle ``c``. The count rises with each flit raised, falls with each
+``tl_tx_ready`` is not lowered for a replay in cycle ``c``, for at most
+15 cycles, after which a due replay starts and the counted flits wait
+behind it. The bound stops a stream of duplicate ACKs, which the far
+end's replay causes, from holding a replay back for as long as that
+replay lasts. The count rises with each flit raised, falls with each
 control beat 0 on ``tl_tx``, and is cleared by a sequenced or
 configuration beat 0, or by an idle cycle from ``c + 3`` on. During that
 time ``tl_tx_ready`` is not lowered for the replay, so the flit moves
@@ -791,9 +795,11 @@ the slice's store and tl registers, six in the decoder band south of the
 SRAM row (three columns and two rows, at 17, 50 and 83% of the core
 width and 30 and 70% of the band's height), and one in the west strip on
 the cells of the power-state sideband. No point of the standard-cell
-area then lies more than 52 um from a group's centre. The spares were
-added by the ECO of release 1.1 with their outputs open, and are marked
-dont_touch so that no repair sizes or removes them.
+area then lies more than 52 um from a group's centre. Release 1.1 added
+them in its ECO. From release 1.2 on, the flow places them in a stage of
+its own between scan stitching and placement, at centres that it finds
+by query from the placed SRAMs and units. They have their outputs open
+and are marked dont_touch, so that no repair sizes or removes them.
 
 The spare flip-flops are scan flops with D, SI, SE and the clock input
 tied low, so they are no sinks of the clock tree and no part of a chain.

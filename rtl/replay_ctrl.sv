@@ -203,19 +203,34 @@ module replay_ctrl (
   // Replay
   // ----------------------------------------------------------------
 
-  logic replay_due;
-  logic replay_start;
-  logic reading;
-  logic read_credit;
-  logic replay_end;
+  logic       replay_wanted;
+  logic       replay_due;
+  logic       replay_start;
+  logic       reading;
+  logic       read_credit;
+  logic       replay_end;
+  logic [3:0] held_q;
+  logic       held_long;
+
+  // Flits hold a wanted replay back for at most 15 cycles. A stream of
+  // duplicate ACKs, one every L + 1 cycles or closer at a lag of L,
+  // would otherwise hold it for as long as the far end replays.
+  assign replay_wanted = request_q && !hold_q && !replaying_q;
+  assign held_long     = held_q == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (reset || !replay_wanted)
+      held_q <= '0;
+    else if (flit_expected && !held_long)
+      held_q <= held_q + 4'd1;
+  end
 
   // A replay starts once ready is low outside a transfer, so the last
   // new beat is written one edge before the first read is issued.
   // Once ready is low for a replay, a flit raised in the start cycle
-  // waits behind that replay. Otherwise a stream of duplicate ACKs
-  // would hold the replay back for as long as the stream lasts.
-  assign replay_due   = request_q && !hold_q && !replaying_q && !flit_expected;
-  assign replay_start = request_q && !hold_q && !replaying_q && (flit_count_q == 2'd0)
+  // waits behind that replay.
+  assign replay_due   = replay_wanted && (!flit_expected || held_long);
+  assign replay_start = replay_wanted && ((flit_count_q == 2'd0) || held_long)
                      && !ready_q && !in_transfer_q;
   assign reading      = read_seq_q != read_stop_q;
 
