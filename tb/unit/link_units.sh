@@ -79,6 +79,7 @@ run_bench link_replay_store_tb "$(source_of replay_store)" rtl/sram_256x128.sv t
 run_bench link_seq_check_tb "$(source_of seq_check)"
 run_bench link_replay_ctrl_tb "$(source_of replay_ctrl)" "$(source_of replay_store)" "$(source_of tx_mux)" \
           rtl/sram_256x128.sv tb/fakeram_256x128.v
+run_bench delay_line_tb "$(source_of delay_line)" rtl/clock_gate.sv
 
 if [ "$failed" -ne 0 ]; then
   echo "LINK UNITS FAIL"
