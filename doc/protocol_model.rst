@@ -423,6 +423,13 @@ The model leaves out the following.
   count assumes.
 - More than two flits waiting. A flit raised while two wait is dropped,
   which stands for an ACK that a newer one replaces.
+- The bound of 15 cycles on the hold of a due replay by flits, and the
+  start of a replay in the cycle of ``tl_ack_valid`` when
+  ``tl_tx_ready`` is already low (interface, section 4.1). The model
+  starts no replay while a flit is counted, which is the rule for a
+  flit outside a stream. Both later rules let a counted flit wait
+  behind the replay, and the directed lag bench checks them with
+  streams of duplicate ACKs.
 - The rx gate closing on its own while the replay gate is closed, the
   clk_aon sideband, and configuration of the retry timeout and idle
   timer.
