@@ -469,8 +469,9 @@ findings are listed in the following table.
        behind one replay.
      - low
      - replay_ctrl counts the flits raised on ``tl_ack`` whose beat 0
-       has not moved, and starts no replay while the count is not 0 or
-       in the cycle of ``tl_ack_valid`` (interface, section 4.1). A lag
+       has not moved, starts no replay while the count is not 0, and
+       does not lower ``tl_tx_ready`` for one in the cycle of
+       ``tl_ack_valid`` (interface, section 4.1). A lag
        of 0 to 3 cycles is supported, and the worst-case wait behind a
        replay is given in interface, section 6.
      - Directed lag bench tb/lag (lags 0 to 3). Pipeline model check
@@ -500,3 +501,107 @@ findings are listed in the following table.
        ``tl_ack_valid`` on shows that none waits.
      - Directed lag bench tb/lag (lags 0 to 3). Pipeline model check
        "replay before a waiting flit".
+   * - U1
+     - The unit testbench of seq_check expects one ACK for every
+       in-order flit and fails since acknowledgment coalescing.
+     - low
+     - The testbench checks the coalesced ACKs by value and cycle (13
+       ACKs, an ACK raised in cycle r leaves in r + 2 or later only
+       behind higher kinds). It fails on copies of seq_check with a
+       count of 15 or a delay of 65.
+     - make unit-benches, run by make test in CI.
+
+8 Findings on the change of release 1.2
+=======================================
+
+The changed specification sections (the delay line in section 3.2, the
+unit clock gates in section 6.5, the power budget in section 8.3, and
+the flits from ``tl_ack`` in section 4.3 and interface sections 4.1, 6
+and 9) and the changed RTL were read against the requirements by a
+reviewer with no part in the change. It worked back-to-back codewords,
+one beat every other cycle, gaps of 1 to 9 cycles, resets of clk_core's
+domain in each cycle of a codeword and with entries written, scan shift
+through the new gates, the idle run, and the flit count at lags 0 to 3.
+A decoder of release 1.2 was simulated against that of release 1.1 for
+60,000 cycles (13,169 codewords, random gaps and resets of 1 to 20
+cycles) with no difference in valid, first, data, header, CRC residue
+or verdict, so the line is read at the right entry and the latency is
+unchanged. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - With 29 clock gates in the netlist, the clock-tree stage stopped
+       on its count of three gates, and would have placed every unit
+       gate beside the clk_core pin, so release 1.2 could not be laid
+       out.
+     - high
+     - The clock-tree stage and the route session pick the three
+       regional gates by their top-level names, and leave the unit
+       gates to placement and the tree builder. The clock report and
+       the gated-share check trace a register through its unit gate to
+       the regional gate above it.
+     - runs/route_07 (layouts B and C), the clean-checkout sign-off of
+       release 1.2, and the bad cases gated_unit and clock_unit of
+       make checks-bad.
+   * - W2
+     - A far-end replay makes the block answer each duplicate at once,
+       so ``tl_ack_valid`` comes every 2 to 4 cycles. Each one kept a
+       due replay back and raised ``tl_tx_ready`` again, so the replay
+       of a NAK in cycle 40 started only in cycle 632, after a stream of
+       600 cycles, at every lag. The outcome table said that
+       ``tl_tx_ready`` stays high.
+     - medium
+     - A due replay starts in the first cycle in which ``tl_tx_ready``
+       is low outside a transfer and no flit is counted, and flits hold
+       it back for at most 15 cycles. The first part alone still let a
+       stream of one flit every ``L + 1`` cycles or closer hold the
+       replay for the whole stream (about 400 cycles in the lag bench at
+       lag 1 and spacing 2, and at lags 2 and 3 with spacings up to
+       ``L + 1``), because ``tl_tx_ready`` then never fell. A flit raised
+       in the start cycle, or counted when the 15 cycles end, waits
+       behind the replay, within the bound of interface section 6.
+       Interface sections 4.1 and 9 state it.
+     - Directed lag bench, duplicate-stream cases at spacings of 2 to 5
+       cycles and lags 0 to 3.
+   * - W3
+     - At a lag of 3, a reserved-kind beat 0 that moved in the cycle
+       after ``tl_ack_valid`` cleared the flit count, and the replay of
+       a NAK started ahead of the flit (flit raised in cycle 50, replay
+       in 53, flit moved in 65).
+     - low
+     - Only a sequenced or configuration beat 0 clears the count. A
+       reserved beat 0 leaves it unchanged (interface section 4.1).
+     - Directed lag bench, reserved-kind case at lags 0 to 3.
+   * - W4
+     - The one-hot slot register of the delay line never recovered
+       from a state with no bit or several bits set, as scan shift can
+       leave it when no reset follows. With ``000010001`` forced and no
+       reset, 7,972 of about 12,800 later beats differed from release
+       1.1. Release 1.1's shift register flushed itself in 9 cycles.
+     - low
+     - Slot 0 is entered only when no lower slot is set, so the ring
+       returns to one slot within nine cycles, and an assertion checks
+       that one slot is set. The integration notes (section 7) state
+       that both resets follow scan shift.
+     - Unit testbench delay_line_tb (make unit-benches): recovery
+       from six forced slot values without a reset, within 1 to 8
+       cycles; it fails on a copy with the plain rotation. Assertion
+       slot_one_hot in every run of the sign-off bench.
+   * - W5
+     - Plan section 6.5 said every unit-gate enable comes from
+       registers of its unit, while the pcs_tx data gate depends on
+       ``pcs_tx_ready`` at its pin and others on registers of other
+       units. The integration notes and the constraints still named
+       only the regional gates as opened by ``scan_en``.
+     - low
+     - The texts name every source of the enables and every gate that
+       ``scan_en`` opens.
+     - Gate-enable slack of every gate in the clock report.

@@ -91,6 +91,7 @@ module lag_tb;
     seq_t     tag;
     longint   raised;
     longint   offer_from;
+    longint   moved;
     longint   sent_first;
     longint   sent_last;
   } ack_flit_t;
@@ -132,12 +133,15 @@ module lag_tb;
   beat_t      rx_beat [longint];
   bit         rx_early [longint];
   bit         ready_seen [longint];
+  bit         first_moved [longint];
 
   longint cycle;
   int     lag;
   int     failures;
   int     case_failures;
   int     delay_margin;
+  int     transfers_ahead;
+  longint released_start;
   string  case_name;
 
   // ----------------------------------------------------------------
@@ -157,6 +161,10 @@ module lag_tb;
   longint tx_beat0_cycle;
   bit     tx_have_beat0;
   int     answer_count;
+  longint reserved_at;
+  longint reserved_moved;
+
+  localparam bit [1:0] TX_RESERVED = 2'd3;
 
   function automatic flit_t ack_codeword(bit [1:0] kind, seq_t seq, seq_t tag);
     case (kind)
@@ -197,6 +205,7 @@ module lag_tb;
   // One cycle: outputs are read at the falling edge and inputs driven
   // for the next rising edge, so a handshake is decided here.
   task automatic step();
+    bit offer_reserved;
     bit offer_ack;
     bit offer_data;
 
@@ -212,6 +221,7 @@ module lag_tb;
       entry.codeword   = ack_codeword(tl_ack_kind, tl_ack_seq, tl_ack_tag);
       entry.raised     = cycle;
       entry.offer_from = cycle + lag;
+      entry.moved      = -1;
       entry.sent_first = -1;
       entry.sent_last  = -1;
       acks.push_back(entry);
@@ -267,17 +277,33 @@ module lag_tb;
     else begin
       // A flit that is due displaces a data beat 0 that has not moved.
       // New data waits while the TL knows of a flit, from the cycle
-      // after tl_ack_valid, as a TL that registers tl_ack would.
-      offer_ack  = ack_next < acks.size() && acks[ack_next].offer_from <= cycle;
-      offer_data = !offer_ack && !config_due && data_next < datas.size() && datas[data_next].start <= cycle
-                && (datas[data_next].first_offer >= 0 || !flit_known());
-      if (offer_ack) begin
+      // after tl_ack_valid, as a TL that registers tl_ack would. A
+      // planned reserved transfer goes ahead of everything.
+      offer_reserved = reserved_at >= 0 && reserved_at <= cycle;
+      offer_ack      = !offer_reserved && ack_next < acks.size() && acks[ack_next].offer_from <= cycle;
+      offer_data     = !offer_reserved && !offer_ack && !config_due && data_next < datas.size()
+                    && datas[data_next].start <= cycle
+                    && (datas[data_next].first_offer >= 0 || !flit_known());
+      if (offer_reserved) begin
+        tl_tx_valid = 1'b1;
+        tl_tx_first = 1'b1;
+        tl_tx_kind  = TX_RESERVED;
+        tl_tx_data  = beat_t'(random_flit());
+        second_beat = beat_t'(random_flit());
+        if (tl_tx_ready) begin
+          in_transfer    = 1'b1;
+          reserved_at    = -1;
+          reserved_moved = cycle;
+        end
+      end
+      else if (offer_ack) begin
         tl_tx_valid = 1'b1;
         tl_tx_first = 1'b1;
         tl_tx_kind  = TX_CONTROL;
         tl_tx_data  = acks[ack_next].codeword[639:0];
         second_beat = acks[ack_next].codeword[1279:640];
         if (tl_tx_ready) begin
+          acks[ack_next].moved = cycle;
           in_transfer = 1'b1;
           ack_next++;
         end
@@ -317,6 +343,8 @@ module lag_tb;
         end
       end
     end
+    if (rst_core_n && tl_tx_valid && tl_tx_first && tl_tx_ready)
+      first_moved[cycle] = 1'b1;
   endtask
 
   task automatic run_until(longint last);
@@ -338,6 +366,7 @@ module lag_tb;
     rx_beat.delete();
     rx_early.delete();
     ready_seen.delete();
+    first_moved.delete();
     ack_next         = 0;
     data_next        = 0;
     config_due       = 1'b0;
@@ -345,6 +374,10 @@ module lag_tb;
     data_cache_valid = 1'b0;
     tx_have_beat0    = 1'b0;
     answer_count     = 0;
+    reserved_at      = -1;
+    reserved_moved   = -1;
+    transfers_ahead  = 0;
+    released_start   = -1;
     case_failures    = 0;
   endfunction
 
@@ -424,6 +457,7 @@ module lag_tb;
     bit   seen [4096];
     bit   previous_replayed;
     seq_t previous_seq;
+    replays.delete();
     foreach (seen[i])
       seen[i] = 1'b0;
     previous_replayed = 1'b0;
@@ -480,6 +514,14 @@ module lag_tb;
     return $sformatf("%s %0d of tl_ack_valid in cycle %0d", kind_name, flit.seq, flit.raised);
   endfunction
 
+  // A replay that the 15-cycle hold released may begin ahead of the
+  // flits raised before it whose beat 0 has not moved on tl_tx
+  function automatic bit held_behind(int i, int k);
+    return released_start >= 0 && replays[k].start == released_start
+        && acks[i].raised < released_start
+        && (acks[i].moved < 0 || acks[i].moved >= released_start);
+  endfunction
+
   // Judges every flit of tl_ack in the case. Returns the delay of the
   // flit raised in cycle focus, or -1.
   function automatic int judge(longint focus);
@@ -517,7 +559,8 @@ module lag_tb;
 
       // No replay begins while the flit waits
       foreach (replays[k])
-        if (replays[k].start > acks[i].raised && replays[k].first <= acks[i].sent_last)
+        if (replays[k].start > acks[i].raised && replays[k].first <= acks[i].sent_last
+            && !held_behind(i, k))
           fail_case($sformatf("%s left pcs_tx in cycle %0d, behind a replay that began in cycle %0d (tl_tx_ready low from there) with its first beat in cycle %0d",
                               name, acks[i].sent_first, replays[k].start, replays[k].first));
 
@@ -540,18 +583,25 @@ module lag_tb;
       // Delay bounds: offered in c + lag and on pcs_tx two cycles later,
       // two more for the one transfer that can be ahead of it here, or
       // s + 2N + 10 behind a replay of N codewords that began in s by
-      // tl_ack_valid, each plus the cycles with pcs_tx_ready low from
-      // then on. The end of a replay is not seen at the ports, so the
-      // later bound is taken.
+      // tl_ack_valid or was released ahead of it by the hold, or two
+      // cycles after the flit queued ahead of it, each plus the cycles
+      // with pcs_tx_ready low from then on. The end of a replay is not
+      // seen at the ports, so the latest bound is taken.
       delay = int'(acks[i].sent_first - acks[i].raised);
-      limit = lag + delay_margin + stall_cycles(acks[i].raised, acks[i].sent_first);
+      limit = lag + delay_margin + 2 * transfers_ahead + stall_cycles(acks[i].raised, acks[i].sent_first);
       foreach (replays[k])
-        if (replays[k].start <= acks[i].raised) begin
+        if (replays[k].start <= acks[i].raised || held_behind(i, k)) begin
           int behind = int'(replays[k].start + 2 * replays[k].count + 10 - acks[i].raised)
                      + stall_cycles(replays[k].start, acks[i].sent_first);
           if (behind > limit)
             limit = behind;
         end
+      if (i > 0 && acks[i - 1].sent_first >= 0) begin
+        int queued = int'(acks[i - 1].sent_first + 2 - acks[i].raised)
+                   + stall_cycles(acks[i - 1].sent_first, acks[i].sent_first);
+        if (queued > limit)
+          limit = queued;
+      end
       if (delay > limit)
         fail_case($sformatf("%s left pcs_tx %0d cycles after tl_ack_valid, limit %0d", name, delay, limit));
       if (acks[i].raised == focus)
@@ -697,6 +747,190 @@ module lag_tb;
     finish(focus, start, stall_name);
   endtask
 
+  // Reserved transfer ahead of the flit. A sequenced codeword moves in
+  // c - 1 and c, so that at lag 0 too the flit waits for a transfer in
+  // progress. The reserved beat 0 then moves in c + 1, and the flit is
+  // offered in c + 3 at every lag, one transfer later than the delay
+  // bound assumes.
+  task automatic run_reserved(int offset);
+    longint start;
+    longint focus;
+    int     delay;
+    bit     found = 1'b0;
+
+    case_name = $sformatf("reserved %+0d", offset);
+    start_case(2048, start);
+    for (int i = 0; i < 3; i++)
+      add_data(start + 4);
+    focus = ack_by_delay(start + 90);
+    add_data(focus - 1);
+    far_nak(focus + offset);
+    reserved_at     = focus + 1;
+    transfers_ahead = 1;
+    run_until(focus + 160);
+
+    if (datas[datas.size() - 1].accepted != focus - 1)
+      fail_case($sformatf("setup: the sequenced beat 0 moved in c %+0d, not in c - 1",
+                          datas[datas.size() - 1].accepted - focus));
+    if (reserved_moved != focus + 1)
+      fail_case($sformatf("setup: the reserved beat 0 moved in c %+0d, not in c + 1", reserved_moved - focus));
+
+    delay = judge(focus);
+    foreach (acks[i])
+      if (acks[i].raised == focus) begin
+        found = 1'b1;
+        foreach (replays[k])
+          if (replays[k].start > focus && (acks[i].moved < 0 || replays[k].start <= acks[i].moved))
+            fail_case($sformatf("a replay began in c %+0d, before the flit's beat 0 moved on tl_tx in c %+0d",
+                                replays[k].start - focus, acks[i].moved - focus));
+      end
+    if (!found)
+      fail_case("setup: no tl_ack_valid in the planned cycle");
+    report("ready high", focus, start, delay);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Duplicate streams
+  // ----------------------------------------------------------------
+
+  localparam int STREAM_TIMEOUT = 500;
+  localparam int STREAM_BEFORE  = 100;
+  localparam int STREAM_AFTER   = 400;
+
+  longint stream_base;
+
+  // Three codewords, and a retry timer that expires in the cycle
+  // returned, STREAM_TIMEOUT cycles after the first of them is stored
+  task automatic stream_setup(output longint start, output longint expiry);
+    start_case(STREAM_TIMEOUT, start);
+    for (int i = 0; i < 3; i++)
+      add_data(start + 4);
+    while (datas[0].accepted < 0 && cycle < start + 100)
+      step();
+    expiry = datas[0].accepted + STREAM_TIMEOUT;
+    causes.push_back(expiry);
+  endtask
+
+  // Begin of the timeout replay with no flit about, from the expiry
+  task automatic stream_dry_run();
+    longint start;
+    longint expiry;
+
+    case_name = "stream dry run";
+    stream_setup(start, expiry);
+    run_until(expiry + 40);
+    find_replays();
+    if (replays.size() != 1) begin
+      fail_case($sformatf("setup: %0d replays in the dry run", replays.size()));
+      stream_base = 0;
+      return;
+    end
+    stream_base = replays[0].start - expiry;
+  endtask
+
+  function automatic bit stream_ack_at(longint at, longint first, longint last, int spacing);
+    return at >= first && at <= last && (at - first) % spacing == 0;
+  endfunction
+
+  // The far end repeats flit 0, and each copy raises an ACK 12 cycles
+  // after its beat 1, every spacing cycles from STREAM_BEFORE before the
+  // expiry to STREAM_AFTER after it.
+  //
+  // Start bound. The replay falls due in d, the cycle before its begin
+  // in the dry run. tl_tx_ready is lowered for it after a cycle t with
+  // no tl_ack_valid and a count of 0, which at lag L means no ACK in
+  // t - L to t, and the replay begins in t + 1. A spacing p of L + 2 or
+  // more leaves such a t in every period, and a spacing of L + 1 or less
+  // none while the stream lasts. Flits hold the replay in d to d + 14 at
+  // most, so it begins by d + 16 anyway, or by d + 17 when a beat 0
+  // moves in d + 15 and its beat 1 in d + 16. The bound is the earlier
+  // of the two. Only when t is after d + 15 may the flits still counted
+  // at the begin wait behind the replay.
+  task automatic run_stream(int spacing);
+    longint start;
+    longint expiry;
+    longint first_ack;
+    longint last_ack;
+    longint due;
+    longint free_cycle;
+    longint hold_begin;
+    longint begin_bound;
+    int     planned     = 0;
+    int     stream_acks = 0;
+    int     longest     = 0;
+    int     start_delay = -1;
+    int     bound;
+    bit     free;
+    bit     by_hold;
+
+    case_name = $sformatf("stream %0d", spacing);
+    stream_setup(start, expiry);
+
+    // Flit 0 in order, then its copies
+    send_rx(make_sequenced(12'd0), start + 20);
+    first_ack = expiry - STREAM_BEFORE;
+    for (longint at = first_ack; at <= expiry + STREAM_AFTER; at += spacing) begin
+      send_rx(make_sequenced(12'd0), at - 12);
+      last_ack = at;
+      planned++;
+    end
+    run_until(last_ack + 100);
+
+    // Stream as planned
+    foreach (acks[i])
+      if (acks[i].raised >= first_ack && acks[i].raised <= last_ack) begin
+        if (!stream_ack_at(acks[i].raised, first_ack, last_ack, spacing))
+          fail_case($sformatf("setup: an ACK of the stream came in expiry %+0d, off the spacing",
+                              acks[i].raised - expiry));
+        stream_acks++;
+      end
+    if (stream_acks != planned)
+      fail_case($sformatf("setup: %0d ACKs for %0d duplicates", stream_acks, planned));
+
+    // Start bound: first free cycle, then the end of the hold
+    due        = expiry + stream_base - 1;
+    free_cycle = due;
+    do begin
+      free = 1'b1;
+      for (longint at = free_cycle - lag; at <= free_cycle; at++)
+        if (stream_ack_at(at, first_ack, last_ack, spacing))
+          free = 1'b0;
+      if (!free)
+        free_cycle++;
+    end while (!free);
+
+    hold_begin = due + 16;
+    if (first_moved.exists(due + 15))
+      hold_begin++;
+    by_hold     = free_cycle > due + 15;
+    begin_bound = free_cycle + 1 < hold_begin ? free_cycle + 1 : hold_begin;
+    bound       = int'(begin_bound - expiry - stream_base);
+
+    // Counted flits may wait behind a replay released by the hold
+    find_replays();
+    if (by_hold && replays.size() > 0 && replays[0].start > due + 15)
+      released_start = replays[0].start;
+
+    void'(judge(-1));
+    if (replays.size() == 0)
+      fail_case("the timeout gave no replay");
+    else begin
+      start_delay = int'(replays[0].start - expiry - stream_base);
+      if (start_delay > bound)
+        fail_case($sformatf("the replay began %0d cycles later than with no stream, bound %0d (%s)",
+                            start_delay, bound, by_hold ? "hold" : "gap"));
+      if (replays[0].count != 3)
+        fail_case($sformatf("the replay sent %0d codewords, not 3", replays[0].count));
+    end
+    foreach (acks[i])
+      if (acks[i].sent_first - acks[i].raised > longest)
+        longest = int'(acks[i].sent_first - acks[i].raised);
+
+    $display("lag %0d  %-14s %-12s replay later by %3d  bound %3d %-4s  longest flit %+3d  %s",
+             lag, case_name, "ready high", start_delay, bound, by_hold ? "hold" : "gap", longest,
+             case_failures == 0 ? "pass" : "FAIL");
+  endtask
+
   // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
@@ -760,6 +994,11 @@ module lag_tb;
         foreach (hold_offsets[h])
           run_hold(hold_offsets[h], stall);
       end
+      for (int offset = -1; offset <= 0; offset++)
+        run_reserved(offset);
+      stream_dry_run();
+      for (int spacing = 2; spacing <= 5; spacing++)
+        run_stream(spacing);
     end
 
     if (failures == 0)
