@@ -42,6 +42,8 @@ def read_settings(path, platform):
 
     return {
         "utilization": value("utilization", float),
+        "frozen_sites": value("frozen_sites", int),
+        "frozen_rows": value("frozen_rows", int),
         "aspect_ratio": value("aspect_ratio", float),
         "halo": value("halo", float),
         "strip_min": value("strip_min", float),
@@ -266,13 +268,24 @@ def check_outline(design, masters, settings, netlist, report):
     width_min = 2 * settings["sram_pairs"] * sram_width + settings["sram_pairs"] * (
         settings["strip_min"] + 2 * settings["halo"])
     widened = width < width_min + 0.06
+
+    # The outline was frozen with the RTL at the target utilization. A
+    # later netlist keeps it, so its utilization may fall below the
+    # target but never rise above it.
+    site_width = masters["SITE " + design["site"]]["size"][0]
+    sites = round(width / site_width)
+    rows = round(height / design["row_height"])
+    frozen = sites == settings["frozen_sites"] and rows == settings["frozen_rows"]
+    report.check("outline as frozen", frozen,
+                 f"{sites} sites by {rows} rows, frozen {settings['frozen_sites']} by {settings['frozen_rows']}")
     passed = abs(utilization - settings["utilization"]) <= 0.005 or (
-        widened and utilization < settings["utilization"])
+        (widened or frozen) and utilization < settings["utilization"] + 0.005)
     print(f"      core {width:.3f} x {height:.3f} um = {width * height:.1f} um2, "
           f"{cells} netlist cells, {cell_area:.1f} um2 with scan flops, SRAM {sram_area:.1f} um2")
     report.check("starting utilization", passed,
                  f"{utilization:.4f} (target {settings['utilization']}"
-                 f"{', core at the SRAM row minimum' if widened else ''})")
+                 f"{', core at the SRAM row minimum' if widened else ''}"
+                 f"{', outline frozen at the target' if frozen else ''})")
     report.check("core width for the SRAM row", width >= width_min - EPSILON,
                  f"{width:.3f} um, at least {width_min:.3f}")
     die = design["die"]
