@@ -10,7 +10,7 @@ work=build/mutants/rx_input_reset
 rm -rf "$work"
 mkdir -p "$work"
 
-cp rtl/rx_input.sv tests/cases/mutants/rx_input_miter.sv tests/cases/mutants/rx_input_reset.sby "$work"
+cp rtl/rx_input.sv tests/cases/mutants/rx_input_miter.sv tests/cases/mutants/rx_input_reset.sby tests/cases/mutants/clock_gate_formal.sv "$work"
 python3 - "$work" <<'PY'
 import re, sys
 work = sys.argv[1]

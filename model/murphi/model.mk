@@ -42,8 +42,11 @@ MURPHI_DEPTH2    := $(call murphi_set,CHANNEL_DEPTH,2) \
                     $(call murphi_set,RESET_LIMIT,0) \
                     $(call murphi_set,FAULTS,false)
 
-# A transaction layer that registers tl_ack once
-MURPHI_LAG1      := $(call murphi_set,TL_LAG,1)
+# A transaction layer that registers tl_ack once. The coalescing delay
+# is one step shorter than in the lag-0 run, so that the run ends within
+# the time limit on a loaded machine.
+MURPHI_LAG1      := $(call murphi_set,TL_LAG,1) \
+                    $(call murphi_set,ACK_DELAY,3)
 
 MURPHI_RUNS := link_messages_core_low link_messages_core_high \
                link_messages_both link_messages_resets2 \

@@ -14,11 +14,12 @@ depth 6
 smtbmc yices
 
 [script]
-full: read -formal rx_input.sv rx_input_mutant.sv rx_input_miter.sv
-short: read -formal -DSHORT_RESETS rx_input.sv rx_input_mutant.sv rx_input_miter.sv
-prep -top rx_input_miter
+full: read -formal clock_gate_formal.sv rx_input.sv rx_input_mutant.sv rx_input_miter.sv
+short: read -formal -DSHORT_RESETS clock_gate_formal.sv rx_input.sv rx_input_mutant.sv rx_input_miter.sv
+prep -flatten -top rx_input_miter
 
 [files]
+clock_gate_formal.sv
 rx_input.sv
 rx_input_mutant.sv
 rx_input_miter.sv
