@@ -932,6 +932,43 @@ module lag_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Two flits
+  // ----------------------------------------------------------------
+
+  // Two copies of flit 0 raise ACKs in c and c + 2, with c at an offset
+  // from the cycle d in which the timeout replay falls due in the dry
+  // run. At a lag of 2 or 3 the second is raised before the first one's
+  // beat 0 moves on tl_tx, so two flits are counted at once, and the
+  // replay must wait until both have moved.
+  task automatic run_pair(int offset);
+    longint start;
+    longint expiry;
+    longint focus;
+    int     delay;
+    int     raised = 0;
+
+    case_name = $sformatf("pair %+0d", offset);
+    stream_setup(start, expiry);
+    send_rx(make_sequenced(12'd0), start + 20);
+    focus = expiry + stream_base - 1 + offset;
+    send_rx(make_sequenced(12'd0), focus - 12);
+    send_rx(make_sequenced(12'd0), focus - 10);
+    run_until(focus + 160);
+
+    foreach (acks[i])
+      if (acks[i].raised == focus || acks[i].raised == focus + 2)
+        raised++;
+    if (raised != 2)
+      fail_case($sformatf("setup: %0d of the ACKs planned in c and c + 2", raised));
+    delay = judge(focus);
+    if (replays.size() == 0)
+      fail_case("the timeout gave no replay");
+    else if (replays[0].count != 3)
+      fail_case($sformatf("the replay sent %0d codewords, not 3", replays[0].count));
+    report("ready high", focus, start, delay);
+  endtask
+
+  // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
@@ -999,6 +1036,8 @@ module lag_tb;
       stream_dry_run();
       for (int spacing = 2; spacing <= 5; spacing++)
         run_stream(spacing);
+      for (int offset = -4; offset <= 1; offset++)
+        run_pair(offset);
     end
 
     if (failures == 0)
