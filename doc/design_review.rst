@@ -605,3 +605,56 @@ unchanged. The findings are listed in the following table.
      - The texts name every source of the enables and every gate that
        ``scan_en`` opens.
      - Gate-enable slack of every gate in the clock report.
+
+9 Mutant survivors of release 1.2
+=================================
+
+The sign-off's mutant run on the layout of release 1.2 (run signoff_06)
+caught 28 of 30 mutants in all and 18 of 20 control mutants, within its
+limits, and named four survivors, which are listed in the following
+table. The sign-off bench is locked for release 1.2, so the better tests
+stand outside it, in the lag bench of section 8 of the testbench notes
+(``make lag-bench``, run in CI). Each copy was simulated with the lag
+bench alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Survivor
+     - Severity
+     - Outcome
+     - Covered by
+   * - M15
+     - rtl/rx_input.sv: the reset of the framing flag ``last_beat``
+       taken away.
+     - low
+     - Equivalent under the specified reset of three cycles or more,
+       as in releases 1.0 and 1.1 (H7).
+     - ``make prove-mutant``, which passes, and fails on a one-cycle
+       reset.
+   * - M26
+     - rtl/replay_ctrl.sv: the flit count stops at 1
+       (``flit_base != 2'd1`` in place of ``!= 2'd3``), so a second
+       flit raised before the first one's beat 0 moves is not counted.
+     - low
+     - Killed: the five pair cases of lag 3 from -4 to +0 fail (10
+       failed checks); the second flit leaves behind the replay.
+     - Lag bench, pair cases (added for this survivor).
+   * - M94
+     - rtl/replay_ctrl.sv: the count cleared in every cycle (the
+       select of ``flit_base`` stuck at 1).
+     - low
+     - Killed: 95 failed checks in 44 cases, reserved cases at every
+       lag, pair and stream cases at lags 2 and 3, and NAK, timeout,
+       beat and hold cases at lag 3.
+     - Lag bench.
+   * - M109
+     - rtl/replay_ctrl.sv: the hold counter ``held_q`` cleared in every
+       cycle, so flits hold a due replay back without the 15-cycle
+       bound.
+     - low
+     - Killed: six stream cases whose bound the hold sets fail, the
+       replay beginning 401 to 403 cycles late.
+     - Lag bench, stream cases.
