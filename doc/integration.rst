@@ -298,10 +298,10 @@ The LEF abstract is byte for byte that of release 1.0, both written by
 as in release 1.0: every port lies within its flat slack, output paths
 read up to 47.3 ps pessimistic (scan_out, shift SS) and the reset inputs
 up to 325.9 ps optimistic (rst_core_n, shift SS), as section 8 explains
-(make eco-handoff). The clk_core insertion is 277.2 ps at SS and
+(make eco-handoff at commit bd11827). The clk_core insertion is 277.2 ps at SS and
 179.1 ps at FF, within 0.1 ps of release 1.0, and the skew over every
 register 29.7 ps at SS and 31.9 ps at FF (clock report, make
-eco-checks).
+eco-checks at the same commit).
 
 9.3 Spare cells
 ---------------
@@ -336,3 +336,80 @@ Their cells are named ``spare_GROUP_NN``, the tie cell
 has its clock tied low. A fix that uses it takes its clock from a
 nearby leaf net of the clock tree and places it on a scan chain, and
 the block is then timed and checked again.
+
+10 Release 1.2
+==============
+
+Release 1.2 is a new layout of the block from its sources, with the
+pins, their order and shapes, and the outline of releases 1.0 and 1.1,
+which sign-off's frozen check holds against the routed layout of release
+1.0. The LEF abstract is byte for byte that of release 1.0 and 1.1, so
+the block is a drop-in replacement in the floorplan of the chip. Its
+standard cells use 34.0 mW at the workload, against 49.8 mW in release
+1.1 (runs/power_01), because the data registers are clocked only for the
+beats that they take (specification, section 6.5).
+
+10.1 Behaviour at the ports
+---------------------------
+
+Every output is the same in every cycle as in release 1.1, except where
+a flit from ``tl_ack`` meets a replay (interface, sections 4.1, 6 and
+9). A flit counts as waiting from the cycle after its ``tl_ack_valid``,
+and the transaction layer may take up to 3 cycles to offer it. The block
+then starts no replay while the flit waits, so it leaves ahead of the
+replay, where release 1.1 could send a whole replay first. A due replay
+is held back by flits for at most 15 cycles, which bounds the hold under
+a stream of duplicate ACKs while the far end replays. In those cases
+``tl_tx_ready`` stays high for a few more cycles, and the replay starts
+later by as much. A transaction layer that meets the rules of release
+1.1 needs no change. ``tl_rx_data`` and ``pcs_tx_data`` still change
+only with a beat.
+
+10.2 Clock
+----------
+
+The unit gates add a level of gating under the regional gates, and the
+clk_core insertion rises to 326.2 ps at SS and 203.1 ps at FF (277.2
+and 179.1 ps in release 1.1), with a skew of 32.5 ps and 29.9 ps over
+every register (clock report, run signoff_06). The chip must balance its
+clock tree to the new arrival, which the timing models and the clock
+report of release 1.2 give. The port budgets still count from the mean
+arrival at the port registers.
+
+10.3 Views and figures
+----------------------
+
+Every view of section 8 is rebuilt from the new layout. The timing
+models agree with flat timing as before, every port of func and shift
+at SS, TT and FF lying within its flat slack (make check-models). Power
+at the workload is 123.1 mW, of it 89.2 mW in the SRAMs (est.), and the
+static IR drop is 1.63% on VDD and 1.56% on VSS (est.). Shift leaves
+every register at a test value, so both resets must follow scan shift
+(section 7).
+
+10.4 Spare cells
+----------------
+
+The twelve spare groups of section 9.3 are placed by the flow of release
+1.2 in the same places by unit. Their centres, in um from the south-west
+die corner as the spare stage placed them before legalization, are given
+in the following table.
+
+=========  ========  ========  =================================
+Group      x         y         Place
+=========  ========  ========  =================================
+channel0   31.3      128.6     channel of SRAM pair 0
+channel1   84.8      128.6     channel of SRAM pair 1
+channel2   138.3     128.6     channel of SRAM pair 2
+channel3   191.8     128.6     channel of SRAM pair 3
+channel4   245.3     128.6     channel of SRAM pair 4
+band0      50.0      27.5      decoder band, south-west
+band1      138.3     27.5      decoder band, south centre
+band2      226.5     27.5      decoder band, south-east
+band3      50.0      61.3      decoder band, north-west
+band4      138.3     61.3      decoder band, north centre
+band5      226.5     61.3      decoder band, north-east
+west       20.1      92.1      west strip, power-state sideband
+=========  ========  ========  =================================
+
+The names, ties and use of the spare cells are as in section 9.3.

@@ -707,10 +707,14 @@ codewords. The data registers of the corrector, seq_check and tx_mux
 load only with a beat, as they did before through enables, so
 ``tl_rx_data`` and ``pcs_tx_data`` still change only with a beat.
 
-The enables of the unit gates meet the clock at the gate, which is about
-one third of the insertion delay after the pin, and not at the root as
-those of the regional gates do. The worst enable is that of the pcs_tx
-gate, which depends on ``pcs_tx_ready`` at its pin (330 ps input delay).
+The enables of the unit gates meet the clock at the gate, 159 to 233 ps
+after the pin at SS, and not near the root as those of the regional
+gates do (44 to 98 ps), so they have more time. The worst unit-gate
+enable is that of the pcs_tx gate, which depends on ``pcs_tx_ready`` at
+its pin (330 ps input delay), at 241 ps of slack at SS. The extra level
+of gating adds about 50 ps to the insertion delay, which is 326 ps at SS
+against the specification's 350 ps (clock report of sign-off run
+signoff_06).
 
 7 Floorplan
 ===========
@@ -822,15 +826,17 @@ the tree builder's macro tree and each is driven by a buffer beside the
 nearest leaf buffer of the replay tree, so that the SRAMs are clocked
 with the registers of their channel. The insertion budget is the
 specification's 350 ps, and the tree builder is bounded to 40 ps of
-skew. The measured figures, from the clock report on the final layout
-(run signoff_04), are given in the following table.
+skew. The unit gates of section 6.5 are placed with their registers,
+and the tree builder builds a tree below each of them. The measured
+figures, from the clock report on the final layout of release 1.2 (run
+signoff_06), are given in the following table.
 
 =============================  ==========  ==========
 Figure                         SS          FF
 =============================  ==========  ==========
-insertion, clk_core            277 ps      179 ps
-skew over every region         30 ps       32 ps
-gate-enable slack, worst gate  154 ps      523 ps
+insertion, clk_core            326 ps      203 ps
+skew over every region         33 ps       30 ps
+gate-enable slack, worst gate  193 ps      387 ps
 =============================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port
@@ -840,8 +846,8 @@ balances its tree to that arrival (integration notes, section 3).
 The SRAM has a typical-only timing view, which the constraints derate by
 10% at every corner, so the timing of every path through the SRAM pins
 is an estimate. So is the power of the SRAMs, which rests on the view's
-typical figures, 89.2 mW of the 138.9 mW at the workload (run
-signoff_04).
+typical figures, 89.2 mW of the 123.1 mW at the workload (run
+signoff_06).
 
 8.2 Power grid
 --------------
@@ -853,8 +859,9 @@ of a net then meets an M8 strap of it every 5.4 um. The pitch of M8 and
 M9 was set by the static IR drop: with M8 straps 21.6 um apart, half of
 the drop lay below M9 and the block dropped 6.1% on VDD (runs/ir_01).
 The 3% budget of the specification is 21 mV of the 0.7 V supply. The
-block uses 13.1 mV on VDD and 12.3 mV on VSS at the workload (run
-signoff_04), with each bump fed as its 16 um pad on the M9 straps. The
+block uses 11.4 mV on VDD and 11.0 mV on VSS at the workload in release
+1.2 (run signoff_06; 13.1 and 12.3 mV in release 1.0, run signoff_04),
+with each bump fed as its 16 um pad on the M9 straps. The
 figure rests on the assumed 6 mW of each SRAM and is an estimate.
 
 8.3 Standard-cell power

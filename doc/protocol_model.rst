@@ -285,8 +285,9 @@ repeated request                       raised in ``e + 1``, the repeat cycle,
                                        if the link still waits in that cycle
 initialization answer, latest tag      ends the wait at the end of ``c``,
                                        unless ``c`` is a repeat cycle
-flit count of replay_ctrl              + 1 for a flit on tl_ack, - 1 for a
-                                       control beat 0, cleared by another
+flit count of replay_ctrl              one up for a flit on tl_ack, one
+                                       down for a control beat 0, cleared
+                                       by another
                                        beat 0 or by an idle cycle from the
                                        third cycle after tl_ack on
 replay start with a flit counted       kept back, also in the cycle in which
