@@ -46,6 +46,9 @@ signoff_05                 sign-off run    +66.3    0      +10.6   -         0  
 release_02                 release run     +66.3    0      +10.6   -         0            24,788
 route_07 (B, 1.1 RTL)      final (ECO)     +53.2    0      +10.2   0         0 (router)   24,677
 route_07 (C, gated RTL)    final (ECO)     +60.7    0      +10.3   0         0 (router)   24,974
+power_01_cell_power        power runs      -        -      -       -         -            -
+signoff_06                 sign-off run    +53.9    0      +10.5   0         0            25,029
+release_03                 release run     +53.9    0      +10.5   0         0            25,029
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -83,3 +86,12 @@ Release 1.2 starts at ``route_07``, the first new layouts from the
 sources since release 1.0, with the spare groups placed by the flow and
 every signal pin as in release 1.0. Its rows give the flow's figures of
 the layout of the release 1.1 RTL and of the RTL with unit clock gates.
+
+Release 1.2 starts at ``route_07``, which lays out release 1.1's RTL and
+the gated RTL with the flow of release 1.2 (spares, frozen pins from the
+routed layout of release 1.0). ``power_01`` gives the standard-cell power
+of each step by class and by unit. ``signoff_06`` and ``release_03``
+judge the layout of commit bb4591d from a clean checkout; their area is
+sign-off's standard-cell area plus that of the ten SRAMs (10,984 and
+14,045 um2), and their overflow column is the global route's of that
+build.

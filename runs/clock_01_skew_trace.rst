@@ -22,19 +22,19 @@ The sign-off timing sessions list the arrival of every clock pin
 arrivals, clock by clock, on the layout of sign-off run 3 is given in the
 following table.
 
-==========  =======  ======  =======  =============================  ======================================
-Mode        Corner   Clock   Spread   Earliest pin                   Latest pin
-==========  =======  ======  =======  =============================  ======================================
-func        SS       core    35.4 ps  u_config.window_limit[6]       u_store.g_slice[2].in_data_q[8]
-func        TT       core    28.5 ps  u_config.window_limit[6]       u_store.g_slice[2].in_data_q[8]
-func        FF       core    28.5 ps  u_decoder.u_rx_input           u_store.g_slice[2].in_data_q[8]
-                                      .beat_data[455]
-func        SS       aon     0.4 ps   u_pm.pm_idle_q                 u_pm.u_idle_sync.stage1
-shift       SS       scan    126.5 ps u_pm.pm_idle_q (240.4 ps)      u_store.g_slice[2].in_data_q[8]
-                                                                     (366.8 ps)
-shift       TT       scan    96.3 ps  u_pm.pm_idle_q                 u_store.g_slice[2].in_data_q[8]
-shift       FF       scan    80.7 ps  u_pm.pm_idle_q                 u_store.g_slice[2].in_data_q[8]
-==========  =======  ======  =======  =============================  ======================================
+==========  =======  ======  ========  =============================  ======================================
+Mode        Corner   Clock   Spread    Earliest pin                   Latest pin
+==========  =======  ======  ========  =============================  ======================================
+func        SS       core    35.4 ps   u_config.window_limit[6]       u_store.g_slice[2].in_data_q[8]
+func        TT       core    28.5 ps   u_config.window_limit[6]       u_store.g_slice[2].in_data_q[8]
+func        FF       core    28.5 ps   u_decoder.u_rx_input           u_store.g_slice[2].in_data_q[8]
+                                       .beat_data[455]
+func        SS       aon     0.4 ps    u_pm.pm_idle_q                 u_pm.u_idle_sync.stage1
+shift       SS       scan    126.5 ps  u_pm.pm_idle_q (240.4 ps)      u_store.g_slice[2].in_data_q[8]
+                                                                      (366.8 ps)
+shift       TT       scan    96.3 ps   u_pm.pm_idle_q                 u_store.g_slice[2].in_data_q[8]
+shift       FF       scan    80.7 ps   u_pm.pm_idle_q                 u_store.g_slice[2].in_data_q[8]
+==========  =======  ======  ========  =============================  ======================================
 
 ``clock_skew_ns`` is the largest of these, clk_scan in shift mode at SS,
 between a clk_aon register of the power-state sideband and a tl_tx input

@@ -42,26 +42,26 @@ report and ``power/instances.tsv``.
 
 The runs are listed in the following table, in mW at the workload.
 
-=========================  =========  =========  =========  =========  =========
-Part                       1.1        1.1 RTL,   e414c40,   e414c40,   1.2
-                           signoff_05 route_07 B clone      route_07 C signoff_06
-=========================  =========  =========  =========  =========  =========
-whole block                139.0      137.9      122.2      123.1      123.1
-SRAM macros (est.)         89.2       89.2       89.2       89.2       89.2
-standard cells             49.8       48.8       33.1       33.9       34.0
-sequential                 24.6       24.4       12.9       13.0       12.7
-combinational              17.6       16.5       16.0       16.7       17.0
-of it hold buffers         0.9        1.0        1.0        1.1        1.2
-clock network              7.7        7.9        4.1        4.2        4.3
-of it leaf buffers         6.5        6.6        3.0        3.1        3.1
-leakage, whole block       1.4        1.3        1.3        1.4        1.4
-=========================  =========  =========  =========  =========  =========
+=========================  ==========  ==========  ==========  ==========  ==========
+Part                       1.1         1.1 RTL,    e414c40,    e414c40,    1.2
+                           signoff_05  route_07 B  clone       route_07 C  signoff_06
+=========================  ==========  ==========  ==========  ==========  ==========
+whole block                139.0       137.9       122.2       123.1       123.1
+SRAM macros (est.)         89.2        89.2        89.2        89.2        89.2
+standard cells             49.8        48.8        33.1        33.9        34.0
+sequential                 24.6        24.4        12.9        13.0        12.7
+combinational              17.6        16.5        16.0        16.7        17.0
+of it hold buffers         0.9         1.0         1.0         1.1         1.2
+clock network              7.7         7.9         4.1         4.2         4.3
+of it leaf buffers         6.5         6.6         3.0         3.1         3.1
+leakage, whole block       1.4         1.3         1.3         1.4         1.4
+=========================  ==========  ==========  ==========  ==========  ==========
 
 The layout of release 1.1's RTL from the 1.2 flow (route_07 B) is within
 1 mW of the ECO layout, so the saving comes from the RTL. The clone run
 of e414c40 had no spare cells and its pins placed by place_pins, and the
 other three the spares and frozen pins. Run signoff_06 is the sign-off of
-release 1.2 (commit 1fbefa1), which also holds the changes of the
+release 1.2 (commit bb4591d), which also holds the changes of the
 acknowledgment path (eight flip-flops in replay_ctrl).
 
 The standard-cell power by unit is given in the following table.
