@@ -259,9 +259,45 @@ values and ranges are in that section.
 ===========================
 
 The signals follow a four-phase handshake on clk_aon, given in the
-specification, section 6.3. ``pm_wake_ack`` rises within 8 clk_aon cycles
-of ``pm_wake_req`` and falls within 8 cycles of its fall. ``pm_idle``
-follows the core's idle state within 3 clk_aon cycles.
+specification, section 6.3. Each output is a clk_aon register, and each
+crossing between the clocks is a two-flop synchronizer, so every bound
+below counts edges of the clock that receives the crossing and holds at
+every phase between clk_core and clk_aon.
+
+The core is idle while every regional gate is closed. It enters the
+idle state one cycle after the gates close, which is ``idle_timer`` + 2
+cycles after the last cycle with work (specification, section 6.2). It
+leaves the idle state at the second rising clk_core edge after a cycle
+in which ``pcs_rx_early`` or ``tl_tx_valid`` is high at the pin. A wake
+request passes a clk_aon input register and then the two-flop
+synchronizer into clk_core, and opens the gates at the edge after it.
+The core therefore leaves the idle state at the fourth rising clk_core
+edge after the clk_aon edge that first samples ``pm_wake_req`` high, or
+at the fifth when a clk_core edge falls together with that clk_aon edge.
+
+The bounds of the sideband and the event that each one counts from are
+given in the following table. The bound from ``pm_wake_req`` to
+``pm_idle`` includes the crossing into clk_core, and holds while five
+clk_core cycles are shorter than one clk_aon cycle, which is true at
+every clk_core period below 2 ns.
+
+=================  ==========================================  ==========================================
+Output             Reference event                             Bound
+=================  ==========================================  ==========================================
+``pm_idle``        the core enters or leaves the idle state    takes the new state within 3 clk_aon cycles
+``pm_idle``        the clk_aon edge that first samples         low from the third rising clk_aon edge after
+                   ``pm_wake_req`` high                        it, so within 4 clk_aon cycles of the rise
+                                                               of ``pm_wake_req``, and low while the request
+                                                               stays high
+``pm_idle``        ``pm_wake_ack`` high                        low for as long as ``pm_wake_ack`` is high
+``pm_wake_ack``    rise of ``pm_wake_req``                     rises within 8 clk_aon cycles
+``pm_wake_ack``    fall of ``pm_wake_req``                     falls within 8 clk_aon cycles
+=================  ==========================================  ==========================================
+
+After the request falls, the gates follow their own rules again. The
+synchronized request counts as work, so the idle timer runs from the
+last clk_core cycle in which it was high, which is up to one clk_aon
+cycle and three clk_core cycles after the fall at the pin.
 
 9 Requests that meet
 ====================
