@@ -59,6 +59,20 @@ CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 test:
 	scripts/ci_steps.sh
 
+# The 1.2 GHz grade: the same bench lines with clk_core at 0.833 ns
+GRADE_CONFIG := signoff/$(TOP)_1200mhz.toml
+GRADE_DESIGN := designs/$(TOP)_1200mhz.json
+.PHONY: check-grades ci-function-1200mhz function-1200mhz
+
+check-grades:
+	scripts/grade_design.py --check 0.833 $(GRADE_DESIGN)
+
+ci-function-1200mhz: check-grades
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1200mhz
+
+function-1200mhz: check-grades
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function_1200mhz
+
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 
@@ -80,11 +94,12 @@ unit-benches:
 
 # Rebuilds every stage that a committed input changed and the layout
 # of release 1.0 from its commit, which the frozen check compares with,
-# then runs the whole sign-off, the project's own checks and the
-# hand-off views.
+# then runs the whole sign-off, the project's own checks, the hand-off
+# views and the function groups of the 1.2 GHz grade.
 .PHONY: signoff
 
 signoff: base synth place final gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) checks trace-compare || status=1; \
-	$(MAKE) handoff check-models || status=1; exit $$status
+	$(MAKE) handoff check-models || status=1; \
+	$(MAKE) function-1200mhz || status=1; exit $$status
