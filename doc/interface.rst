@@ -145,11 +145,18 @@ behind the replay.
 
 Flits hold a due replay back for at most 15 cycles. After that
 ``tl_tx_ready`` falls and the replay starts whatever the count, and the
-flits that are counted then wait behind it. This bound matters only for
-a stream of flits, one every ``L + 1`` cycles or closer at a lag of
-``L``, which the block raises when the far end replays, since it
-answers each duplicate at once. A flit that is not part of such a
-stream never waits behind a replay for a lag of 0 to 3.
+flits that are counted then wait behind it. The 15 cycles are counted
+over every cycle in which the replay is due and held, whether or not
+they follow each other. The bound is reached in two ways:
+
+- a stream of flits, one every ``L + 1`` cycles or closer at a lag of
+  ``L``, which the block raises when the far end replays, since it
+  answers each duplicate at once;
+- a flit that cannot move because ``tl_tx_ready`` is low for full
+  transmit buffers, when ``pcs_tx_ready`` holds them full for about 15
+  cycles or more while the replay is due.
+
+Any other flit never waits behind a replay for a lag of 0 to 3.
 
 =============================================  ==============================
 Event in a cycle                               Count
@@ -212,8 +219,9 @@ before its next sequenced codeword, counted from the cycle after the
 flit's ``tl_ack_valid`` (section 4.1).
 
 A flit waits behind a replay only when its ``tl_ack_valid`` falls while
-that replay runs or in the cycle in which it starts, or when a stream
-of flits has held the replay back for 15 cycles (section 4.1). For a transaction layer within the supported
+that replay runs or in the cycle in which it starts, or when flits have
+held the replay back for 15 cycles (section 4.1), in a stream or behind
+full transmit buffers. For a transaction layer within the supported
 lag the flit then waits for that replay alone. A replay of ``N``
 codewords that starts in cycle ``s`` ends when the PCS takes its last
 beat, and with ``pcs_tx_ready`` high the flit's beat 0 is on ``pcs_tx`` in

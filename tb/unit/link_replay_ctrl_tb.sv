@@ -24,6 +24,7 @@ module link_replay_ctrl_tb;
   logic [15:0]   retry_timeout;
   logic          closing;
   logic          waiting;
+  logic          tl_ack_valid;
   logic          received_ack_valid;
   logic          received_ack_nak;
   logic [11:0]   received_ack_seq;
@@ -66,6 +67,7 @@ module link_replay_ctrl_tb;
     .retry_timeout      (retry_timeout),
     .closing            (closing),
     .waiting            (waiting),
+    .tl_ack_valid       (tl_ack_valid),
     .received_ack_valid (received_ack_valid),
     .received_ack_nak   (received_ack_nak),
     .received_ack_seq   (received_ack_seq),
@@ -142,7 +144,16 @@ module link_replay_ctrl_tb;
   // ----------------------------------------------------------------
   // Offers one transfer at a time. A sequenced codeword takes the
   // number on tl_tx_seq, and its fate is decided by tl_tx_open when its
-  // beat 0 moves.
+  // beat 0 moves. Each flit raised on tl_ack is offered as a control
+  // transfer ack_lag cycles later, or after the beat 1 in progress.
+  // tl_ack is registered, so a flit is known from the next cycle (at
+  // lag 0 from its own cycle). While one is known, no new transfer is
+  // started and a beat 0 of new data that has not moved is withdrawn.
+
+  typedef struct {
+    longint     at;
+    logic [1:0] kind;
+  } transfer_t;
 
   int            tl_mode;
   int            tl_pause;
@@ -150,31 +161,100 @@ module link_replay_ctrl_tb;
   logic          other_kinds;
   logic          tl_active;
   logic          tl_second;
+  logic          tl_flit;
+  int            tl_flit_index;
   logic [1:0]    tl_kind;
   logic [1279:0] tl_codeword;
   logic [1279:0] accepted [$];
   logic [1279:0] window [4096];
   int            stored;
   int            discarded;
+  transfer_t     transfer_plan [$];
+  logic          moved_in [longint];
+
+  // Flits of tl_ack, by the order in which they were raised
+  longint        ack_lag;
+  int            ack_per_mille;
+  longint        ack_plan [$];
+  int            flits;
+  int            withdrawn;
+  longint        raised_at [int];
+  longint        offer_at [int];
+  longint        offered_at [int];
+  longint        moved_at [int];
+  longint        sent_at [int];
+  logic [1279:0] flit_word [int];
+  int            flit_offers [$];
+  int            flit_unmoved [$];
+  int            flit_unsent [$];
+
+  function automatic void offer(logic [1:0] kind);
+    tl_kind     = kind;
+    tl_codeword = make_codeword(kind, tl_tx_seq);
+    if (kind == KIND_CONFIG)
+      tl_codeword[47:0] = {16'd0, 16'd0, 16'd0};
+    tl_active = 1'b1;
+    tl_second = 1'b0;
+  endfunction
 
   always @(negedge clk) begin
-    if (!tl_active && !reset && tl_mode != 0 && ($urandom_range(99) >= tl_pause)) begin
-      int draw;
-      draw = $urandom_range(99);
-      if (draw < kind_mix)
-        tl_kind = KIND_CONTROL;
-      else if (other_kinds && draw < kind_mix + 2)
-        tl_kind = KIND_CONFIG;
-      else if (other_kinds && draw < kind_mix + 4)
-        tl_kind = KIND_RESERVED;
-      else
-        tl_kind = KIND_SEQUENCED;
-      tl_codeword = make_codeword(tl_kind, tl_tx_seq);
-      if (tl_kind == KIND_CONFIG)
-        tl_codeword[47:0] = {16'd0, 16'd0, 16'd0};
-      tl_active = 1'b1;
-      tl_second = 1'b0;
+    logic known;
+
+    // tl_ack
+    tl_ack_valid = 1'b0;
+    if (!reset) begin
+      if (ack_plan.size() != 0 && ack_plan[0] <= cycle) begin
+        if (ack_plan[0] != cycle)
+          fail("set-up: tl_ack_valid planned for a past cycle");
+        void'(ack_plan.pop_front());
+        tl_ack_valid = 1'b1;
+      end
+      else if (ack_per_mille != 0 && $urandom_range(999) < ack_per_mille)
+        tl_ack_valid = 1'b1;
     end
+    if (tl_ack_valid) begin
+      raised_at[flits] = cycle;
+      offer_at[flits]  = cycle + ack_lag;
+      flit_offers.push_back(flits);
+      flit_unmoved.push_back(flits);
+      flits++;
+    end
+
+    // withdraw new data
+    known = flit_offers.size() != 0
+         && (raised_at[flit_offers[0]] < cycle || offer_at[flit_offers[0]] <= cycle);
+    if (tl_active && !tl_second && !tl_flit && known) begin
+      tl_active = 1'b0;
+      withdrawn++;
+    end
+
+    // next transfer
+    if (!tl_active && !reset) begin
+      if (flit_offers.size() != 0 && offer_at[flit_offers[0]] <= cycle) begin
+        tl_flit_index = flit_offers.pop_front();
+        offered_at[tl_flit_index] = cycle;
+        offer(KIND_CONTROL);
+        tl_flit = 1'b1;
+      end
+      else if (!known && transfer_plan.size() != 0 && transfer_plan[0].at <= cycle) begin
+        offer(transfer_plan.pop_front().kind);
+        tl_flit = 1'b0;
+      end
+      else if (!known && tl_mode != 0 && ($urandom_range(99) >= tl_pause)) begin
+        int draw;
+        draw = $urandom_range(99);
+        if (draw < kind_mix)
+          offer(KIND_CONTROL);
+        else if (other_kinds && draw < kind_mix + 2)
+          offer(KIND_CONFIG);
+        else if (other_kinds && draw < kind_mix + 4)
+          offer(KIND_RESERVED);
+        else
+          offer(KIND_SEQUENCED);
+        tl_flit = 1'b0;
+      end
+    end
+
     tl_tx_valid = tl_active;
     tl_tx_first = tl_active && !tl_second;
     tl_tx_kind  = tl_second ? 2'($urandom) : tl_kind;
@@ -184,6 +264,7 @@ module link_replay_ctrl_tb;
   always @(posedge clk) begin
     if (!reset && tl_tx_valid && tl_tx_ready) begin
       if (!tl_second) begin
+        moved_in[cycle] = 1'b1;
         if (tl_kind == KIND_SEQUENCED) begin
           if (tl_tx_open) begin
             if (u_ctrl.count >= {3'b000, window_limit})
@@ -197,6 +278,15 @@ module link_replay_ctrl_tb;
         end
         else if (tl_kind == KIND_CONTROL)
           accepted.push_back(tl_codeword);
+        if (tl_flit) begin
+          if (flit_unmoved.size() == 0 || flit_unmoved[0] != tl_flit_index)
+            fail($sformatf("flit %0d moved out of order", tl_flit_index));
+          else
+            void'(flit_unmoved.pop_front());
+          moved_at[tl_flit_index]  = cycle;
+          flit_word[tl_flit_index] = tl_codeword;
+          flit_unsent.push_back(tl_flit_index);
+        end
         tl_second <= 1'b1;
       end
       else begin
@@ -221,6 +311,7 @@ module link_replay_ctrl_tb;
   logic [11:0]   far_expected;
   logic          far_nak_sent;
   logic [639:0]  beat0_q;
+  longint        beat0_at;
   logic          have_beat0;
   logic [12:0]   ack_queue [$];
   longint        ack_due [$];
@@ -235,12 +326,15 @@ module link_replay_ctrl_tb;
   logic [11:0]   oldest_at_start;
   int            bubbles;
   logic          count_bubbles;
+  longint        stall_from;
+  longint        stall_to;
 
   always @(negedge clk) begin
     case (pcs_mode)
       0: pcs_tx_ready = 1'b1;
       1: pcs_tx_ready = pcs_pattern[cycle % 8];
-      default: pcs_tx_ready = ($urandom_range(99) < 60);
+      2: pcs_tx_ready = ($urandom_range(99) < 60);
+      default: pcs_tx_ready = cycle < stall_from || cycle > stall_to;
     endcase
   end
 
@@ -277,6 +371,7 @@ module link_replay_ctrl_tb;
         if (have_beat0)
           fail("beat 0 follows beat 0 on pcs_tx");
         beat0_q    <= pcs_tx_data;
+        beat0_at   <= cycle;
         have_beat0 <= 1'b1;
       end
       else begin
@@ -292,6 +387,8 @@ module link_replay_ctrl_tb;
             fail($sformatf("new codeword inside a replay at %0d of %0d", replay_last, replay_end));
           in_replay = 1'b0;
           void'(accepted.pop_front());
+          if (flit_unsent.size() != 0 && codeword == flit_word[flit_unsent[0]])
+            sent_at[flit_unsent.pop_front()] = beat0_at;
           if (codeword[1:0] == KIND_SEQUENCED) begin
             max_sent = seq;
             sent_any = 1'b1;
@@ -327,12 +424,19 @@ module link_replay_ctrl_tb;
     if (u_ctrl.replay_start && u_ctrl.count != '0)
       oldest_at_start <= u_ctrl.oldest_q;
 
-  // Acknowledgments back into the block, at most one every two cycles
+  // Acknowledgments back into the block, at most one every two cycles.
+  // A directed case can place a NAK of the oldest entry in cycle nak_at.
   longint last_ack;
+  longint nak_at;
 
   always @(negedge clk) begin
     received_ack_valid = 1'b0;
-    if (ack_queue.size() != 0 && ack_due[0] <= cycle && cycle >= last_ack + 2) begin
+    if (cycle == nak_at) begin
+      received_ack_valid = 1'b1;
+      received_ack_nak   = 1'b1;
+      received_ack_seq   = oldest_seq;
+    end
+    else if (ack_queue.size() != 0 && ack_due[0] <= cycle && cycle >= last_ack + 2) begin
       logic [12:0] head;
       head = ack_queue.pop_front();
       void'(ack_due.pop_front());
@@ -390,6 +494,63 @@ module link_replay_ctrl_tb;
     end
 
   // ----------------------------------------------------------------
+  // Replays seen at the ports
+  // ----------------------------------------------------------------
+  // A replay begins in the cycle after the last one with tl_tx_ready
+  // high before its first read. No flit raised before that cycle may
+  // still wait then. The one exception is a replay that the 15-cycle
+  // hold released, which only the controller itself can tell.
+
+  // case under way
+  string  case_name;
+  string  case_message;
+  int     case_errors;
+  longint c;
+
+  logic   ready_in [longint];
+  longint ready_last;
+  logic   read_armed;
+  logic   start_held;
+  longint replay_begin [$];
+  longint replay_read [$];
+  int     held_releases;
+  int     flits_behind;
+
+  always @(posedge clk) begin
+    if (reset)
+      read_armed <= 1'b0;
+    else begin
+      ready_in[cycle] = tl_tx_ready;
+      if (u_ctrl.replay_start)
+        start_held <= u_ctrl.held_long;
+      if (read_enable && read_armed) begin
+        replay_begin.push_back(ready_last + 1);
+        replay_read.push_back(cycle);
+        if (!read_first)
+          fail("replay read begins with beat 1");
+        if (start_held)
+          held_releases++;
+        if (flit_unmoved.size() != 0 && raised_at[flit_unmoved[0]] <= ready_last) begin
+          if (start_held)
+            flits_behind++;
+          else if (case_name != "")
+            case_fail($sformatf("replay begins in %s ahead of the flit of %s", relative(ready_last + 1),
+                                relative(raised_at[flit_unmoved[0]])));
+          else
+            fail($sformatf("replay begins in %0d ahead of the flit of %0d", ready_last + 1,
+                           raised_at[flit_unmoved[0]]));
+        end
+      end
+      if (tl_tx_ready) begin
+        ready_last <= cycle;
+        read_armed <= 1'b1;
+      end
+      else if (read_enable)
+        read_armed <= 1'b0;
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Phases
   // ----------------------------------------------------------------
 
@@ -397,13 +558,16 @@ module link_replay_ctrl_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic drain(string phase);
+  task automatic drain(string phase, bit report = 1'b1);
     int waited;
     tl_mode = 0;
     loss_per_mille = 0;
     ack_loss_per_mille = 0;
+    ack_per_mille = 0;
     waited = 0;
-    while ((tl_active || u_ctrl.count != '0 || accepted.size() != 0 || control_busy || store_busy || tx_busy)
+    while ((tl_active || u_ctrl.count != '0 || accepted.size() != 0 || control_busy || store_busy || tx_busy
+            || ack_plan.size() != 0 || transfer_plan.size() != 0 || flit_offers.size() != 0
+            || flit_unmoved.size() != 0 || flit_unsent.size() != 0)
            && waited < 40000) begin
       cycles(1);
       waited++;
@@ -412,7 +576,322 @@ module link_replay_ctrl_tb;
       fail($sformatf("%s: window did not drain, %0d outstanding", phase, u_ctrl.count));
     if (far_expected != tl_tx_seq)
       fail($sformatf("%s: far end at %0d, next is %0d", phase, far_expected, tl_tx_seq));
-    $display("%s: stored %0d, delivered %0d, replays %0d, replayed %0d", phase, stored, delivered, replays, replayed);
+    if (report)
+      $display("%s: stored %0d, delivered %0d, replays %0d, replayed %0d", phase, stored, delivered, replays, replayed);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Directed cases around tl_ack
+  // ----------------------------------------------------------------
+  // Each case stores three sequenced codewords in base + 2, + 4 and + 6,
+  // which the far end never acknowledges, and raises its flits around
+  // c = base + 40. The NAK or timeout of the case is placed so that its
+  // replay falls due in cycle due, the first cycle of request_q. With
+  // nothing to hold it, such a replay begins in due + 1 (tl_tx_ready
+  // low) and reads its first beat in due + 2.
+
+  localparam int CAUSE_NAK     = 0;
+  localparam int CAUSE_TIMEOUT = 1;
+
+  string  case_group;
+  longint case_base;
+  longint due;
+  int     case_first_flit;
+  int     case_first_replay;
+  int     group_cases;
+  string  group_failed [$];
+
+  task automatic case_begin(string name, int cause, longint lag, longint due_from_c);
+    string cause_name;
+    cause_name        = cause == CAUSE_NAK ? "nak" : "timeout";
+    case_name         = $sformatf("%s %s L%0d d%0s%0d", case_group, cause_name, lag,
+                                  due_from_c < 0 ? "-" : "+", due_from_c < 0 ? -due_from_c : due_from_c);
+    if (name != "")
+      case_name = {case_name, " ", name};
+    case_errors       = errors;
+    case_first_flit   = flits;
+    case_first_replay = replay_begin.size();
+    case_base         = cycle;
+    c                 = case_base + 40;
+    due               = c + due_from_c;
+    ready_in.delete();
+    moved_in.delete();
+    loss_per_mille     = 0;
+    ack_loss_per_mille = 1000;
+    pcs_mode           = 0;
+    ack_lag            = lag;
+    if (cause == CAUSE_NAK) begin
+      retry_timeout = 16'd2000;
+      nak_at        = due - 1;
+    end
+    else
+      retry_timeout = 16'(due - 1 - (case_base + 2));
+    for (int i = 0; i < 3; i++)
+      transfer_plan.push_back('{case_base + 2 + 2 * i, KIND_SEQUENCED});
+  endtask
+
+  function automatic string relative(longint t);
+    return $sformatf("c%s%0d", t < c ? "-" : "+", t < c ? c - t : t - c);
+  endfunction
+
+  task automatic case_fail(string message);
+    if (errors == case_errors)
+      case_message = message;
+    fail($sformatf("%s: %s", case_name, message));
+  endtask
+
+  function automatic void plan_flits(longint first, longint count, longint spacing);
+    for (longint i = 0; i < count; i++)
+      ack_plan.push_back(first + i * spacing);
+  endfunction
+
+  // Waits out the case, drains, and judges the first replay of the case.
+  // begin_expected < 0 leaves the begin unchecked, ahead < 0 the number
+  // of flits ahead of the replay. A timed case has pcs_tx_ready high and
+  // empty buffers, so every beat is exactly placed.
+  task automatic case_end(longint begin_expected, int ahead, bit timed, longint replayed_count = 3,
+                          longint transfers_ahead = 0);
+    longint replay_start;
+    longint replay_first_read;
+    longint last_sent;
+    int     flits_ahead;
+
+    // A second timeout would be held by the flits still queued, so the
+    // timer is set out of reach once the replay of the case has begun.
+    while (cycle < c + 60 || (begin_expected >= 0 && cycle < begin_expected + 30)
+           || flit_offers.size() != 0 || flit_unmoved.size() != 0 || flit_unsent.size() != 0) begin
+      if (replay_begin.size() > case_first_replay)
+        retry_timeout = 16'd2000;
+      cycles(1);
+      if (cycle > c + 2000)
+        break;
+    end
+    retry_timeout = 16'd40;
+    drain(case_name, 1'b0);
+    nak_at = -1;
+
+    // set-up
+    for (int i = 0; i < 3; i++)
+      if (!moved_in.exists(case_base + 2 + 2 * i))
+        case_fail($sformatf("set-up: codeword %0d not stored in its cycle", i));
+    if (replay_begin.size() <= case_first_replay) begin
+      case_fail("no replay");
+      return;
+    end
+
+    // replay
+    replay_start      = replay_begin[case_first_replay];
+    replay_first_read = replay_read[case_first_replay];
+    if (begin_expected >= 0 && replay_start != begin_expected)
+      case_fail($sformatf("replay begins in %s, expected %s", relative(replay_start), relative(begin_expected)));
+    if (timed) begin
+      if (replay_first_read != replay_start + 1)
+        case_fail($sformatf("first read in %s, begin in %s", relative(replay_first_read), relative(replay_start)));
+      for (longint t = case_base + 1; t < replay_start; t++)
+        if (!ready_in[t]) begin
+          case_fail($sformatf("tl_tx_ready low in %s before the replay", relative(t)));
+          break;
+        end
+    end
+
+    // flits
+    flits_ahead = 0;
+    last_sent   = 0;
+    for (int i = case_first_flit; i < flits; i++) begin
+      if (!moved_at.exists(i) || !sent_at.exists(i)) begin
+        case_fail($sformatf("flit of %s never sent", relative(raised_at[i])));
+        continue;
+      end
+      if (moved_at[i] < replay_start) begin
+        flits_ahead++;
+        if (timed && moved_at[i] != offered_at[i])
+          case_fail($sformatf("flit of %s offered in %s moves in %s", relative(raised_at[i]),
+                              relative(offered_at[i]), relative(moved_at[i])));
+        if (timed && sent_at[i] != moved_at[i] + 2)
+          case_fail($sformatf("flit of %s on pcs_tx in %s, moved in %s", relative(raised_at[i]),
+                              relative(sent_at[i]), relative(moved_at[i])));
+      end
+
+      // delay: c + L + 2 with empty buffers and 2 more for each transfer
+      // ahead, s + 2N + 10 behind a replay, or 2 cycles after the flit
+      // ahead, whichever is latest
+      if (timed) begin
+        longint bound;
+        bound = raised_at[i] + ack_lag + 2 + 2 * transfers_ahead;
+        if (moved_at[i] > replay_start && replay_start + 2 * replayed_count + 10 > bound)
+          bound = replay_start + 2 * replayed_count + 10;
+        if (last_sent + 2 > bound)
+          bound = last_sent + 2;
+        if (sent_at[i] > bound)
+          case_fail($sformatf("flit of %s on pcs_tx in %s, bound %s", relative(raised_at[i]), relative(sent_at[i]),
+                              relative(bound)));
+      end
+      last_sent = sent_at[i];
+    end
+    if (ahead >= 0 && flits_ahead != ahead)
+      case_fail($sformatf("%0d flits ahead of the replay, expected %0d", flits_ahead, ahead));
+  endtask
+
+  function automatic void case_close();
+    group_cases++;
+    if (errors != case_errors)
+      group_failed.push_back($sformatf("%s: %s (%0d checks)", case_name, case_message, errors - case_errors));
+    case_name = "";
+  endfunction
+
+  task automatic group_report();
+    $display("%s: %0d cases, %0d failed", case_group, group_cases, group_failed.size());
+    foreach (group_failed[i])
+      $display("  failed: %s", group_failed[i]);
+    group_cases = 0;
+    group_failed.delete();
+  endtask
+
+  // Single flits, and pairs, triples and quads raised in consecutive
+  // cycles. Once beat 0 of the last flit has moved, the replay begins
+  // two cycles after it, one beat 1 later. A count that reached 3 is
+  // cleared only by the idle cycle after the last beat 1, which adds
+  // two cycles. A replay due before c begins before c, and every flit
+  // then waits behind it.
+  task automatic flit_group(string group, longint count, longint lag_low, longint lag_high, longint due_low,
+                            longint due_extra);
+    case_group = group;
+    for (int cause = CAUSE_NAK; cause <= CAUSE_TIMEOUT; cause++)
+      for (longint lag = lag_low; lag <= lag_high; lag++)
+        for (longint due_from_c = due_low; due_from_c <= lag + 2 * count + due_extra; due_from_c++) begin
+          longint released;
+          longint begin_expected;
+          case_begin("", cause, lag, due_from_c);
+          plan_flits(c, count, 1);
+          released = c + lag + 2 * count;
+          if ((count == 3 && lag == 3) || count == 4)
+            released = released + 2;
+          if (due < c)
+            begin_expected = due + 1;
+          else
+            begin_expected = due + 1 > released ? due + 1 : released;
+          case_end(begin_expected, due < c ? 0 : int'(count), 1'b1);
+          case_close();
+        end
+    group_report();
+  endtask
+
+  // A sequenced beat 0 in c itself moves ahead of the flit, which then
+  // waits for that codeword's beat 1
+  task automatic data_group();
+    case_group = "data at ack";
+    for (int cause = CAUSE_NAK; cause <= CAUSE_TIMEOUT; cause++)
+      for (longint lag = 1; lag <= 3; lag++)
+        for (longint due_from_c = 0; due_from_c <= 5; due_from_c++) begin
+          longint moved;
+          case_begin("", cause, lag, due_from_c);
+          transfer_plan.push_back('{c, KIND_SEQUENCED});
+          plan_flits(c, 1, 1);
+          moved = c + (lag < 2 ? 2 : lag);
+          case_end(due + 1 > moved + 2 ? due + 1 : moved + 2, 1, 1'b1, 4, 1);
+          if (!moved_in.exists(c))
+            case_fail("set-up: the sequenced beat 0 did not move in c");
+          case_close();
+        end
+    group_report();
+  endtask
+
+  // Streams of flits. With a spacing of lag + 1 or less the count never
+  // falls to 0, and the hold releases the replay: held in due to
+  // due + 14, tl_tx_ready falls after the first cycle from due + 15 in
+  // which no beat 0 moves. With a spacing of lag + 2 every period has a
+  // cycle without a flit, and the replay begins by due + lag + 2.
+  task automatic stream_group();
+    case_group = "stream";
+    for (int cause = CAUSE_NAK; cause <= CAUSE_TIMEOUT; cause++)
+      for (longint lag = 0; lag <= 3; lag++)
+        for (longint spacing = 1; spacing <= lag + 2; spacing++)
+          for (longint due_from_c = 3; due_from_c <= 4; due_from_c++) begin
+            case_begin($sformatf("p%0d", spacing), cause, lag, due_from_c);
+            plan_flits(c, 30 / spacing, spacing);
+            if (spacing <= lag + 1) begin
+              cycles(int'(due + 20 - cycle));
+              for (longint t = due; t <= due + 14; t++) begin
+                bit expected;
+                expected = 1'b0;
+                for (int i = case_first_flit; i < flits; i++)
+                  if (raised_at[i] <= t && (!moved_at.exists(i) || moved_at[i] >= t))
+                    expected = 1'b1;
+                if (!expected)
+                  case_fail($sformatf("set-up: no flit can wait in %s", relative(t)));
+              end
+              case_end(moved_in.exists(due + 15) ? due + 17 : due + 16, -1, 1'b1);
+            end
+            else begin
+              longint bound;
+              bound = due + lag + 2;
+              case_end(-1, -1, 1'b1);
+              if (replay_begin.size() > case_first_replay
+                  && (replay_begin[case_first_replay] <= due || replay_begin[case_first_replay] > bound))
+                case_fail($sformatf("replay begins in %s, bound %s", relative(replay_begin[case_first_replay]),
+                                    relative(bound)));
+            end
+            case_close();
+          end
+    group_report();
+  endtask
+
+  // Control transfers that carry no counted flit leave the count at 0,
+  // so the replay begins one cycle after the next beat 1
+  task automatic zero_group();
+    case_group = "zero";
+    for (int cause = CAUSE_NAK; cause <= CAUSE_TIMEOUT; cause++) begin
+      for (longint due_from_c = 1; due_from_c <= 2; due_from_c++) begin
+        case_begin("one control", cause, 0, due_from_c);
+        transfer_plan.push_back('{c, KIND_CONTROL});
+        case_end(due + 1, 0, 1'b1);
+        case_close();
+      end
+      for (longint due_from_c = 3; due_from_c <= 4; due_from_c++) begin
+        case_begin("flit and control", cause, 1, due_from_c);
+        plan_flits(c, 1, 1);
+        transfer_plan.push_back('{c + 3, KIND_CONTROL});
+        case_end(c + 5, 1, 1'b1);
+        case_close();
+      end
+      for (longint due_from_c = 11; due_from_c <= 12; due_from_c++) begin
+        case_begin("controls", cause, 0, due_from_c);
+        for (int i = 0; i < 20; i++)
+          transfer_plan.push_back('{c + 2 * i, KIND_CONTROL});
+        case_end(due_from_c % 2 == 1 ? due + 1 : due + 2, 0, 1'b1);
+        case_close();
+      end
+    end
+    group_report();
+  endtask
+
+  // A flit raised in c waits behind full buffers, and the replay falls
+  // due in c + 1. Stalled for 25 cycles the flit holds the replay for
+  // the 15 cycles due to due + 14, and the replay, with ready already
+  // low, reads its first beat in due + 16. Stalled for 4 cycles the flit
+  // moves first.
+  task automatic stall_group();
+    case_group = "stall";
+    for (int cause = CAUSE_NAK; cause <= CAUSE_TIMEOUT; cause++)
+      for (longint length = 4; length <= 25; length += 21) begin
+        case_begin($sformatf("%0d cycles", length), cause, 1, 1);
+        pcs_mode   = 3;
+        stall_from = c - 6;
+        stall_to   = c + length - 1;
+        transfer_plan.push_back('{c - 5, KIND_CONTROL});
+        transfer_plan.push_back('{c - 3, KIND_CONTROL});
+        plan_flits(c, 1, 1);
+        case_end(-1, length > 15 ? 0 : 1, 1'b0);
+        if (!ready_in.exists(c + 1) || ready_in[c + 1])
+          case_fail("set-up: the buffers were not full in c + 1");
+        if (length > 15 && replay_read.size() > case_first_replay
+            && replay_read[case_first_replay] != due + 16)
+          case_fail($sformatf("first read in %s, expected %s", relative(replay_read[case_first_replay]),
+                              relative(due + 16)));
+        case_close();
+      end
+    pcs_mode = 0;
+    group_report();
   endtask
 
   initial begin
@@ -457,6 +936,23 @@ module link_replay_ctrl_tb;
     retry_timeout      = 16'd300;
     closing            = 1'b0;
     waiting            = 1'b1;
+    tl_flit            = 1'b0;
+    tl_flit_index      = 0;
+    ack_lag            = 0;
+    ack_per_mille      = 0;
+    flits              = 0;
+    withdrawn          = 0;
+    nak_at             = -1;
+    stall_from         = 0;
+    stall_to           = -1;
+    beat0_at           = 0;
+    ready_last         = 0;
+    read_armed         = 1'b0;
+    start_held         = 1'b0;
+    held_releases      = 0;
+    flits_behind       = 0;
+    case_name          = "";
+    group_cases        = 0;
     reset              = 1'b1;
     cycles(4);
     reset = 1'b0;
@@ -533,6 +1029,39 @@ module link_replay_ctrl_tb;
     cycles(2);
     if (closing_checked != 1)
       fail("closing not seen");
+
+    // flits from tl_ack under losses, at each lag
+    kind_mix = 0;
+    for (longint lag = 0; lag <= 3; lag++) begin
+      int flits_before;
+      int withdrawn_before;
+      flits_before     = flits;
+      withdrawn_before = withdrawn;
+      ack_lag          = lag;
+      ack_per_mille    = 60;
+      tl_mode          = 1;
+      pcs_mode         = 2;
+      loss_per_mille   = 20;
+      retry_timeout    = 16'd200;
+      cycles(5000);
+      drain($sformatf("flits at lag %0d", lag));
+      $display("flits at lag %0d: %0d flits, %0d withdrawn", lag, flits - flits_before,
+               withdrawn - withdrawn_before);
+      if (flits - flits_before < 100 || withdrawn == withdrawn_before)
+        fail($sformatf("flits at lag %0d: too few flits or withdrawals", lag));
+    end
+    $display("replays released by the hold %0d, flits behind them %0d", held_releases, flits_behind);
+
+    // directed cases
+    pcs_mode = 0;
+    flit_group("single", 1, 0, 3, -2, 2);
+    flit_group("pair", 2, 0, 3, -1, 1);
+    flit_group("triple", 3, 2, 3, -1, 3);
+    flit_group("quad", 4, 3, 3, -1, 3);
+    data_group();
+    stream_group();
+    zero_group();
+    stall_group();
 
     if (discarded == 0)
       fail("no sequenced codeword was discarded");
