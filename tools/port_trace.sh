@@ -2,27 +2,31 @@
 # ------------------------------------------------------------------
 # port_trace.sh    bench runs recording every output per cycle
 # ------------------------------------------------------------------
-# Usage: tools/port_trace.sh SOURCE_DIR OUT_DIR
-# SOURCE_DIR holds rtl/ as design.json lists it; the bench is tb/ here.
+# Usage: tools/port_trace.sh SOURCE_DIR OUT_DIR [BENCH_DIR]
+# SOURCE_DIR holds rtl/ as design.json lists it. BENCH_DIR holds the
+# design.json and tb/ whose bench and runs are used (default: here).
 set -u
 cd "$(dirname "$0")/.." || exit 1
 source_dir=$1
 out_dir=$2
+bench_dir=${3:-.}
 mkdir -p "$out_dir"
 
-python3 - "$source_dir" > "$out_dir/files.f" <<'PY' || exit 1
+python3 - "$source_dir" "$bench_dir" > "$out_dir/files.f" <<'PY' || exit 1
 import glob, json, sys
-design = json.load(open("design.json"))
+source, bench = sys.argv[1:3]
+design = json.load(open(f"{bench}/design.json"))
 print("--timescale 1ns/1ps")
 for name in design["files"]:
-    print(f"{sys.argv[1]}/{name}")
-for name in sorted(glob.glob("tb/cells/*.v")):
+    print(f"{source}/{name}")
+for name in sorted(glob.glob(f"{bench}/tb/cells/*.v")):
     print(name)
 for name in design["bench"]["files"]:
-    print(name)
-print("tb/trace/port_trace.sv")
+    print(f"{bench}/{name}")
+print(f"{bench}/tb/trace/port_trace.sv")
 PY
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > "$out_dir/runs.txt"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1] + "/design.json"))["bench"]["plusargs"]))' \
+  "$bench_dir" > "$out_dir/runs.txt"
 
 # One simulation per bench run, up to THREADS at a time
 count=0
