@@ -1,10 +1,11 @@
 #!/bin/sh
 # ------------------------------------------------------------------
-# lag_bench.sh    tl_ack lag bench in the four-state simulator
+# lag_bench.sh    lag run of the top bench in the four-state simulator
 # ------------------------------------------------------------------
 # Usage: tools/lag_bench.sh [FILE.sv ...] [+PLUSARG ...]
 # A FILE.sv replaces the RTL file of the same name, such as the
-# replay_ctrl.sv of an earlier release.
+# replay_ctrl.sv of an earlier release. Plusargs go ahead of
+# +test=lag and +period_ns=0.941, so they can replace either.
 cd "$(dirname "$0")/.." || exit 1
 build=${LAG_BUILD:-build/lag}
 mkdir -p "$build"
@@ -20,7 +21,9 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# File list: the RTL of design.json, the kit cell models, the bench files
+# File list: the RTL of design.json, the kit cell models and the bench
+# files, with the lag cases ahead of the top bench until design.json
+# names them
 python3 - $replacements <<'PY' > "$build/files.f" || exit 1
 import glob, json, os, sys
 design = json.load(open("design.json"))
@@ -35,21 +38,23 @@ if unused:
     sys.exit("no RTL file to replace by " + " ".join(sorted(unused)))
 for name in sorted(glob.glob("tb/cells/*.v")):
     print(name)
-print("tb/fakeram_256x128.v")
-print("tb/tb_fec_pkg.sv")
-print("tb/lag/lag_tb.sv")
+bench = design["bench"]["files"]
+if "tb/lag_cases.sv" not in bench:
+    bench.insert(bench.index("tb/toliman_fec_tb.sv"), "tb/lag_cases.sv")
+print("\n".join(bench))
 PY
 
 log=$build/lag.log
-poppy sim -f "$build/files.f" --top lag_tb --threads "${THREADS:-3}" --seed 1 "$@" > "$log" 2>&1
+poppy sim -f "$build/files.f" --top toliman_fec_tb --threads "${THREADS:-3}" --seed 1 \
+  "$@" +test=lag +period_ns=0.941 > "$log" 2>&1
 code=$?
-grep -E '^(lag [0-3] |LAG )' "$log"
-verdict=$(grep -E '^LAG BENCH' "$log" | tail -n 1)
-if [ $code -eq 0 ] && [ "$verdict" = "LAG BENCH PASS" ]; then
+grep -E '^(lag [0-3] |lag cases|LAG |BENCH )' "$log"
+# The simulator's closing notes on warnings may follow the last line
+last=$(grep -v '^poppy: ' "$log" | tail -n 1)
+if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+    && ! grep -qE '^(BENCH FAIL|LAG FAIL)' "$log"; then
   exit 0
 fi
-if [ -z "$verdict" ]; then
-  tail -n 20 "$log"
-  echo "LAG BENCH FAIL: no verdict, simulator exit $code (see $log)"
-fi
+tail -n 5 "$log"
+echo "LAG BENCH FAIL: simulator exit $code (see $log)"
 exit 1
