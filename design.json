@@ -59,6 +59,7 @@
       "tb/fakeram_256x128.v",
       "tb/tb_fec_pkg.sv",
       "tb/tb_link_pkg.sv",
+      "tb/lag_cases.sv",
       "tb/toliman_fec_tb.sv"
     ],
     "inc": [],
@@ -70,8 +71,8 @@
       "+test=workload +seed=2,3",
       "+test=errors +seed=1,2,3,4,5,17",
       "+test=replay +seed=1,2,3,4",
-      "+test=config,resets",
-      "+test=idle",
+      "+test=config,lag",
+      "+test=idle,resets +aon_phase_ns=1.7,0.3,4.6,8.2",
       "+test=reset_start +verilator+rand+reset+2 +verilator+seed+10",
       "+test=reset_start +seed=2 +verilator+rand+reset+1",
       "+test=init +seed=1,2,3",

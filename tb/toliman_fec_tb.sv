@@ -24,7 +24,8 @@ module toliman_fec_tb;
   localparam int WAKE_CYCLES      = 2;
   localparam int STALL_LIMIT      = 20000;
   localparam int AON_WAKE         = 8;    // clk_aon cycles
-  localparam int AON_FOLLOW       = 3;
+  localparam int AON_FOLLOW       = 3;    // clk_aon edges of the pm_idle path
+  localparam int AON_CORE_RESET   = 4;    // rst_core_n fall to pm outputs low
   localparam int AON_RESET_ACTS   = 4;    // minimum rst_aon_n length
   localparam int BOTH_RESETS      = 2048; // both resets low together
 
@@ -32,9 +33,22 @@ module toliman_fec_tb;
   // Clocks, resets and ports
   // ------------------------------------------------------------------
 
-  real period_ns;
-  real aon_period_ns;
-  int  aon_in_core;
+  real    period_ns;
+  real    aon_period_ns;
+  int     aon_in_core;
+  longint period_ps;
+  longint high_ps;
+  longint low_ps;
+  longint aon_period_ps;
+
+  // clk_aon phase of each run against the run's first clk_core edge
+  real    aon_phase_ns;
+  real    phase_list [$];
+  bit     first_phase;
+  longint run_origin_ps;
+  longint aon_first_ps;
+  bit     aon_running = 1'b0;
+  bit     aon_halted  = 1'b1;
 
   // Initialised where declared, so that no edge appears at time 0
   logic clk_core   = 1'b0;
@@ -77,19 +91,19 @@ module toliman_fec_tb;
     .clk_core     (clk_core),
     .clk_aon      (clk_aon),
     .clk_scan     (clk_scan),
-    .rst_core_n   (rst_core_n),
-    .rst_aon_n    (rst_aon_n),
-    .pcs_rx_data  (pcs_rx_data),
-    .pcs_rx_valid (pcs_rx_valid),
-    .pcs_rx_early (pcs_rx_early),
+    .rst_core_n   (lag_on ? lag_rst_core_n : rst_core_n),
+    .rst_aon_n    (lag_on ? lag_rst_aon_n : rst_aon_n),
+    .pcs_rx_data  (lag_on ? lag_pcs_rx_data : pcs_rx_data),
+    .pcs_rx_valid (lag_on ? lag_pcs_rx_valid : pcs_rx_valid),
+    .pcs_rx_early (lag_on ? lag_pcs_rx_early : pcs_rx_early),
     .pcs_tx_data  (pcs_tx_data),
     .pcs_tx_valid (pcs_tx_valid),
     .pcs_tx_first (pcs_tx_first),
-    .pcs_tx_ready (pcs_tx_ready),
-    .tl_tx_data   (tl_tx_data),
-    .tl_tx_valid  (tl_tx_valid),
-    .tl_tx_first  (tl_tx_first),
-    .tl_tx_kind   (tl_tx_kind),
+    .pcs_tx_ready (lag_on ? lag_pcs_tx_ready : pcs_tx_ready),
+    .tl_tx_data   (lag_on ? lag_tl_tx_data : tl_tx_data),
+    .tl_tx_valid  (lag_on ? lag_tl_tx_valid : tl_tx_valid),
+    .tl_tx_first  (lag_on ? lag_tl_tx_first : tl_tx_first),
+    .tl_tx_kind   (lag_on ? lag_tl_tx_kind : tl_tx_kind),
     .tl_tx_ready  (tl_tx_ready),
     .tl_tx_open   (tl_tx_open),
     .tl_tx_seq    (tl_tx_seq),
@@ -101,12 +115,66 @@ module toliman_fec_tb;
     .tl_ack_seq   (tl_ack_seq),
     .tl_ack_tag   (tl_ack_tag),
     .pm_idle      (pm_idle),
-    .pm_wake_req  (pm_wake_req),
+    .pm_wake_req  (lag_on ? 1'b0 : pm_wake_req),
     .pm_wake_ack  (pm_wake_ack),
     .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Directed tl_ack lag cases
+  // ------------------------------------------------------------------
+
+  // The lag run hands the block's inputs to u_lag, which drives its own
+  // transaction layer and far end, and the checks of this module rest
+  // until it is done.
+  logic         lag_on    = 1'b0;
+  logic         lag_start = 1'b0;
+  wire          lag_done;
+  wire  [31:0]  lag_failures;
+  wire          lag_rst_core_n;
+  wire          lag_rst_aon_n;
+  wire  [639:0] lag_pcs_rx_data;
+  wire          lag_pcs_rx_valid;
+  wire          lag_pcs_rx_early;
+  wire          lag_pcs_tx_ready;
+  wire  [639:0] lag_tl_tx_data;
+  wire          lag_tl_tx_valid;
+  wire          lag_tl_tx_first;
+  wire  [1:0]   lag_tl_tx_kind;
+
+  lag_cases u_lag (
+    .clk_core     (clk_core),
+    .start        (lag_start),
+    .done         (lag_done),
+    .failures     (lag_failures),
+    .rst_core_n   (lag_rst_core_n),
+    .rst_aon_n    (lag_rst_aon_n),
+    .pcs_rx_data  (lag_pcs_rx_data),
+    .pcs_rx_valid (lag_pcs_rx_valid),
+    .pcs_rx_early (lag_pcs_rx_early),
+    .pcs_tx_data  (pcs_tx_data),
+    .pcs_tx_valid (pcs_tx_valid),
+    .pcs_tx_first (pcs_tx_first),
+    .pcs_tx_ready (lag_pcs_tx_ready),
+    .tl_tx_data   (lag_tl_tx_data),
+    .tl_tx_valid  (lag_tl_tx_valid),
+    .tl_tx_first  (lag_tl_tx_first),
+    .tl_tx_kind   (lag_tl_tx_kind),
+    .tl_tx_ready  (tl_tx_ready),
+    .tl_tx_open   (tl_tx_open),
+    .tl_tx_seq    (tl_tx_seq),
+    .tl_rx_data   (tl_rx_data),
+    .tl_rx_valid  (tl_rx_valid),
+    .tl_rx_first  (tl_rx_first),
+    .tl_ack_valid (tl_ack_valid),
+    .tl_ack_kind  (tl_ack_kind),
+    .tl_ack_seq   (tl_ack_seq),
+    .tl_ack_tag   (tl_ack_tag),
+    .pm_idle      (pm_idle),
+    .pm_wake_ack  (pm_wake_ack)
   );
 
   // ------------------------------------------------------------------
@@ -386,10 +454,26 @@ module toliman_fec_tb;
   // ------------------------------------------------------------------
 
   longint last_activity;
-  longint last_quiet_enough;
   longint closed_since;
   bit     closed_expected;
   longint last_progress;
+
+  // Spans in which the port events fix the core's idle state, from the
+  // rising clk_core edge at which it takes that state to the first edge
+  // at which it may leave it
+  typedef struct {
+    longint from_ps;
+    longint until_ps;
+    longint cycle;
+    string  why;
+  } span_t;
+
+  span_t  awake_spans [$];
+  span_t  idle_spans [$];
+  span_t  idle_open;
+  int     idle_before;
+  int     timer_floor_prev;
+  bit     codeword_beat;
 
   // ------------------------------------------------------------------
   // Power manager
@@ -406,38 +490,83 @@ module toliman_fec_tb;
   longint core_fall_aon;
   longint core_fall_watch;
   longint core_rise_aon;
-  longint ack_high_since_aon;
+  longint core_fall_ps;
+  longint core_rise_ps;
+  longint ack_rose_aon;
+
+  // the block's clk_aon register of pm_wake_req, as the bench predicts it
+  bit     wake_sampled;
+  longint wake_edge;
+  span_t  wake_open;
 
   // ==================================================================
   // Clock generation
   // ==================================================================
 
-  initial begin
-    int period_ps;
-    int high_ps;
+  // Both initial blocks call it at time 0, in either order
+  function automatic void clock_setup();
     period_ns = 0.941;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0);
+    period_ps = longint'(period_ns * 1000.0);
     high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
     aon_period_ns = 10.0;
+    aon_period_ps = 10000;
     aon_in_core = int'(aon_period_ns / period_ns) + 1;
+  endfunction
+
+  // The time passes through a variable first, because the Verilator
+  // build reads $realtime as whole ns inside a product
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  initial begin
+    clock_setup();
     forever begin
-      #((period_ps - high_ps) / 1000.0);
+      #(low_ps / 1000.0);
       clk_core = 1'b1;
       #(high_ps / 1000.0);
       clk_core = 1'b0;
     end
   end
 
-  initial begin
-    #1.7;
-    forever begin
-      #5.0;
+  // clk_aon runs from aon_first_ps while aon_running is set, and stops low
+  // at its next falling edge once it is cleared
+  initial forever begin
+    wait (aon_running);
+    aon_halted = 1'b0;
+    #((aon_first_ps - now_ps()) / 1000.0);
+    while (aon_running) begin
       clk_aon = 1'b1;
-      #5.0;
+      #(aon_period_ps / 2000.0);
       clk_aon = 1'b0;
+      if (aon_running)
+        #(aon_period_ps / 2000.0);
     end
+    aon_halted = 1'b1;
   end
+
+  // A run starts at a falling clk_core edge, or at time 0, and its first
+  // rising clk_aon edge comes half a clk_aon period after the phase
+  function automatic void aon_clock_start();
+    run_origin_ps = now_ps() - now_ps() % period_ps;
+    aon_first_ps = run_origin_ps + longint'(aon_phase_ns * 1000.0) + aon_period_ps / 2;
+    aon_running = 1'b1;
+  endfunction
+
+  // The n-th rising edge of each clock strictly after t_ps
+  function automatic longint core_rise_after(longint t_ps, int n);
+    longint first = run_origin_ps + low_ps;
+    longint index = (t_ps < first) ? 0 : (t_ps - first) / period_ps + 1;
+    return first + (index + n - 1) * period_ps;
+  endfunction
+
+  function automatic longint aon_rise_after(longint t_ps, int n);
+    longint index = (t_ps < aon_first_ps) ? 0 : (t_ps - aon_first_ps) / aon_period_ps + 1;
+    return aon_first_ps + (index + n - 1) * aon_period_ps;
+  endfunction
 
   // ==================================================================
   // Text and progress
@@ -465,6 +594,7 @@ module toliman_fec_tb;
     limit_model = WINDOW_LIMIT_RESET;
     limit_previous = WINDOW_LIMIT_RESET;
     timeout_model = RETRY_TIMEOUT_RESET;
+    idle_before = idle_model;
     idle_model = IDLE_TIMER_RESET;
     config_changed = cycle;
     config_pending = 0;
@@ -487,6 +617,7 @@ module toliman_fec_tb;
       limit_probe = 1;
       limit_model = limit_pending;
       timeout_model = timeout_pending;
+      idle_before = idle_model;
       idle_model = idle_pending;
       config_changed = cycle;
       config_pending = 0;
@@ -1269,8 +1400,7 @@ module toliman_fec_tb;
       if (beat1_late) begin
         if (!ready)
           fail("tl_tx_ready fell while beat 1 of a transfer was late");
-        if (pm_idle === 1'b1 && tl_current.beat1_delay - tl_gap_left > aon_in_core * (AON_FOLLOW + 1))
-          fail("pm_idle high while beat 1 of a transfer was late");
+        awake_span("beat 1 of a transfer late", now_ps() + low_ps - period_ps, now_ps() + low_ps + period_ps);
         tl_gap_left--;
       end
     end
@@ -1606,6 +1736,7 @@ module toliman_fec_tb;
     end
 
     pcs_rx_early = early_now;
+    codeword_beat = pin_valid[cycle % 4];
     if (pin_valid[cycle % 4]) begin
       pcs_rx_valid = 1'b1;
       pcs_rx_data = pin_data[cycle % 4];
@@ -1647,19 +1778,106 @@ module toliman_fec_tb;
       fail($sformatf("tl_tx_open is %b in reset", tl_tx_open));
   endfunction
 
-  function automatic void idle_step();
-    bit busy;
+  // ------------------------------------------------------------------
+  // Core idle state from port events
+  // ------------------------------------------------------------------
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // Smallest idle timer that the core can hold in this cycle
+  function automatic int idle_floor();
+    int timer = idle_model;
+    if (cycle <= config_changed + 2 && idle_before < timer)
+      timer = idle_before;
+    if (config_pending && idle_pending < timer)
+      timer = idle_pending;
+    if (core_in_reset_window() && IDLE_TIMER_RESET < timer)
+      timer = IDLE_TIMER_RESET;
+    return timer;
+  endfunction
+
+  function automatic void awake_span(string why, longint from_ps, longint until_ps);
+    span_t span;
+    if (until_ps <= from_ps)
+      return;
+    for (int i = awake_spans.size() - 1; i >= 0; i--)
+      if (awake_spans[i].why == why && from_ps <= awake_spans[i].until_ps) begin
+        if (until_ps > awake_spans[i].until_ps)
+          awake_spans[i].until_ps = until_ps;
+        return;
+      end
+    span.from_ps = from_ps;
+    span.until_ps = until_ps;
+    span.cycle = cycle;
+    span.why = why;
+    awake_spans.push_back(span);
+  endfunction
+
+  // An edge that falls together with either end of a span may see the
+  // state on either side, so only the inside is judged
+  function automatic bit span_holds(span_t span, longint at_ps);
+    return span.from_ps >= 0 && at_ps > span.from_ps && at_ps < span.until_ps;
+  endfunction
+
+  function automatic void prune_spans(longint before_ps);
+    for (int i = awake_spans.size() - 1; i >= 0; i--)
+      if (awake_spans[i].until_ps < before_ps)
+        awake_spans.delete(i);
+    for (int i = idle_spans.size() - 1; i >= 0; i--)
+      if (idle_spans[i].until_ps < before_ps)
+        idle_spans.delete(i);
+  endfunction
+
+  // Each span starts at the edge from which the core is known to be awake
+  // and ends at the first edge at which it can be idle again, one cycle
+  // after the gates can close. The bench knows its window, wait and
+  // decoder state only to within LATE_RETIRE + 4 cycles, so those spans
+  // end that much earlier.
+  function automatic void awake_evidence();
+    longint rise_ps = now_ps() + low_ps;
+    int     timer = idle_floor();
+
+    // A lower idle timer, from a configuration packet or a reset, counts
+    // from the next cycle with work and can end every span earlier
+    if (timer < timer_floor_prev)
+      foreach (awake_spans[i])
+        if (awake_spans[i].until_ps > rise_ps + (timer + 2) * period_ps)
+          awake_spans[i].until_ps = rise_ps + (timer + 2) * period_ps;
+    timer_floor_prev = timer;
+
+    // no output is judged while the first reset acts
+    if (cycle <= RESET_ACTS)
+      return;
+    if (pcs_rx_early === 1'b1 || tl_tx_valid === 1'b1)
+      awake_span("pcs_rx_early or tl_tx_valid", rise_ps + period_ps, rise_ps + (timer + 3) * period_ps);
+    if (tl_tx_ready === 1'b1)
+      awake_span("tl_tx_ready high", rise_ps - period_ps, rise_ps + period_ps);
+    if (pcs_tx_valid === 1'b1 || tl_rx_valid === 1'b1 || tl_ack_valid === 1'b1)
+      awake_span("a valid output", rise_ps - period_ps, rise_ps + (timer + 2) * period_ps);
+    if (rst_core_n === 1'b0 && core_reset_seen)
+      awake_span("rst_core_n low", core_fall_ps + low_ps + 2 * period_ps, rise_ps + (timer + 4) * period_ps);
+    if ((codeword_beat || window_late.outstanding() > 0 || window_now.outstanding() > 0 ||
+         (pr_waiting && !core_in_reset_window()) || pr_uncovered > 0 || tl_second ||
+         cycle < pr_answer_at + LATE_RETIRE) && timer > LATE_RETIRE + 4)
+      awake_span("window, wait or decoder", rise_ps, rise_ps + (timer - LATE_RETIRE - 4) * period_ps);
+  endfunction
+
+  function automatic void idle_step();
+    bit     busy;
+    longint rise_ps = now_ps() + low_ps;
+
+    // The core is idle from the edge after the bench's first closed cycle
+    // until the second edge after a cycle with activity
     closed_expected = core_live() && cycle > config_changed + 4 &&
                       cycle - last_activity >= idle_model + CLOSE_MARGIN;
     if (closed_expected) begin
-      if (closed_since < 0)
+      if (closed_since < 0) begin
         closed_since = cycle;
+        idle_open = '{rise_ps, NEVER, cycle, "closed"};
+      end
       check_quiet_outputs("while the gates should be closed");
       if (tl_tx_open !== 1'b1)
         fail($sformatf("tl_tx_open is %b while closed with an empty window", tl_tx_open));
-      if (cycle - closed_since > aon_in_core * (AON_FOLLOW + 1) && pm_idle !== 1'b1 && aon_settled())
-        fail($sformatf("pm_idle is %b after %0d closed cycles", pm_idle, cycle - closed_since));
     end else
       closed_since = -1;
 
@@ -1669,16 +1887,15 @@ module toliman_fec_tb;
            pr_uncovered > 0 || tl_second ||
            cycle < pr_answer_at + LATE_RETIRE || !core_live() || pm_wake_ack === 1'b1 ||
            pm_wake_req === 1'b1;
-    if (busy)
+    if (busy) begin
       last_activity = cycle;
-
-    // pm_idle may follow a closed state only after the idle timer has run
-    if (cycle - last_activity >= idle_model - LATE_RETIRE - 4)
-      last_quiet_enough = cycle;
-    if (pm_idle === 1'b1 && cycle - last_quiet_enough > aon_in_core * AON_FOLLOW + 2 &&
-        cycle > config_changed + aon_in_core * AON_FOLLOW + 4)
-      fail($sformatf("pm_idle high only %0d cycles after activity, idle timer %0d",
-                     cycle - last_activity, idle_model));
+      if (idle_open.from_ps >= 0) begin
+        idle_open.until_ps = rise_ps + period_ps;
+        idle_spans.push_back(idle_open);
+        idle_open.from_ps = -1;
+      end
+    end
+    awake_evidence();
   endfunction
 
   // Transmit side must take a waiting beat within two cycles when
@@ -1718,6 +1935,9 @@ module toliman_fec_tb;
       rst_core_n = 1'b0;
       core_fall = cycle;
       core_rise = 64'h7FFF_FFFF_FFFF;
+      core_fall_ps = now_ps();
+      core_rise_ps = NEVER;
+      core_fall_watch = 1;
       core_reset_seen = 1;
       tags_cleared = (rst_aon_n === 1'b0);
       core_reset_begin();
@@ -1725,6 +1945,7 @@ module toliman_fec_tb;
     if (cycle == core_release_at) begin
       rst_core_n = 1'b1;
       core_rise = cycle;
+      core_rise_ps = now_ps();
     end
     if (core_reset_seen && cycle == core_fall + READY_FALLS)
       core_reset_transmit();
@@ -1778,12 +1999,56 @@ module toliman_fec_tb;
     return aon_reset_seen && aon_cycle >= aon_fall && aon_cycle <= aon_rise + 2;
   endfunction
 
+  // The rising clk_aon edge after falling edge n loads the block's
+  // sideband registers, rather than holding them in reset. The reset
+  // synchronizer acts at the third edge after rst_aon_n changes, and the
+  // first reset of a run ends at clk_aon cycle 1 + AON_RESET_ACTS.
+  function automatic bit aon_edge_live(longint n);
+    return n > AON_RESET_ACTS + 2 && (n < aon_fall + 2 || n > aon_rise + 1);
+  endfunction
+
+  function automatic bit awake_at(longint at_ps, output span_t found);
+    if (span_holds(wake_open, at_ps)) begin
+      found = wake_open;
+      return 1;
+    end
+    foreach (awake_spans[i])
+      if (span_holds(awake_spans[i], at_ps)) begin
+        found = awake_spans[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  function automatic bit idle_at(longint at_ps, output span_t found);
+    if (span_holds(idle_open, at_ps)) begin
+      found = idle_open;
+      return 1;
+    end
+    foreach (idle_spans[i])
+      if (span_holds(idle_spans[i], at_ps)) begin
+        found = idle_spans[i];
+        return 1;
+      end
+    return 0;
+  endfunction
+
   bit     req_level_prev;
   logic   pm_idle_prev;
   logic   pm_ack_prev;
 
+  // Outputs are read half a clk_aon cycle after the rising edge that set
+  // them, and pm_idle shows the core's idle state as the edge two cycles
+  // before that sampled it
   always @(negedge clk_aon) if (started) begin
+    longint edge_ps;
+    longint sample_ps;
+    bit     wake_next;
+    span_t  span;
+
     aon_cycle++;
+    edge_ps = now_ps() - aon_period_ps / 2;
+    sample_ps = edge_ps - (AON_FOLLOW - 1) * aon_period_ps;
 
     if (aon_cycle == aon_assert_at) begin
       rst_aon_n = 1'b0;
@@ -1795,15 +2060,15 @@ module toliman_fec_tb;
       rst_aon_n = 1'b1;
       aon_rise = aon_cycle;
     end
-    if (pm_request != req_level_prev)
+    if (pm_request != req_level_prev) begin
       req_changed_aon = aon_cycle;
+      ack_rose_aon = -1;
+    end
     req_level_prev = pm_request;
     pm_wake_req = pm_request;
 
-    if (rst_core_n === 1'b0 && core_fall_aon < 0) begin
+    if (rst_core_n === 1'b0 && core_fall_aon < 0)
       core_fall_aon = aon_cycle;
-      core_fall_watch = aon_cycle;
-    end
     if (rst_core_n === 1'b1 && core_fall_aon >= 0) begin
       core_fall_aon = -1;
       core_rise_aon = aon_cycle;
@@ -1812,31 +2077,28 @@ module toliman_fec_tb;
       note($sformatf("pm_idle %b pm_wake_ack %b", pm_idle, pm_wake_ack));
     pm_idle_prev = pm_idle;
     pm_ack_prev = pm_wake_ack;
-    if (pm_wake_ack === 1'b1)
-      ack_high_since_aon = (ack_high_since_aon < 0) ? aon_cycle : ack_high_since_aon;
-    else
-      ack_high_since_aon = -1;
+    if (pm_wake_ack === 1'b1 && ack_rose_aon < 0)
+      ack_rose_aon = aon_cycle;
 
-    if (core_fall_watch >= 0 && pm_idle === 1'b0 && pm_wake_ack === 1'b0)
-      core_fall_watch = -1;
+    if (core_fall_watch > 0 && now_ps() > core_fall_ps && pm_idle === 1'b0 && pm_wake_ack === 1'b0)
+      core_fall_watch = 0;
 
     // clk_aon reset, judged once its minimum length has passed
     if (aon_reset_seen && aon_cycle >= aon_fall + AON_RESET_ACTS && aon_cycle <= aon_rise + 1) begin
       if (pm_idle !== 1'b0 || pm_wake_ack !== 1'b0)
         fail($sformatf("pm_idle %b pm_wake_ack %b in clk_aon reset", pm_idle, pm_wake_ack));
     end
-    // core reset
-    else if (core_fall_aon >= 0 && aon_cycle >= core_fall_aon + AON_FOLLOW + 1) begin
+    // core reset, from 4 clk_aon cycles after rst_core_n falls
+    else if (core_reset_seen && edge_ps < core_rise_ps &&
+             edge_ps + aon_period_ps > core_fall_ps + AON_CORE_RESET * aon_period_ps) begin
       if (pm_idle !== 1'b0 || pm_wake_ack !== 1'b0)
         fail($sformatf("pm_idle %b pm_wake_ack %b in clk_core reset", pm_idle, pm_wake_ack));
     end
     else if (!aon_in_reset()) begin
       // even a reset shorter than a clk_aon cycle must show on both
-      if (core_fall_watch >= 0) begin
-        if (aon_cycle >= core_fall_watch + AON_FOLLOW + 1) begin
-          fail($sformatf("pm_idle %b pm_wake_ack %b did not fall after a clk_core reset", pm_idle, pm_wake_ack));
-          core_fall_watch = -1;
-        end
+      if (core_fall_watch > 0 && edge_ps > core_fall_ps + AON_CORE_RESET * aon_period_ps) begin
+        fail($sformatf("pm_idle %b pm_wake_ack %b did not fall after a clk_core reset", pm_idle, pm_wake_ack));
+        core_fall_watch = 0;
       end
       if ($isunknown(pm_idle) || $isunknown(pm_wake_ack))
         fail("pm_idle or pm_wake_ack is unknown");
@@ -1845,9 +2107,41 @@ module toliman_fec_tb;
         fail("pm_wake_ack did not rise within 8 clk_aon cycles of pm_wake_req");
       if (!pm_request && aon_cycle - req_changed_aon >= AON_WAKE && pm_wake_ack !== 1'b0)
         fail("pm_wake_ack did not fall within 8 clk_aon cycles of pm_wake_req");
-      if (ack_high_since_aon >= 0 && aon_cycle - ack_high_since_aon >= AON_FOLLOW && pm_idle !== 1'b0)
-        fail("pm_idle high while pm_wake_ack holds the gates open");
+      if (pm_wake_ack === 1'b1 && pm_idle !== 1'b0)
+        fail("pm_idle high while pm_wake_ack is high");
     end
+
+    // pm_idle from the third edge after the one that took the request
+    if (wake_sampled && aon_cycle - 1 - wake_edge >= AON_FOLLOW && pm_idle !== 1'b0)
+      fail($sformatf("pm_idle %b at the clk_aon edge of %.3f ns, %0d edges after the edge that took pm_wake_req",
+                     pm_idle, edge_ps / 1000.0, aon_cycle - 1 - wake_edge));
+
+    // pm_idle against the core's idle state
+    if (aon_edge_live(aon_cycle - 1)) begin
+      if (pm_idle === 1'b1 && awake_at(sample_ps, span))
+        fail($sformatf("pm_idle high at the clk_aon edge of %.3f ns, with the core awake at the edge of %.3f ns (%s from cycle %0d)",
+                       edge_ps / 1000.0, sample_ps / 1000.0, span.why, span.cycle));
+      if (pm_idle !== 1'b1 && idle_at(sample_ps, span))
+        fail($sformatf("pm_idle %b at the clk_aon edge of %.3f ns, with the core idle at the edge of %.3f ns (closed from cycle %0d)",
+                       pm_idle, edge_ps / 1000.0, sample_ps / 1000.0, span.cycle));
+    end
+
+    // The next rising edge takes pm_wake_req. The core is awake from the
+    // fourth rising clk_core edge after it, and after the request falls
+    // until idle_timer + 3 cycles after the first clk_core edge that can
+    // see the fall.
+    wake_next = aon_edge_live(aon_cycle) && pm_wake_req === 1'b1;
+    if (wake_next && !wake_sampled) begin
+      wake_edge = aon_cycle;
+      wake_open = '{core_rise_after(now_ps() + aon_period_ps / 2, 4), NEVER, cycle, "pm_wake_req"};
+    end
+    if (!wake_next && wake_sampled) begin
+      wake_open.until_ps = core_rise_after(now_ps() + aon_period_ps / 2 - 1, 1) + (idle_floor() + 3) * period_ps;
+      awake_spans.push_back(wake_open);
+      wake_open.from_ps = -1;
+    end
+    wake_sampled = wake_next;
+    prune_spans(sample_ps - aon_period_ps);
   end
 
   // ==================================================================
@@ -2044,13 +2338,23 @@ module toliman_fec_tb;
                      limit, far.outstanding(), window_now.outstanding(), far.waiting, pr_waiting));
   endtask
 
+  // pm_idle is read once the third clk_aon edge after the core entered
+  // the idle state has passed, and the run goes on at its usual pace
   task automatic wait_idle();
     longint start = cycle;
+    longint resume;
+    longint judge_ps = NEVER;
     while (!(closed_expected || cycle > start + idle_model + 2000))
       @(posedge clk_core);
-    wait_cycles(aon_in_core * (AON_FOLLOW + 2));
+    resume = cycle + aon_in_core * (AON_FOLLOW + 2);
+    if (idle_open.from_ps >= 0)
+      judge_ps = aon_rise_after(idle_open.from_ps, AON_FOLLOW);
+    while (!(now_ps() > judge_ps || cycle >= resume))
+      @(posedge clk_core);
     if (pm_idle !== 1'b1)
-      fail("pm_idle did not rise after the idle timer");
+      fail("pm_idle did not rise within 3 clk_aon cycles of the idle state");
+    while (!(cycle >= resume))
+      @(posedge clk_core);
   endtask
 
   function automatic void report_run();
@@ -2075,23 +2379,17 @@ module toliman_fec_tb;
     $finish;
   endtask
 
-  // Only seed 1 gives the figures of the bench
+  // Only seed 1 at the first phase of the list gives the figures
   function automatic void figure(string name, string value);
-    if (seed == 1)
+    if (seed == 1 && first_phase)
       $display("FIGURE %s %s", name, value);
     else
-      $display("seed %0d: %s %s", seed, name, value);
+      $display("seed %0d phase %.3f: %s %s", seed, aon_phase_ns, name, value);
   endfunction
 
   // ==================================================================
   // Runs
   // ==================================================================
-
-  function automatic bit aon_settled();
-    return !pm_request && rst_aon_n === 1'b1 && aon_cycle > aon_rise + AON_FOLLOW + 1 &&
-           aon_cycle - req_changed_aon > AON_WAKE + AON_FOLLOW && core_fall_aon < 0 &&
-           aon_cycle > core_rise_aon + AON_WAKE;
-  endfunction
 
   // ------------------------------------------------------------------
   // Bench start
@@ -2134,9 +2432,14 @@ module toliman_fec_tb;
     req_level_prev = 0;
     req_changed_aon = 0;
     core_fall_aon = -1;
-    core_fall_watch = -1;
+    core_fall_watch = 0;
     core_rise_aon = 0;
-    ack_high_since_aon = -1;
+    core_fall_ps = 0;
+    core_rise_ps = 0;
+    ack_rose_aon = -1;
+    wake_sampled = 0;
+    wake_edge = -1;
+    wake_open.from_ps = -1;
 
     far = new();
     rx_faults = new();
@@ -2298,10 +2601,15 @@ module toliman_fec_tb;
     far_delivered = 0;
 
     last_activity = 0;
-    last_quiet_enough = 0;
     closed_since = -1;
     closed_expected = 0;
     last_progress = 0;
+    awake_spans.delete();
+    idle_spans.delete();
+    idle_open.from_ps = -1;
+    idle_before = IDLE_TIMER_RESET;
+    timer_floor_prev = IDLE_TIMER_RESET;
+    codeword_beat = 0;
   endfunction
 
   task automatic start_link();
@@ -2726,8 +3034,8 @@ module toliman_fec_tb;
     // power manager holds the block awake
     pm_request = 1;
     wait_aon(12);
-    if (pm_wake_ack !== 1'b1)
-      fail("pm_wake_ack low after the request");
+    if (!(ack_rose_aon > req_changed_aon && ack_rose_aon <= req_changed_aon + AON_WAKE))
+      fail("pm_wake_ack did not rise within 8 clk_aon cycles of the request");
     wait_cycles(idle_model + 400);
     pm_request = 0;
     wait_aon(12);
@@ -2895,10 +3203,13 @@ module toliman_fec_tb;
         @(posedge clk_core);
       wait_aon(k);
       aon_reset(AON_RESET_ACTS);
-      wait_aon(AON_FOLLOW + 2);
-      wait_cycles(aon_in_core * 2);
+      // the first edge out of reset loads the synchronized idle state
+      while (!(aon_cycle == aon_release_at + 3))
+        @(posedge clk_core);
       if (pm_idle !== 1'b1)
         fail($sformatf("pm_idle low after a clk_aon reset while idle (offset %0d)", k));
+      wait_aon(AON_FOLLOW);
+      wait_cycles(aon_in_core * 2);
       send_control_none();
       wait_cycles(100);
     end
@@ -3277,6 +3588,21 @@ module toliman_fec_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // ------------------------------------------------------------------
+  // lag: the directed cases of u_lag, at tl_ack lags 0 to 3
+  // ------------------------------------------------------------------
+
+  task automatic run_lag();
+    started = 0;
+    lag_on = 1'b1;
+    lag_start = 1'b1;
+    wait (lag_done === 1'b1);
+    lag_start = 1'b0;
+    lag_on = 1'b0;
+    if (lag_failures != 0)
+      fail($sformatf("lag cases: %0d failed checks", lag_failures));
+  endtask
+
   // Run selection
   // ------------------------------------------------------------------
 
@@ -3293,7 +3619,8 @@ module toliman_fec_tb;
 
   // Between two runs of one simulation both resets are held for the
   // length of a reset of both domains with the bench stopped, and the
-  // bench then starts again from its own reset state
+  // bench then starts again from its own reset state. clk_aon stops low
+  // for the last 16 cycles, so that the next run can set its phase.
   task automatic restart_bench();
     started = 0;
     if (asserts_off) begin
@@ -3306,13 +3633,19 @@ module toliman_fec_tb;
     pcs_rx_early = 1'b0;
     tl_tx_valid = 1'b0;
     pm_wake_req = 1'b0;
-    repeat (BOTH_RESETS + 16) @(posedge clk_core);
+    repeat (BOTH_RESETS) @(posedge clk_core);
+    aon_running = 1'b0;
+    repeat (16) @(posedge clk_core);
+    while (!aon_halted)
+      @(posedge clk_core);
     init_bench();
   endtask
 
   initial begin
     string text;
     string seed_texts [$];
+    string phase_texts [$];
+    clock_setup();
     init_bench();
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", text))
@@ -3321,8 +3654,16 @@ module toliman_fec_tb;
     if (!$value$plusargs("seed=%s", text))
       text = "1";
     split_list(text, seed_texts);
+    if (!$value$plusargs("aon_phase_ns=%s", text))
+      text = "1.7";
+    split_list(text, phase_texts);
+
+    // each seed at every phase, phases innermost
     foreach (seed_texts[i])
-      seed_list.push_back(seed_texts[i].atoi());
+      foreach (phase_texts[j]) begin
+        seed_list.push_back(seed_texts[i].atoi());
+        phase_list.push_back(phase_texts[j].atoreal());
+      end
 
     foreach (test_list[t])
       foreach (seed_list[k]) begin
@@ -3333,12 +3674,20 @@ module toliman_fec_tb;
           restart_bench();
         test_name = test_list[t];
         seed = seed_list[k];
+        aon_phase_ns = phase_list[k];
+        first_phase = (k % phase_texts.size() == 0);
+        if (aon_phase_ns < 0.0 || aon_phase_ns >= aon_period_ns) begin
+          fail($sformatf("clk_aon phase %.3f ns is outside 0 to %.1f ns", aon_phase_ns, aon_period_ns));
+          finish_run();
+        end
+        aon_clock_start();
         name_hash = 0;
         for (int i = 0; i < test_name.len(); i++)
           name_hash = name_hash * 31 + test_name[i];
         random_seed(seed ^ name_hash);
         started = 1;
-        $display("run %s seed %0d clk_core period %.3f ns", test_name, seed, period_ns);
+        $display("run %s seed %0d clk_aon phase %.3f ns clk_core period %.3f ns",
+                 test_name, seed, aon_phase_ns, period_ns);
 
         case (test_name)
           "workload":    run_workload();
@@ -3352,6 +3701,7 @@ module toliman_fec_tb;
           "lost_ack":    run_lost_ack();
           "dual_replay": run_dual_replay();
           "decode":      run_decode();
+          "lag":         run_lag();
           default:       fail($sformatf("unknown run %s", test_name));
         endcase
         if (error_count > 0)

@@ -1,84 +1,42 @@
 // ------------------------------------------------------------------
-// lag_tb.sv    tl_ack flits against replays with a lagging TL
+// lag_cases.sv    Directed tl_ack lag cases of the top bench
 // ------------------------------------------------------------------
 
 `timescale 1ns/1ps
 
-module lag_tb;
+module lag_cases (
+  input  logic         clk_core,
+  input  logic         start,
+  output logic         done         = 1'b0,
+  output logic [31:0]  failures     = '0,
+  output logic         rst_core_n   = 1'b0,
+  output logic         rst_aon_n    = 1'b0,
+  output logic [639:0] pcs_rx_data  = '0,
+  output logic         pcs_rx_valid = 1'b0,
+  output logic         pcs_rx_early = 1'b0,
+  input  logic [639:0] pcs_tx_data,
+  input  logic         pcs_tx_valid,
+  input  logic         pcs_tx_first,
+  output logic         pcs_tx_ready = 1'b1,
+  output logic [639:0] tl_tx_data   = '0,
+  output logic         tl_tx_valid  = 1'b0,
+  output logic         tl_tx_first  = 1'b0,
+  output logic [1:0]   tl_tx_kind   = '0,
+  input  logic         tl_tx_ready,
+  input  logic         tl_tx_open,
+  input  logic [11:0]  tl_tx_seq,
+  input  logic [639:0] tl_rx_data,
+  input  logic         tl_rx_valid,
+  input  logic         tl_rx_first,
+  input  logic         tl_ack_valid,
+  input  logic [1:0]   tl_ack_kind,
+  input  logic [11:0]  tl_ack_seq,
+  input  logic [11:0]  tl_ack_tag,
+  input  logic         pm_idle,
+  input  logic         pm_wake_ack
+);
 
   import tb_fec_pkg::*;
-
-  // ----------------------------------------------------------------
-  // Block and clocks
-  // ----------------------------------------------------------------
-
-  logic         clk_core = 1'b0;
-  logic         clk_aon  = 1'b0;
-  logic         rst_core_n;
-  logic         rst_aon_n;
-  logic [639:0] pcs_rx_data;
-  logic         pcs_rx_valid;
-  logic         pcs_rx_early;
-  logic [639:0] pcs_tx_data;
-  logic         pcs_tx_valid;
-  logic         pcs_tx_first;
-  logic         pcs_tx_ready;
-  logic [639:0] tl_tx_data;
-  logic         tl_tx_valid;
-  logic         tl_tx_first;
-  logic [1:0]   tl_tx_kind;
-  logic         tl_tx_ready;
-  logic         tl_tx_open;
-  logic [11:0]  tl_tx_seq;
-  logic [639:0] tl_rx_data;
-  logic         tl_rx_valid;
-  logic         tl_rx_first;
-  logic         tl_ack_valid;
-  logic [1:0]   tl_ack_kind;
-  logic [11:0]  tl_ack_seq;
-  logic [11:0]  tl_ack_tag;
-  logic         pm_idle;
-  logic         pm_wake_ack;
-  logic [31:0]  scan_out;
-
-  always #0.5 clk_core = !clk_core;
-  always #5.0 clk_aon  = !clk_aon;
-
-  toliman_fec dut (
-    .clk_core     (clk_core),
-    .clk_aon      (clk_aon),
-    .clk_scan     (1'b0),
-    .rst_core_n   (rst_core_n),
-    .rst_aon_n    (rst_aon_n),
-    .pcs_rx_data  (pcs_rx_data),
-    .pcs_rx_valid (pcs_rx_valid),
-    .pcs_rx_early (pcs_rx_early),
-    .pcs_tx_data  (pcs_tx_data),
-    .pcs_tx_valid (pcs_tx_valid),
-    .pcs_tx_first (pcs_tx_first),
-    .pcs_tx_ready (pcs_tx_ready),
-    .tl_tx_data   (tl_tx_data),
-    .tl_tx_valid  (tl_tx_valid),
-    .tl_tx_first  (tl_tx_first),
-    .tl_tx_kind   (tl_tx_kind),
-    .tl_tx_ready  (tl_tx_ready),
-    .tl_tx_open   (tl_tx_open),
-    .tl_tx_seq    (tl_tx_seq),
-    .tl_rx_data   (tl_rx_data),
-    .tl_rx_valid  (tl_rx_valid),
-    .tl_rx_first  (tl_rx_first),
-    .tl_ack_valid (tl_ack_valid),
-    .tl_ack_kind  (tl_ack_kind),
-    .tl_ack_seq   (tl_ack_seq),
-    .tl_ack_tag   (tl_ack_tag),
-    .pm_idle      (pm_idle),
-    .pm_wake_req  (1'b0),
-    .pm_wake_ack  (pm_wake_ack),
-    .scan_mode    (1'b0),
-    .scan_en      (1'b0),
-    .scan_in      (32'd0),
-    .scan_out     (scan_out)
-  );
 
   // ----------------------------------------------------------------
   // Records of one case
@@ -134,10 +92,13 @@ module lag_tb;
   bit         rx_early [longint];
   bit         ready_seen [longint];
   bit         first_moved [longint];
+  bit         ack_seen [longint];
+  int         count_seen [longint];
 
   longint cycle;
   int     lag;
-  int     failures;
+  int     cases;
+  int     failed_cases;
   int     case_failures;
   int     delay_margin;
   int     transfers_ahead;
@@ -163,15 +124,45 @@ module lag_tb;
   int     answer_count;
   longint reserved_at;
   longint reserved_moved;
+  int     flit_count;
+  longint last_ack;
 
   localparam bit [1:0] TX_RESERVED = 2'd3;
 
+  // The flit builders are called through a class, so that the simulator
+  // builds each of them once rather than at every call.
+  class flits;
+    static function flit_t sequenced(seq_t seq);
+      return make_sequenced(seq);
+    endfunction
+
+    static function flit_t control(bit [1:0] ack_kind, seq_t ack_seq);
+      return make_control(ack_kind, ack_seq);
+    endfunction
+
+    static function flit_t init(bit [1:0] kind, seq_t seq, seq_t tag);
+      return make_init(kind, seq, tag);
+    endfunction
+
+    static function flit_t with_errors(flit_t f, int count);
+      return add_symbol_errors(f, count, CLASS_ANY);
+    endfunction
+
+    static function beat_t noise();
+      return beat_t'(random_flit());
+    endfunction
+
+    static function beat_t config_beat(int window_limit, int retry_timeout, int idle_timer);
+      return make_config(window_limit, retry_timeout, idle_timer);
+    endfunction
+  endclass
+
   function automatic flit_t ack_codeword(bit [1:0] kind, seq_t seq, seq_t tag);
     case (kind)
-      OUT_ACK:     return make_control(ACKKIND_ACK, seq);
-      OUT_NAK:     return make_control(ACKKIND_NAK, seq);
-      OUT_REQUEST: return make_init(KIND_REQUEST, seq, tag);
-      default:     return make_init(KIND_ANSWER, seq, tag);
+      OUT_ACK:     return flits::control(ACKKIND_ACK, seq);
+      OUT_NAK:     return flits::control(ACKKIND_NAK, seq);
+      OUT_REQUEST: return flits::init(KIND_REQUEST, seq, tag);
+      default:     return flits::init(KIND_ANSWER, seq, tag);
     endcase
   endfunction
 
@@ -195,6 +186,23 @@ module lag_tb;
     rx_beat[at]      = f[1279:640];
   endfunction
 
+  // Text columns of the case lines
+  function automatic string signed_text(longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic string left(string text, int width);
+    while (text.len() < width)
+      text = {text, " "};
+    return text;
+  endfunction
+
+  function automatic string right(string text, int width);
+    while (text.len() < width)
+      text = {" ", text};
+    return text;
+  endfunction
+
   function automatic void fail_case(string what);
     case_failures++;
     failures++;
@@ -204,12 +212,11 @@ module lag_tb;
 
   // One cycle: outputs are read at the falling edge and inputs driven
   // for the next rising edge, so a handshake is decided here.
-  task automatic step();
+  function automatic void cycle_step();
     bit offer_reserved;
     bit offer_ack;
     bit offer_data;
 
-    @(negedge clk_core);
     cycle++;
 
     // tl_ack
@@ -228,7 +235,7 @@ module lag_tb;
       if (tl_ack_kind == OUT_REQUEST) begin
         longint at = cycle + 20 + 4 * answer_count;
         answer_count++;
-        send_rx(make_init(KIND_ANSWER, 12'd0, tl_ack_tag), at);
+        send_rx(flits::init(KIND_ANSWER, 12'd0, tl_ack_tag), at);
       end
     end
 
@@ -288,8 +295,8 @@ module lag_tb;
         tl_tx_valid = 1'b1;
         tl_tx_first = 1'b1;
         tl_tx_kind  = TX_RESERVED;
-        tl_tx_data  = beat_t'(random_flit());
-        second_beat = beat_t'(random_flit());
+        tl_tx_data  = flits::noise();
+        second_beat = flits::noise();
         if (tl_tx_ready) begin
           in_transfer    = 1'b1;
           reserved_at    = -1;
@@ -313,7 +320,7 @@ module lag_tb;
         tl_tx_first = 1'b1;
         tl_tx_kind  = TX_CONFIG;
         tl_tx_data  = config_beat;
-        second_beat = beat_t'(random_flit());
+        second_beat = flits::noise();
         if (tl_tx_ready) begin
           in_transfer = 1'b1;
           config_due  = 1'b0;
@@ -321,7 +328,7 @@ module lag_tb;
       end
       else if (offer_data) begin
         if (!data_cache_valid || data_cache_seq != tl_tx_seq) begin
-          data_cache       = make_sequenced(tl_tx_seq);
+          data_cache       = flits::sequenced(tl_tx_seq);
           data_cache_seq   = tl_tx_seq;
           data_cache_valid = 1'b1;
         end
@@ -345,6 +352,48 @@ module lag_tb;
     end
     if (rst_core_n && tl_tx_valid && tl_tx_first && tl_tx_ready)
       first_moved[cycle] = 1'b1;
+    count_step();
+  endfunction
+
+  // Flit count as the interface, section 4.1, tabulates it, followed
+  // from the ports. The value recorded for a cycle is the one that the
+  // cycle's events start from.
+  function automatic void count_step();
+    bit ack      = rst_core_n && tl_ack_valid;
+    bit control  = first_moved.exists(cycle) && tl_tx_kind == TX_CONTROL;
+    bit data     = first_moved.exists(cycle) && (tl_tx_kind == TX_SEQUENCED || tl_tx_kind == TX_CONFIG);
+    bit idle     = tl_tx_ready && !tl_tx_valid && cycle - last_ack >= 3;
+    int base     = (data || idle) ? 0 : flit_count;
+
+    ack_seen[cycle]   = ack;
+    count_seen[cycle] = flit_count;
+    if (ack && !control && base != 3)
+      flit_count = base + 1;
+    else if (control && !ack && base != 0 && base != 3)
+      flit_count = base - 1;
+    else
+      flit_count = base;
+    if (ack)
+      last_ack = cycle;
+    if (!rst_core_n) begin
+      flit_count = 0;
+      last_ack   = -1000;
+    end
+  endfunction
+
+  // The cycle's work runs in one process and the cases wait for it, so
+  // that it is built once and not at every wait of a case.
+  bit   running = 1'b0;
+  event stepped;
+
+  always @(negedge clk_core)
+    if (running) begin
+      cycle_step();
+      -> stepped;
+    end
+
+  task automatic step();
+    @(stepped);
   endtask
 
   task automatic run_until(longint last);
@@ -367,6 +416,8 @@ module lag_tb;
     rx_early.delete();
     ready_seen.delete();
     first_moved.delete();
+    ack_seen.delete();
+    count_seen.delete();
     ack_next         = 0;
     data_next        = 0;
     config_due       = 1'b0;
@@ -378,19 +429,21 @@ module lag_tb;
     reserved_moved   = -1;
     transfers_ahead  = 0;
     released_start   = -1;
+    flit_count       = 0;
+    last_ack         = -1000;
     case_failures    = 0;
   endfunction
 
-  function automatic void add_data(longint start);
+  function automatic void add_data(longint from);
     data_flit_t entry;
-    entry.start       = start;
+    entry.start       = from;
     entry.first_offer = -1;
     entry.accepted    = -1;
     entry.stored      = 1'b0;
     entry.seq         = '0;
     entry.codeword    = '0;
     for (int i = data_next; i < datas.size(); i++)
-      if (datas[i].start > start) begin
+      if (datas[i].start > from) begin
         datas.insert(i, entry);
         return;
       end
@@ -399,7 +452,7 @@ module lag_tb;
 
   // Core reset, initialization, and a configuration packet. Returns the
   // first cycle with tl_tx_open high.
-  task automatic start_case(int retry_timeout, output longint start);
+  task automatic start_case(int retry_timeout, output longint open_at);
     longint deadline;
     clear_case();
     rst_core_n = 1'b0;
@@ -410,11 +463,11 @@ module lag_tb;
       step();
     if (!tl_tx_open) begin
       fail_case("setup: initialization did not end");
-      start = cycle;
+      open_at = cycle;
       return;
     end
-    start       = cycle;
-    config_beat = make_config(256, retry_timeout, 8000);
+    open_at     = cycle;
+    config_beat = flits::config_beat(256, retry_timeout, 8000);
     config_due  = 1'b1;
   endtask
 
@@ -422,7 +475,7 @@ module lag_tb;
   // is on tl_rx 12 cycles after its beat 1 on pcs_rx, and the ACK 64
   // cycles after that.
   function automatic longint ack_by_delay(longint ack_cycle);
-    send_rx(make_sequenced(12'd0), ack_cycle - 76);
+    send_rx(flits::sequenced(12'd0), ack_cycle - 76);
     return ack_cycle;
   endfunction
 
@@ -430,9 +483,9 @@ module lag_tb;
   function automatic longint nak_by_error(longint ack_cycle, bit missing);
     flit_t bad;
     if (missing)
-      bad = make_sequenced(12'd1);
+      bad = flits::sequenced(12'd1);
     else
-      bad = add_symbol_errors(make_sequenced(12'd0), 6, CLASS_ANY);
+      bad = flits::with_errors(flits::sequenced(12'd0), 6);
     send_rx(bad, ack_cycle - 12);
     return ack_cycle;
   endfunction
@@ -440,7 +493,7 @@ module lag_tb;
   // A NAK of the far end reaches the transmit side in the cycle after
   // its verdict, 11 cycles after its beat 1 on pcs_rx.
   function automatic void far_nak(longint at);
-    send_rx(make_control(ACKKIND_NAK, 12'd0), at - 11);
+    send_rx(flits::control(ACKKIND_NAK, 12'd0), at - 11);
     causes.push_back(at);
   endfunction
 
@@ -611,14 +664,21 @@ module lag_tb;
   endfunction
 
   // One line a case, with cycles relative to tl_ack_valid
-  function automatic void report(string stall_name, longint focus, longint start, int delay);
+  function automatic void report(string stall_name, longint focus, longint open_at, int delay);
     string replay_text = "no replay";
     if (replays.size() > 0)
-      replay_text = $sformatf("replay %+0d/%+0d", replays[replays.size() - 1].start - focus,
-                              replays[replays.size() - 1].first - focus);
-    $display("lag %0d  %-14s %-12s tl_ack at %4d  flit %+3d  %-16s %s",
-             lag, case_name, stall_name, focus - start, delay, replay_text,
-             case_failures == 0 ? "pass" : "FAIL");
+      replay_text = $sformatf("replay %s/%s", signed_text(replays[replays.size() - 1].start - focus),
+                              signed_text(replays[replays.size() - 1].first - focus));
+    $display("lag %0d  %s %s tl_ack at %s  flit %s  %s %s",
+             lag, left(case_name, 14), left(stall_name, 12), right($sformatf("%0d", focus - open_at), 4),
+             right(signed_text(delay), 3), left(replay_text, 16), case_failures == 0 ? "pass" : "FAIL");
+    count_case();
+  endfunction
+
+  function automatic void count_case();
+    cases++;
+    if (case_failures > 0)
+      failed_cases++;
   endfunction
 
   // ----------------------------------------------------------------
@@ -634,7 +694,7 @@ module lag_tb;
   } case_kind_t;
 
   // Runs on, then checks that the planned tl_ack came when planned
-  task automatic finish(longint focus, longint start, string stall_name);
+  task automatic finish(longint focus, longint open_at, string stall_name);
     int delay;
     bit found = 1'b0;
     run_until(focus + 160);
@@ -642,33 +702,33 @@ module lag_tb;
       if (acks[i].raised == focus)
         found = 1'b1;
     if (!found)
-      fail_case($sformatf("setup: no tl_ack_valid in the planned cycle %0d", focus - start));
+      fail_case($sformatf("setup: no tl_ack_valid in the planned cycle %0d", focus - open_at));
     delay = judge(focus);
-    report(stall_name, focus, start, delay);
+    report(stall_name, focus, open_at, delay);
   endtask
 
   // A NAK or timeout at an offset from tl_ack_valid, a transfer in
   // progress, or data due around it
   task automatic run_case(case_kind_t kind, int offset, bit stall);
-    longint start;
+    longint open_at;
     longint focus;
     string  stall_name = stall ? "ready low 5" : "ready high";
 
     case (kind)
-      CASE_NAK:     case_name = $sformatf("nak %+0d", offset);
-      CASE_TIMEOUT: case_name = $sformatf("timeout %+0d", offset);
+      CASE_NAK:     case_name = $sformatf("nak %s", signed_text(offset));
+      CASE_TIMEOUT: case_name = $sformatf("timeout %s", signed_text(offset));
       CASE_BEAT0:   case_name = "beat 0 at ack";
       CASE_BEAT1:   case_name = "beat 1 at ack";
-      default:      case_name = $sformatf("data %+0d", offset);
+      default:      case_name = $sformatf("data %s", signed_text(offset));
     endcase
 
-    start_case(kind == CASE_TIMEOUT ? 200 : 2048, start);
+    start_case(kind == CASE_TIMEOUT ? 200 : 2048, open_at);
     for (int i = 0; i < 3; i++)
-      add_data(start + 4);
+      add_data(open_at + 4);
 
     case (kind)
       CASE_NAK: begin
-        focus = start + 90;
+        focus = open_at + 90;
         if (offset > 0)
           void'(nak_by_error(focus, 1'b0));
         else
@@ -678,7 +738,7 @@ module lag_tb;
       CASE_TIMEOUT: begin
         // The timer counts from the cycle after the first codeword is
         // stored and expires in its 200th cycle.
-        while (datas[0].accepted < 0 && cycle < start + 100)
+        while (datas[0].accepted < 0 && cycle < open_at + 100)
           step();
         focus = datas[0].accepted + 200 - offset;
         causes.push_back(focus + offset);
@@ -690,12 +750,12 @@ module lag_tb;
           void'(ack_by_delay(focus));
       end
       CASE_BEAT0, CASE_BEAT1: begin
-        focus = ack_by_delay(start + 90);
+        focus = ack_by_delay(open_at + 90);
         add_data(kind == CASE_BEAT0 ? focus : focus - 1);
         far_nak(focus);
       end
       default: begin
-        focus = ack_by_delay(start + 90);
+        focus = ack_by_delay(open_at + 90);
         add_data(focus + offset);
       end
     endcase
@@ -706,45 +766,52 @@ module lag_tb;
       add_data(focus - 5);
       stalls.push_back('{focus - 2, focus + 2});
     end
-    finish(focus, start, stall_name);
+    finish(focus, open_at, stall_name);
   endtask
 
   // Two replays. A second NAK arrives in the hold after the first
   // replay, three cycles after its last beat on pcs_tx, and the flit is
   // raised at an offset from that last beat. The last beat is measured
   // in a run without the flit.
-  task automatic run_hold(int offset, bit stall);
-    longint start;
-    longint focus;
-    longint first_end;
-    string  stall_name = stall ? "ready low 5" : "ready high";
+  longint first_end;
+
+  task automatic hold_dry_run(bit stall);
+    longint open_at;
 
     case_name = "hold dry run";
-    start_case(2048, start);
+    start_case(2048, open_at);
     for (int i = 0; i < 3; i++)
-      add_data(start + 4);
-    far_nak(start + 100);
+      add_data(open_at + 4);
+    far_nak(open_at + 100);
     if (stall)
-      stalls.push_back('{start + 108, start + 112});
-    run_until(start + 200);
+      stalls.push_back('{open_at + 108, open_at + 112});
+    run_until(open_at + 200);
     find_replays();
-    if (replays.size() != 1) begin
+    first_end = -1;
+    if (replays.size() != 1)
       fail_case($sformatf("setup: %0d replays in the dry run", replays.size()));
-      return;
-    end
-    first_end = replays[0].last - start;
+    else
+      first_end = replays[0].last - open_at;
+  endtask
 
-    case_name = $sformatf("hold end %+0d", offset);
-    start_case(2048, start);
+  task automatic run_hold(int offset, bit stall);
+    longint open_at;
+    longint focus;
+    string  stall_name = stall ? "ready low 5" : "ready high";
+
+    if (first_end < 0)
+      return;
+    case_name = $sformatf("hold end %s", signed_text(offset));
+    start_case(2048, open_at);
     for (int i = 0; i < 3; i++)
-      add_data(start + 4);
-    far_nak(start + 100);
+      add_data(open_at + 4);
+    far_nak(open_at + 100);
     if (stall)
-      stalls.push_back('{start + 108, start + 112});
-    focus = start + first_end + offset;
+      stalls.push_back('{open_at + 108, open_at + 112});
+    focus = open_at + first_end + offset;
     void'(ack_by_delay(focus));
-    far_nak(start + first_end + 3);
-    finish(focus, start, stall_name);
+    far_nak(open_at + first_end + 3);
+    finish(focus, open_at, stall_name);
   endtask
 
   // Reserved transfer ahead of the flit. A sequenced codeword moves in
@@ -753,16 +820,16 @@ module lag_tb;
   // offered in c + 3 at every lag, one transfer later than the delay
   // bound assumes.
   task automatic run_reserved(int offset);
-    longint start;
+    longint open_at;
     longint focus;
     int     delay;
     bit     found = 1'b0;
 
-    case_name = $sformatf("reserved %+0d", offset);
-    start_case(2048, start);
+    case_name = $sformatf("reserved %s", signed_text(offset));
+    start_case(2048, open_at);
     for (int i = 0; i < 3; i++)
-      add_data(start + 4);
-    focus = ack_by_delay(start + 90);
+      add_data(open_at + 4);
+    focus = ack_by_delay(open_at + 90);
     add_data(focus - 1);
     far_nak(focus + offset);
     reserved_at     = focus + 1;
@@ -770,10 +837,10 @@ module lag_tb;
     run_until(focus + 160);
 
     if (datas[datas.size() - 1].accepted != focus - 1)
-      fail_case($sformatf("setup: the sequenced beat 0 moved in c %+0d, not in c - 1",
-                          datas[datas.size() - 1].accepted - focus));
+      fail_case($sformatf("setup: the sequenced beat 0 moved in c %s, not in c - 1",
+                          signed_text(datas[datas.size() - 1].accepted - focus)));
     if (reserved_moved != focus + 1)
-      fail_case($sformatf("setup: the reserved beat 0 moved in c %+0d, not in c + 1", reserved_moved - focus));
+      fail_case($sformatf("setup: the reserved beat 0 moved in c %s, not in c + 1", signed_text(reserved_moved - focus)));
 
     delay = judge(focus);
     foreach (acks[i])
@@ -781,31 +848,31 @@ module lag_tb;
         found = 1'b1;
         foreach (replays[k])
           if (replays[k].start > focus && (acks[i].moved < 0 || replays[k].start <= acks[i].moved))
-            fail_case($sformatf("a replay began in c %+0d, before the flit's beat 0 moved on tl_tx in c %+0d",
-                                replays[k].start - focus, acks[i].moved - focus));
+            fail_case($sformatf("a replay began in c %s, before the flit's beat 0 moved on tl_tx in c %s",
+                                signed_text(replays[k].start - focus), signed_text(acks[i].moved - focus)));
       end
     if (!found)
       fail_case("setup: no tl_ack_valid in the planned cycle");
-    report("ready high", focus, start, delay);
+    report("ready high", focus, open_at, delay);
   endtask
 
   // ----------------------------------------------------------------
   // Duplicate streams
   // ----------------------------------------------------------------
 
-  localparam int STREAM_TIMEOUT = 500;
-  localparam int STREAM_BEFORE  = 100;
-  localparam int STREAM_AFTER   = 400;
+  localparam int STREAM_TIMEOUT = 200;
+  localparam int STREAM_BEFORE  = 30;
+  localparam int STREAM_AFTER   = 60;
 
   longint stream_base;
 
   // Three codewords, and a retry timer that expires in the cycle
   // returned, STREAM_TIMEOUT cycles after the first of them is stored
-  task automatic stream_setup(output longint start, output longint expiry);
-    start_case(STREAM_TIMEOUT, start);
+  task automatic stream_setup(output longint open_at, output longint expiry);
+    start_case(STREAM_TIMEOUT, open_at);
     for (int i = 0; i < 3; i++)
-      add_data(start + 4);
-    while (datas[0].accepted < 0 && cycle < start + 100)
+      add_data(open_at + 4);
+    while (datas[0].accepted < 0 && cycle < open_at + 100)
       step();
     expiry = datas[0].accepted + STREAM_TIMEOUT;
     causes.push_back(expiry);
@@ -813,11 +880,11 @@ module lag_tb;
 
   // Begin of the timeout replay with no flit about, from the expiry
   task automatic stream_dry_run();
-    longint start;
+    longint open_at;
     longint expiry;
 
     case_name = "stream dry run";
-    stream_setup(start, expiry);
+    stream_setup(open_at, expiry);
     run_until(expiry + 40);
     find_replays();
     if (replays.size() != 1) begin
@@ -832,22 +899,27 @@ module lag_tb;
     return at >= first && at <= last && (at - first) % spacing == 0;
   endfunction
 
+  function automatic int stored_count();
+    int count = 0;
+    foreach (datas[i])
+      if (datas[i].accepted >= 0 && datas[i].stored)
+        count++;
+    return count;
+  endfunction
+
   // The far end repeats flit 0, and each copy raises an ACK 12 cycles
-  // after its beat 1, every spacing cycles from STREAM_BEFORE before the
-  // expiry to STREAM_AFTER after it.
+  // after its beat 1, in d + phase + k * spacing, from about
+  // STREAM_BEFORE cycles before d to STREAM_AFTER cycles after the
+  // expiry. The replay falls due in d, the cycle before its begin in the
+  // dry run. It must begin by t + 1, for the first cycle t from d on with
+  // no tl_ack_valid and a flit count of 0, or by the end of the hold,
+  // whichever is earlier. The count is followed at the ports, because
+  // with a stall the flits wait on tl_tx behind full buffers.
   //
-  // Start bound. The replay falls due in d, the cycle before its begin
-  // in the dry run. tl_tx_ready is lowered for it after a cycle t with
-  // no tl_ack_valid and a count of 0, which at lag L means no ACK in
-  // t - L to t, and the replay begins in t + 1. A spacing p of L + 2 or
-  // more leaves such a t in every period, and a spacing of L + 1 or less
-  // none while the stream lasts. Flits hold the replay in d to d + 14 at
-  // most, so it begins by d + 16 anyway, or by d + 17 when a beat 0
-  // moves in d + 15 and its beat 1 in d + 16. The bound is the earlier
-  // of the two. Only when t is after d + 15 may the flits still counted
-  // at the begin wait behind the replay.
-  task automatic run_stream(int spacing);
-    longint start;
+  // The stall starts 2 * spacing + 1 cycles before d, so that two flits
+  // fill the transmit buffers and the next ones wait around d.
+  task automatic run_stream(int spacing, int phase, bit stall);
+    longint open_at;
     longint expiry;
     longint first_ack;
     longint last_ack;
@@ -860,51 +932,53 @@ module lag_tb;
     int     longest     = 0;
     int     start_delay = -1;
     int     bound;
-    bit     free;
     bit     by_hold;
+    string  rule;
+    string  stall_name;
 
-    case_name = $sformatf("stream %0d", spacing);
-    stream_setup(start, expiry);
+    case_name = $sformatf("stream %0d/%0d", spacing, phase);
+    stream_setup(open_at, expiry);
+    due = expiry + stream_base - 1;
+    stall_name = "ready high";
+    if (stall) begin
+      stalls.push_back('{due - 2 * spacing - 1, due + 2});
+      stall_name = $sformatf("ready low %0d", 2 * spacing + 4);
+    end
 
     // Flit 0 in order, then its copies
-    send_rx(make_sequenced(12'd0), start + 20);
-    first_ack = expiry - STREAM_BEFORE;
+    send_rx(flits::sequenced(12'd0), open_at + 20);
+    first_ack = due + phase - spacing * ((STREAM_BEFORE + spacing - 1) / spacing);
     for (longint at = first_ack; at <= expiry + STREAM_AFTER; at += spacing) begin
-      send_rx(make_sequenced(12'd0), at - 12);
+      send_rx(flits::sequenced(12'd0), at - 12);
       last_ack = at;
       planned++;
     end
-    run_until(last_ack + 100);
+    run_until(last_ack + 60);
 
     // Stream as planned
     foreach (acks[i])
       if (acks[i].raised >= first_ack && acks[i].raised <= last_ack) begin
         if (!stream_ack_at(acks[i].raised, first_ack, last_ack, spacing))
-          fail_case($sformatf("setup: an ACK of the stream came in expiry %+0d, off the spacing",
-                              acks[i].raised - expiry));
+          fail_case($sformatf("setup: an ACK of the stream came in d %s, off the spacing",
+                              signed_text(acks[i].raised - due)));
         stream_acks++;
       end
     if (stream_acks != planned)
       fail_case($sformatf("setup: %0d ACKs for %0d duplicates", stream_acks, planned));
 
     // Start bound: first free cycle, then the end of the hold
-    due        = expiry + stream_base - 1;
     free_cycle = due;
-    do begin
-      free = 1'b1;
-      for (longint at = free_cycle - lag; at <= free_cycle; at++)
-        if (stream_ack_at(at, first_ack, last_ack, spacing))
-          free = 1'b0;
-      if (!free)
-        free_cycle++;
-    end while (!free);
-
+    while (free_cycle <= due + 15 && (ack_seen[free_cycle] || count_seen[free_cycle] != 0))
+      free_cycle++;
     hold_begin = due + 16;
     if (first_moved.exists(due + 15))
       hold_begin++;
     by_hold     = free_cycle > due + 15;
     begin_bound = free_cycle + 1 < hold_begin ? free_cycle + 1 : hold_begin;
-    bound       = int'(begin_bound - expiry - stream_base);
+    bound       = int'(begin_bound - due - 1);
+    rule        = "gap";
+    if (by_hold)
+      rule = "hold";
 
     // Counted flits may wait behind a replay released by the hold
     find_replays();
@@ -915,10 +989,10 @@ module lag_tb;
     if (replays.size() == 0)
       fail_case("the timeout gave no replay");
     else begin
-      start_delay = int'(replays[0].start - expiry - stream_base);
+      start_delay = int'(replays[0].start - due - 1);
       if (start_delay > bound)
         fail_case($sformatf("the replay began %0d cycles later than with no stream, bound %0d (%s)",
-                            start_delay, bound, by_hold ? "hold" : "gap"));
+                            start_delay, bound, rule));
       if (replays[0].count != 3)
         fail_case($sformatf("the replay sent %0d codewords, not 3", replays[0].count));
     end
@@ -926,9 +1000,11 @@ module lag_tb;
       if (acks[i].sent_first - acks[i].raised > longest)
         longest = int'(acks[i].sent_first - acks[i].raised);
 
-    $display("lag %0d  %-14s %-12s replay later by %3d  bound %3d %-4s  longest flit %+3d  %s",
-             lag, case_name, "ready high", start_delay, bound, by_hold ? "hold" : "gap", longest,
+    $display("lag %0d  %s %s replay later by %s  bound %s %s  longest flit %s  %s",
+             lag, left(case_name, 14), left(stall_name, 12), right($sformatf("%0d", start_delay), 3),
+             right($sformatf("%0d", bound), 3), left(rule, 4), right(signed_text(longest), 3),
              case_failures == 0 ? "pass" : "FAIL");
+    count_case();
   endtask
 
   // ----------------------------------------------------------------
@@ -939,20 +1015,26 @@ module lag_tb;
   // from the cycle d in which the timeout replay falls due in the dry
   // run. At a lag of 2 or 3 the second is raised before the first one's
   // beat 0 moves on tl_tx, so two flits are counted at once, and the
-  // replay must wait until both have moved.
-  task automatic run_pair(int offset);
-    longint start;
+  // replay must wait until both have moved. The stall adds a codeword,
+  // which the replay then sends too.
+  task automatic run_pair(int offset, bit stall);
+    longint open_at;
     longint expiry;
     longint focus;
     int     delay;
     int     raised = 0;
+    string  stall_name = stall ? "ready low 5" : "ready high";
 
-    case_name = $sformatf("pair %+0d", offset);
-    stream_setup(start, expiry);
-    send_rx(make_sequenced(12'd0), start + 20);
+    case_name = $sformatf("pair %s", signed_text(offset));
+    stream_setup(open_at, expiry);
+    send_rx(flits::sequenced(12'd0), open_at + 20);
     focus = expiry + stream_base - 1 + offset;
-    send_rx(make_sequenced(12'd0), focus - 12);
-    send_rx(make_sequenced(12'd0), focus - 10);
+    send_rx(flits::sequenced(12'd0), focus - 12);
+    send_rx(flits::sequenced(12'd0), focus - 10);
+    if (stall) begin
+      add_data(focus - 5);
+      stalls.push_back('{focus - 2, focus + 2});
+    end
     run_until(focus + 160);
 
     foreach (acks[i])
@@ -960,28 +1042,67 @@ module lag_tb;
         raised++;
     if (raised != 2)
       fail_case($sformatf("setup: %0d of the ACKs planned in c and c + 2", raised));
+    if (stall && datas[datas.size() - 1].accepted != focus - 5)
+      fail_case($sformatf("setup: the sequenced beat 0 moved in c %s, not in c - 5",
+                          signed_text(datas[datas.size() - 1].accepted - focus)));
     delay = judge(focus);
     if (replays.size() == 0)
       fail_case("the timeout gave no replay");
-    else if (replays[0].count != 3)
-      fail_case($sformatf("the replay sent %0d codewords, not 3", replays[0].count));
-    report("ready high", focus, start, delay);
+    else if (replays[0].count != stored_count())
+      fail_case($sformatf("the replay sent %0d codewords, not %0d", replays[0].count, stored_count()));
+    report(stall_name, focus, open_at, delay);
   endtask
 
   // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
-  int lags [$];
-  int hold_offsets [7] = '{-2, 0, 1, 2, 3, 4, 5};
+  int         lags [$];
+  case_kind_t case_kinds [10]   = '{CASE_NAK, CASE_NAK, CASE_NAK, CASE_TIMEOUT, CASE_TIMEOUT,
+                                    CASE_TIMEOUT, CASE_BEAT0, CASE_BEAT1, CASE_DATA, CASE_DATA};
+  int         case_offsets [10] = '{-1, 0, 1, -1, 0, 1, 0, 0, 0, 1};
+  int         hold_offsets [7]  = '{-2, 0, 1, 2, 3, 4, 5};
+
+  // Each kind of case is called from one place only, because the
+  // simulator builds a task with waits anew at every call.
+  task automatic run_lag(int value);
+    lag = value;
+    for (int stall = 0; stall < 2; stall++) begin
+      foreach (case_kinds[i])
+        run_case(case_kinds[i], case_offsets[i], stall);
+      hold_dry_run(stall);
+      foreach (hold_offsets[h])
+        run_hold(hold_offsets[h], stall);
+    end
+    for (int offset = -1; offset <= 0; offset++)
+      run_reserved(offset);
+    stream_dry_run();
+    for (int stall = 0; stall < 2; stall++) begin
+      for (int spacing = 2; spacing <= 5; spacing++)
+        for (int phase = 0; phase < spacing; phase++)
+          run_stream(spacing, phase, stall);
+      for (int offset = -4; offset <= 1; offset++)
+        run_pair(offset, stall);
+    end
+  endtask
+
+  // The inputs of the block while no case runs
+  task automatic quiet_pins();
+    rst_core_n   = 1'b0;
+    rst_aon_n    = 1'b0;
+    pcs_rx_data  = '0;
+    pcs_rx_valid = 1'b0;
+    pcs_rx_early = 1'b0;
+    pcs_tx_ready = 1'b1;
+    tl_tx_data   = '0;
+    tl_tx_valid  = 1'b0;
+    tl_tx_first  = 1'b0;
+    tl_tx_kind   = '0;
+  endtask
 
   initial begin
     string lag_list;
-    int    seed;
 
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_seed(seed);
     if (!$value$plusargs("delay_margin=%d", delay_margin))
       delay_margin = 4;
     if ($value$plusargs("lag=%s", lag_list)) begin
@@ -992,59 +1113,55 @@ module lag_tb;
     else
       lags = '{0, 1, 2, 3};
 
-    failures     = 0;
-    cycle        = 0;
-    lag          = 0;
-    case_name    = "power-up";
-    pcs_rx_data  = '0;
-    pcs_rx_valid = 1'b0;
-    pcs_rx_early = 1'b0;
-    pcs_tx_ready = 1'b1;
-    tl_tx_data   = '0;
-    tl_tx_valid  = 1'b0;
-    tl_tx_first  = 1'b0;
-    tl_tx_kind   = '0;
-    clear_case();
+    forever begin
+      realtime reset_from;
 
-    // Both resets at power-up, long enough for four clk_aon cycles
-    rst_core_n = 1'b0;
-    rst_aon_n  = 1'b0;
-    repeat (64) step();
-    rst_aon_n = 1'b1;
+      wait (start === 1'b1);
+      running      = 1'b1;
+      failures     = 0;
+      cases        = 0;
+      failed_cases = 0;
+      cycle        = 0;
+      lag          = 0;
+      case_name    = "power-up";
+      quiet_pins();
+      clear_case();
 
-    foreach (lags[l]) begin
-      lag = lags[l];
-      if (lag > 3) begin
-        $error("lag %0d is outside 0 to 3", lag);
-        failures++;
-        continue;
+      // Both resets from the start, rst_aon_n for 60 ns, which holds five
+      // rising clk_aon edges at any phase. The length is taken in time,
+      // because the bench sets clk_core's period.
+      reset_from = $realtime;
+      repeat (4) step();
+      while ($realtime < reset_from + 60.0)
+        step();
+      rst_aon_n = 1'b1;
+
+      foreach (lags[l])
+        if (lags[l] > 3) begin
+          lag       = lags[l];
+          case_name = "lag list";
+          fail_case($sformatf("lag %0d is outside 0 to 3", lags[l]));
+        end
+        else
+          run_lag(lags[l]);
+
+      if (cases == 0) begin
+        case_name = "lag list";
+        fail_case("no case ran");
       end
-      for (int stall = 0; stall < 2; stall++) begin
-        for (int offset = -1; offset <= 1; offset++)
-          run_case(CASE_NAK, offset, stall);
-        for (int offset = -1; offset <= 1; offset++)
-          run_case(CASE_TIMEOUT, offset, stall);
-        run_case(CASE_BEAT0, 0, stall);
-        run_case(CASE_BEAT1, 0, stall);
-        run_case(CASE_DATA, 0, stall);
-        run_case(CASE_DATA, 1, stall);
-        foreach (hold_offsets[h])
-          run_hold(hold_offsets[h], stall);
-      end
-      for (int offset = -1; offset <= 0; offset++)
-        run_reserved(offset);
-      stream_dry_run();
-      for (int spacing = 2; spacing <= 5; spacing++)
-        run_stream(spacing);
-      for (int offset = -4; offset <= 1; offset++)
-        run_pair(offset);
+
+      quiet_pins();
+      repeat (4) step();
+      $display("lag cases: %0d run, %0d failed", cases, failed_cases);
+      if (failures == 0)
+        $display("LAG CASES PASS");
+      else
+        $display("LAG CASES FAIL %0d", failures);
+      running = 1'b0;
+      done    = 1'b1;
+      wait (start !== 1'b1);
+      done = 1'b0;
     end
-
-    if (failures == 0)
-      $display("LAG BENCH PASS");
-    else
-      $display("LAG BENCH FAIL %0d", failures);
-    $finish;
   end
 
 endmodule
