@@ -87,6 +87,24 @@ module toliman_fec_tb;
   logic [31:0]  scan_in;
   wire  [31:0]  scan_out;
 
+  // The lag run hands the block's inputs to u_lag, which drives its own
+  // transaction layer and far end, and the checks of this module rest
+  // until it is done.
+  logic         lag_on    = 1'b0;
+  logic         lag_start = 1'b0;
+  wire          lag_done;
+  wire  [31:0]  lag_failures;
+  wire          lag_rst_core_n;
+  wire          lag_rst_aon_n;
+  wire  [639:0] lag_pcs_rx_data;
+  wire          lag_pcs_rx_valid;
+  wire          lag_pcs_rx_early;
+  wire          lag_pcs_tx_ready;
+  wire  [639:0] lag_tl_tx_data;
+  wire          lag_tl_tx_valid;
+  wire          lag_tl_tx_first;
+  wire  [1:0]   lag_tl_tx_kind;
+
   toliman_fec dut (
     .clk_core     (clk_core),
     .clk_aon      (clk_aon),
@@ -126,24 +144,6 @@ module toliman_fec_tb;
   // ------------------------------------------------------------------
   // Directed tl_ack lag cases
   // ------------------------------------------------------------------
-
-  // The lag run hands the block's inputs to u_lag, which drives its own
-  // transaction layer and far end, and the checks of this module rest
-  // until it is done.
-  logic         lag_on    = 1'b0;
-  logic         lag_start = 1'b0;
-  wire          lag_done;
-  wire  [31:0]  lag_failures;
-  wire          lag_rst_core_n;
-  wire          lag_rst_aon_n;
-  wire  [639:0] lag_pcs_rx_data;
-  wire          lag_pcs_rx_valid;
-  wire          lag_pcs_rx_early;
-  wire          lag_pcs_tx_ready;
-  wire  [639:0] lag_tl_tx_data;
-  wire          lag_tl_tx_valid;
-  wire          lag_tl_tx_first;
-  wire  [1:0]   lag_tl_tx_kind;
 
   lag_cases u_lag (
     .clk_core     (clk_core),
@@ -3588,7 +3588,6 @@ module toliman_fec_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // ------------------------------------------------------------------
   // lag: the directed cases of u_lag, at tl_ack lags 0 to 3
   // ------------------------------------------------------------------
 
@@ -3603,6 +3602,7 @@ module toliman_fec_tb;
       fail($sformatf("lag cases: %0d failed checks", lag_failures));
   endtask
 
+  // ------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------
 
