@@ -72,9 +72,9 @@
       "+test=errors +seed=1,2,3,4,5,17",
       "+test=replay +seed=1,2,3,4",
       "+test=config,lag",
-      "+test=idle,resets +aon_phase_ns=1.7,0.3,4.6,8.2",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=reset_start +seed=2 +verilator+rand+reset+1",
+      "+test=idle,resets +aon_phase_ns=1.7,0.5,2.1,3.4,5.6,8.3",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+10 +aon_phase_ns=1.7,4.2,7.2",
+      "+test=reset_start +seed=2 +verilator+rand+reset+1 +aon_phase_ns=1.7,5.7,9.2",
       "+test=init +seed=1,2,3",
       "+test=lost_ack +seed=1,2,3",
       "+test=dual_replay +seed=1,2,3,5,7,18,37",
