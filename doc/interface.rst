@@ -293,6 +293,9 @@ every clk_core period below 2 ns.
 Output             Reference event                             Bound
 =================  ==========================================  ==========================================
 ``pm_idle``        the core enters or leaves the idle state    takes the new state within 3 clk_aon cycles
+``pm_idle``        the clk_aon domain leaves reset, at the     takes the core's idle state within 3 clk_aon
+                   third rising clk_aon edge after             cycles
+                   ``rst_aon_n`` rises
 ``pm_idle``        the clk_aon edge that first samples         low from the third rising clk_aon edge after
                    ``pm_wake_req`` high                        it, so within 4 clk_aon cycles of the rise
                                                                of ``pm_wake_req``, and low while the request

@@ -489,6 +489,8 @@ module toliman_fec_tb;
   longint req_changed_aon;
   longint core_fall_aon;
   longint core_fall_watch;
+  bit     watch_idle_low;
+  bit     watch_ack_low;
   longint core_rise_aon;
   longint core_fall_ps;
   longint core_rise_ps;
@@ -1938,6 +1940,8 @@ module toliman_fec_tb;
       core_fall_ps = now_ps();
       core_rise_ps = NEVER;
       core_fall_watch = 1;
+      watch_idle_low = 0;
+      watch_ack_low = 0;
       core_reset_seen = 1;
       tags_cleared = (rst_aon_n === 1'b0);
       core_reset_begin();
@@ -2007,26 +2011,34 @@ module toliman_fec_tb;
     return n > AON_RESET_ACTS + 2 && (n < aon_fall + 2 || n > aon_rise + 1);
   endfunction
 
-  function automatic bit awake_at(longint at_ps, output span_t found);
-    if (span_holds(wake_open, at_ps)) begin
+  function automatic bit aon_edges_live(longint first, longint last);
+    for (longint n = first; n <= last; n++)
+      if (!aon_edge_live(n))
+        return 0;
+    return 1;
+  endfunction
+
+  // One span holds the state over the whole of from_ps to to_ps
+  function automatic bit awake_over(longint from_ps, longint to_ps, output span_t found);
+    if (span_holds(wake_open, from_ps) && span_holds(wake_open, to_ps)) begin
       found = wake_open;
       return 1;
     end
     foreach (awake_spans[i])
-      if (span_holds(awake_spans[i], at_ps)) begin
+      if (span_holds(awake_spans[i], from_ps) && span_holds(awake_spans[i], to_ps)) begin
         found = awake_spans[i];
         return 1;
       end
     return 0;
   endfunction
 
-  function automatic bit idle_at(longint at_ps, output span_t found);
-    if (span_holds(idle_open, at_ps)) begin
+  function automatic bit idle_over(longint from_ps, longint to_ps, output span_t found);
+    if (span_holds(idle_open, from_ps) && span_holds(idle_open, to_ps)) begin
       found = idle_open;
       return 1;
     end
     foreach (idle_spans[i])
-      if (span_holds(idle_spans[i], at_ps)) begin
+      if (span_holds(idle_spans[i], from_ps) && span_holds(idle_spans[i], to_ps)) begin
         found = idle_spans[i];
         return 1;
       end
@@ -2038,8 +2050,9 @@ module toliman_fec_tb;
   logic   pm_ack_prev;
 
   // Outputs are read half a clk_aon cycle after the rising edge that set
-  // them, and pm_idle shows the core's idle state as the edge two cycles
-  // before that sampled it
+  // them. pm_idle must show a state that the core has held from two
+  // clk_aon cycles before that edge up to it, because the value holds for
+  // one more cycle and must take a new state within 3 clk_aon cycles.
   always @(negedge clk_aon) if (started) begin
     longint edge_ps;
     longint sample_ps;
@@ -2080,8 +2093,17 @@ module toliman_fec_tb;
     if (pm_wake_ack === 1'b1 && ack_rose_aon < 0)
       ack_rose_aon = aon_cycle;
 
-    if (core_fall_watch > 0 && now_ps() > core_fall_ps && pm_idle === 1'b0 && pm_wake_ack === 1'b0)
-      core_fall_watch = 0;
+    // Each output must have been low at some edge from the fall on. The
+    // acknowledgment may rise again after a short reset while the request
+    // is held, so each output is followed on its own.
+    if (core_fall_watch > 0 && edge_ps > core_fall_ps) begin
+      if (pm_idle === 1'b0)
+        watch_idle_low = 1;
+      if (pm_wake_ack === 1'b0)
+        watch_ack_low = 1;
+      if (watch_idle_low && watch_ack_low)
+        core_fall_watch = 0;
+    end
 
     // clk_aon reset, judged once its minimum length has passed
     if (aon_reset_seen && aon_cycle >= aon_fall + AON_RESET_ACTS && aon_cycle <= aon_rise + 1) begin
@@ -2096,8 +2118,9 @@ module toliman_fec_tb;
     end
     else if (!aon_in_reset()) begin
       // even a reset shorter than a clk_aon cycle must show on both
-      if (core_fall_watch > 0 && edge_ps > core_fall_ps + AON_CORE_RESET * aon_period_ps) begin
-        fail($sformatf("pm_idle %b pm_wake_ack %b did not fall after a clk_core reset", pm_idle, pm_wake_ack));
+      if (core_fall_watch > 0 && edge_ps + aon_period_ps > core_fall_ps + AON_CORE_RESET * aon_period_ps) begin
+        fail($sformatf("pm_idle %b pm_wake_ack %b did not fall within %0d clk_aon cycles of a clk_core reset",
+                       pm_idle, pm_wake_ack, AON_CORE_RESET));
         core_fall_watch = 0;
       end
       if ($isunknown(pm_idle) || $isunknown(pm_wake_ack))
@@ -2116,13 +2139,14 @@ module toliman_fec_tb;
       fail($sformatf("pm_idle %b at the clk_aon edge of %.3f ns, %0d edges after the edge that took pm_wake_req",
                      pm_idle, edge_ps / 1000.0, aon_cycle - 1 - wake_edge));
 
-    // pm_idle against the core's idle state
-    if (aon_edge_live(aon_cycle - 1)) begin
-      if (pm_idle === 1'b1 && awake_at(sample_ps, span))
-        fail($sformatf("pm_idle high at the clk_aon edge of %.3f ns, with the core awake at the edge of %.3f ns (%s from cycle %0d)",
+    // pm_idle against the core's idle state, once the sideband has been
+    // out of reset for the 3 clk_aon cycles of the bound
+    if (aon_edges_live(aon_cycle - 1 - AON_FOLLOW, aon_cycle - 1)) begin
+      if (pm_idle === 1'b1 && awake_over(sample_ps, edge_ps, span))
+        fail($sformatf("pm_idle high at the clk_aon edge of %.3f ns, with the core awake since %.3f ns or earlier (%s from cycle %0d)",
                        edge_ps / 1000.0, sample_ps / 1000.0, span.why, span.cycle));
-      if (pm_idle !== 1'b1 && idle_at(sample_ps, span))
-        fail($sformatf("pm_idle %b at the clk_aon edge of %.3f ns, with the core idle at the edge of %.3f ns (closed from cycle %0d)",
+      if (pm_idle !== 1'b1 && idle_over(sample_ps, edge_ps, span))
+        fail($sformatf("pm_idle %b at the clk_aon edge of %.3f ns, with the core idle since %.3f ns or earlier (closed from cycle %0d)",
                        pm_idle, edge_ps / 1000.0, sample_ps / 1000.0, span.cycle));
     end
 
@@ -3203,8 +3227,9 @@ module toliman_fec_tb;
         @(posedge clk_core);
       wait_aon(k);
       aon_reset(AON_RESET_ACTS);
-      // the first edge out of reset loads the synchronized idle state
-      while (!(aon_cycle == aon_release_at + 3))
+      // the domain leaves reset at the third edge after the release, and
+      // pm_idle takes the idle state within 3 clk_aon cycles of that edge
+      while (!(aon_cycle == aon_release_at + 3 + AON_FOLLOW))
         @(posedge clk_core);
       if (pm_idle !== 1'b1)
         fail($sformatf("pm_idle low after a clk_aon reset while idle (offset %0d)", k));
