@@ -658,3 +658,134 @@ bench alone.
      - Killed: six stream cases whose bound the hold sets fail, the
        replay beginning 401 to 403 cycles late.
      - Lag bench, stream cases.
+
+10 Findings on the bench of release 1.2
+=======================================
+
+The sign-off bench of release 1.2 was run at clk_core periods from 0.80
+to 0.941 ns and, with its fixed clk_aon offset replaced, at twelve
+phases of clk_aon (runs/bench_02). The replay_ctrl unit bench was given
+a transaction layer that takes ``tl_ack``. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The idle run fails at 0.90, 0.88, 0.833 and 0.82 ns with
+       ``pm_idle high only 0 cycles after activity``. At 0.833 ns the
+       bench sees ``pm_wake_req`` high in cycle 4996 and counts it as
+       activity. The wake reaches gate control in cycle 5005, the core
+       leaves the idle state in 5006, and ``pm_idle`` falls at the
+       clk_aon edge of 4196.7 ns, within 3 clk_aon cycles of it. The
+       bench's limit of 41 cycles from the activity ended with cycle
+       5037, and it read ``pm_idle`` high in 5038. The limit left out
+       the crossing of the wake into clk_core, so the outcome depended
+       on the phase of clk_aon. At 0.84 ns it failed at five of twelve
+       phases, at 0.941 ns at none.
+     - medium
+     - Interface section 8 gives every sideband bound with its
+       reference event, including the bound from the clk_aon edge that
+       samples ``pm_wake_req`` to ``pm_idle`` low. The bench checks each
+       bound from its own event, and takes the clk_aon phase of each
+       run from ``+aon_phase_ns``. The RTL is unchanged.
+     - Runs idle and resets at phases 1.7, 0.3, 4.6 and 8.2 ns in the
+       sign-off list; runs/bench_02 (every period and phase passes).
+   * - B2
+     - Interface section 4.1 said that the 15-cycle hold of a due
+       replay matters only for a stream of flits. A single flit that
+       cannot move because ``pcs_tx_ready`` holds the transmit buffers
+       full for 25 cycles also reaches the bound, and the replay then
+       starts with the flit behind it (first read in d + 16).
+     - low
+     - Interface sections 4.1 and 6 name both ways to the bound. The
+       RTL follows the stated 15-cycle rule and is unchanged.
+     - replay_ctrl unit bench, stall cases.
+   * - B3
+     - Mutants 26, 94 and 109 of replay_ctrl (section 9) survived the
+       sign-off's mutant run, because the cases that kill them ran only
+       in a separate lag bench.
+     - low
+     - The lag cases run inside the sign-off bench (run lag), with the
+       stream cases at every phase of their spacing against the retry
+       timer, and the stream and pair cases also with ``pcs_tx_ready``
+       stalls. The replay_ctrl unit bench drives ``tl_ack_valid``.
+     - Run lag in the sign-off list, where M26 fails 54 cases (132
+       checks), M94 79 cases (165) and M109 44 cases (44), and the
+       sign-off's mutant run, where only M15 survives. The replay_ctrl
+       unit bench fails all three (203, 294 and 44 checks).
+
+The changed bench, its run lines and interface section 8 were then read
+against the interface by a reviewer with no part in the change. It
+compared every changed check and run line with release 1.2, worked the
+wake case through by hand at 0.941 and 0.833 ns and two clk_aon phases,
+checked that the phase of a later run of a list equals the phase of a run
+alone, and built copies of the RTL that break or just meet the interface.
+Its findings, all fixed in the bench of commit 5cd0069, are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a short clk_core reset the bench cleared its watch of the
+       pm outputs at the read of an edge at which both were low, before
+       it judged that edge's time. An output that fell at the first edge
+       after 4 clk_aon cycles passed. A copy of gate_ctrl whose
+       ``wake_held`` is delayed by 18 clk_core cycles kept
+       ``pm_wake_ack`` high at the edge 38.1 ns after the fall in the
+       resets run (0.941 ns, phase 1.7 ns) and passed, where the bench
+       of release 1.2 would have failed.
+     - high
+     - Each output is followed on its own, and the bench fails at the
+       read of the last edge within 4 clk_aon cycles of the fall when an
+       output has not been low at any edge since the fall.
+     - The delayed copy now fails the resets run (``did not fall within
+       4 clk_aon cycles of a clk_core reset``).
+   * - R2
+     - The check of ``pm_idle`` against the core's idle state took the
+       block's own latency of two clk_aon cycles as the bound, at a
+       single point in time. A copy of pm_sideband whose ``pm_idle`` is
+       the second flop of its synchronizer meets the interface and
+       failed the idle run. The same held for the read after a clk_aon
+       reset in the resets run.
+     - medium
+     - ``pm_idle`` must show a state that the core held from two
+       clk_aon cycles before an edge up to it, since a register value
+       holds one cycle and must change within 3. After a clk_aon reset
+       the check starts 3 cycles after the domain leaves reset, which
+       interface section 8 now states.
+     - The faster copy passes idle and resets at six phases and both
+       periods. A copy with one more register on ``pm_idle`` fails.
+   * - R3
+     - The testbench notes still said that the interface gives the
+       15-cycle hold only for a stream of flits.
+     - low
+     - Text corrected.
+     - None needed.
+   * - R4
+     - The replacement of the ``FIGURE`` lines in a later run of a list
+       prints the idle start and end times from the start of the
+       simulation, not of the run (15883.6 ns in place of 645.1 ns).
+     - low
+     - Not fixed. The sign-off figures come from the first run of a
+       line, which is unaffected.
+     - Open.
+   * - R5
+     - The build command in the testbench notes stopped on 213 width
+       warnings, which the sign-off's build does not stop on.
+     - low
+     - The command has ``-Wno-fatal``.
+     - None needed.

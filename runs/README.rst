@@ -49,6 +49,7 @@ route_07 (C, gated RTL)    final (ECO)     +60.7    0      +10.3   0         0 (
 power_01_cell_power        power runs      -        -      -       -         -            -
 signoff_06                 sign-off run    +53.9    0      +10.5   0         0            25,029
 release_03                 release run     +53.9    0      +10.5   0         0            25,029
+bench_02_clock_phase       bench           -        -      -       -         -            -
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
