@@ -694,7 +694,10 @@ the following table.
        reference event, including the bound from the clk_aon edge that
        samples ``pm_wake_req`` to ``pm_idle`` low. The bench checks each
        bound from its own event, and takes the clk_aon phase of each
-       run from ``+aon_phase_ns``. The RTL is unchanged.
+       run from ``+aon_phase_ns``. Beats on ``pcs_rx_valid`` without
+       ``pcs_rx_early`` no longer count as activity, because they open
+       no closed gate (specification, section 6.2). The RTL is
+       unchanged.
      - Runs idle and resets at phases 1.7, 0.3, 4.6 and 8.2 ns in the
        sign-off list; runs/bench_02 (every period and phase passes).
    * - B2
