@@ -340,7 +340,9 @@ def main():
     parser.add_argument("--max-idle-pct", type=float, default=15.0)
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--config", default="signoff/toliman_fec.toml")
-    parser.add_argument("--idle-workload", default="test=idle")
+    # Plusargs rather than a run's name, so that the idle run is simulated
+    # alone at the default clk_aon phase whatever line of design.json holds it
+    parser.add_argument("--idle-workload", default="+test=idle")
     parser.add_argument("--idle-from", default="idle_start_ns", help="FIGURE of the idle run where the window opens")
     parser.add_argument("--idle-to", default="idle_end_ns", help="FIGURE of the idle run where the window closes")
     parser.add_argument("--routed-def", help="final layout, by default the configuration's")
