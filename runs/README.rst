@@ -50,6 +50,9 @@ power_01_cell_power        power runs      -        -      -       -         -  
 signoff_06                 sign-off run    +53.9    0      +10.5   0         0            25,029
 release_03                 release run     +53.9    0      +10.5   0         0            25,029
 bench_02_clock_phase       bench           -        -      -       -         -            -
+signoff_07                 sign-off run    +53.9    0      +10.5   0         0            25,029
+release_04                 release run     +53.9    0      +10.5   0         0            25,029
+function_1200mhz_01        function        -        -      -       -         -            -
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
