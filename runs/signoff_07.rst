@@ -51,15 +51,12 @@ Commit 838799f gives the clock report the idle run by its plusargs
 phase, as the line of release 1.2 did. The same clean checkout was
 brought to that commit, which changes no input of the layout or of the
 sign-off, and ``make checks trace-compare`` ran again on the same build.
-At the time of this record that rerun had passed the bump feed, the gated
-shares (99.51% from synthesis and layout), the SLVT share (6.08%), the
-unit-gate and clock-tree checks, insertion and skew of clk_core (326.2
-and 32.5 ps at SS, 203.1 and 29.9 ps at FF) and the workload power run
-(123.14 mW), and its idle power run was in progress. The idle power run
-with the fixed workload passed on the layout of release 1.2 rebuilt in
-the working build (63.449 mW in the idle window), and ``make
-trace-compare`` passed there at commit 2b90762 with 12 of 12 runs
-identical. Its sources and bench are unchanged since.
+The rerun exited with 0. It passed the bump feed, the gated shares
+(99.51% from synthesis and layout), the SLVT share (6.08%), the unit-gate
+and clock-tree checks, insertion and skew of clk_core (326.2 and 32.5 ps
+at SS, 203.1 and 29.9 ps at FF), the idle ratio (6.36%), reset-X on RTL
+and netlist, scan shift, the mutant proof, and ``make trace-compare``
+(every port identical in every cycle of the 12 runs).
 
 2 Excerpts
 ==========
