@@ -53,6 +53,8 @@ bench_02_clock_phase       bench           -        -      -       -         -  
 signoff_07                 sign-off run    +53.9    0      +10.5   0         0            25,029
 release_04                 release run     +53.9    0      +10.5   0         0            25,029
 function_1200mhz_01        function        -        -      -       -         -            -
+signoff_08                 sign-off run    +53.9    0      +10.5   0         0            25,029
+release_05                 release run     +53.9    0      +10.5   0         0            25,029
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -86,11 +88,6 @@ the flow's, and ``signoff_05`` and ``release_02`` judge its layout from a
 clean checkout. The ECO routes only the changed nets, so it has no
 global-route overflow of its own.
 
-Release 1.2 starts at ``route_07``, the first new layouts from the
-sources since release 1.0, with the spare groups placed by the flow and
-every signal pin as in release 1.0. Its rows give the flow's figures of
-the layout of the release 1.1 RTL and of the RTL with unit clock gates.
-
 Release 1.2 starts at ``route_07``, which lays out release 1.1's RTL and
 the gated RTL with the flow of release 1.2 (spares, frozen pins from the
 routed layout of release 1.0). ``power_01`` gives the standard-cell power
@@ -99,3 +96,11 @@ judge the layout of commit bb4591d from a clean checkout; their area is
 sign-off's standard-cell area plus that of the ten SRAMs (10,984 and
 14,045 um2), and their overflow column is the global route's of that
 build.
+
+Release 1.2.1 keeps the layout of release 1.2 and changes the sign-off
+testbench. ``bench_02`` shows finding B1 at other clock periods and
+clk_aon phases. ``signoff_07``, ``release_04`` and
+``function_1200mhz_01`` judge the clean checkout of commit 5cd0069,
+whose ``make signoff`` stopped at the clock report. ``signoff_08`` and
+``release_05`` repeat them at commit 8c11671, and that ``make signoff``
+exited with 0.
