@@ -66,6 +66,7 @@ GRADE_DESIGN := designs/$(TOP)_1200mhz.json
 
 check-grades:
 	scripts/grade_design.py --check 0.833 $(GRADE_DESIGN)
+	scripts/grade_config.py --check $(GRADE_CONFIG)
 
 ci-function-1200mhz: check-grades
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_function_1200mhz
@@ -76,8 +77,19 @@ function-1200mhz: check-grades
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 
+# Both grades side by side, each on cores of its own
+SIGNOFF_CORES ?= 0-6
+GRADE_CORES   ?= 7-13
+
 ci-early: $(BUILD)/pnr/6_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/6_place.def --out $(BUILD)/signoff/ci_early
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	taskset -c $(SIGNOFF_CORES) signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/6_place.def \
+	    --out $(BUILD)/signoff/ci_early > $(BUILD)/signoff/ci_early.log 2>&1 & block=$$!; \
+	taskset -c $(GRADE_CORES) signoff run $(GRADE_CONFIG) --early $(BUILD)/pnr/6_place.def \
+	    --out $(BUILD)/signoff/ci_early_1200mhz > $(BUILD)/signoff/ci_early_1200mhz.log 2>&1 & grade=$$!; \
+	wait $$block || status=1; wait $$grade || status=1; \
+	cat $(BUILD)/signoff/ci_early.log $(BUILD)/signoff/ci_early_1200mhz.log; exit $$status
 
 # Directed lag bench of the top and the unit testbenches
 .PHONY: lag-bench unit-benches
@@ -94,12 +106,19 @@ unit-benches:
 
 # Rebuilds every stage that a committed input changed and the layout
 # of release 1.0 from its commit, which the frozen check compares with,
-# then runs the whole sign-off, the project's own checks, the hand-off
-# views and the function groups of the 1.2 GHz grade.
+# then runs the whole sign-off of both grades side by side, each on
+# cores of its own, and after them the project's own checks at both
+# clocks, the trace comparison and the hand-off views of both grades.
 .PHONY: signoff
 
-signoff: base synth place final gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) checks trace-compare || status=1; \
-	$(MAKE) handoff check-models || status=1; \
-	$(MAKE) function-1200mhz || status=1; exit $$status
+signoff: base synth place final gds check-grades
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	taskset -c $(SIGNOFF_CORES) signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP) $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/$(TOP).log 2>&1 & block=$$!; \
+	taskset -c $(GRADE_CORES) signoff run $(GRADE_CONFIG) --out $(BUILD)/signoff/$(TOP)_1200mhz $(SIGNOFF_FLAGS) \
+	    > $(BUILD)/signoff/$(TOP)_1200mhz.log 2>&1 & grade=$$!; \
+	wait $$block || status=1; wait $$grade || status=1; \
+	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_1200mhz.log; \
+	$(MAKE) -j4 checks trace-compare handoff || status=1; \
+	$(MAKE) check-models || status=1; exit $$status

@@ -12,7 +12,21 @@ if {![info exists ::clock_tree_built]} {
 # Clocks
 # ------------------------------------------------------------------
 
-set core_period 941
+# The speed grade sets the clk_core period and the budgets of the south
+# and north edges, which keep 35% and 50% of the cycle. The flow and
+# sign-off set core_grade. Other sessions give it as CORE_GRADE in the
+# environment, and without either the constraints cannot be read.
+if {![info exists ::core_grade]} {
+    set ::core_grade $::env(CORE_GRADE)
+}
+
+#               period  south  north
+set grades {
+    1062mhz     {941    330    470}
+    1200mhz     {833    292    416}
+}
+lassign [dict get $grades $::core_grade] core_period south_budget north_budget
+
 set aon_period  10000
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -74,17 +88,17 @@ set aon_outside  [at_mean_arrival clk_aon]
 # South edge, PCS
 set pcs_inputs  [get_ports pcs_* -filter "direction == input"]
 set pcs_outputs [get_ports pcs_* -filter "direction == output"]
-set_input_delay  {*}$core_outside -max 330 $pcs_inputs
+set_input_delay  {*}$core_outside -max $south_budget $pcs_inputs
 set_input_delay  {*}$core_outside -min 0   $pcs_inputs
-set_output_delay {*}$core_outside -max 330 $pcs_outputs
+set_output_delay {*}$core_outside -max $south_budget $pcs_outputs
 set_output_delay {*}$core_outside -min 0   $pcs_outputs
 
 # North edge, transmit path and transaction layer
 set tl_inputs  [get_ports tl_* -filter "direction == input"]
 set tl_outputs [get_ports tl_* -filter "direction == output"]
-set_input_delay  {*}$core_outside -max 470 $tl_inputs
+set_input_delay  {*}$core_outside -max $north_budget $tl_inputs
 set_input_delay  {*}$core_outside -min 0   $tl_inputs
-set_output_delay {*}$core_outside -max 470 $tl_outputs
+set_output_delay {*}$core_outside -max $north_budget $tl_outputs
 set_output_delay {*}$core_outside -min 0   $tl_outputs
 
 # West edge, power-state sideband

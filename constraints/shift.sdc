@@ -85,7 +85,8 @@ set_false_path -to $functional_outputs
 # ------------------------------------------------------------------
 
 # Both resets stay asynchronous in shift, and their synchronizer flops
-# take SI. They keep the functional bound of one clk_core period (941
-# ps) and have no hold check.
-set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n rst_aon_n}]
+# take SI. They keep the functional bound of one clk_core period of the
+# faster grade (833 ps), so that one shift mode serves both grades, and
+# have no hold check.
+set_max_delay -ignore_clock_latency 833 -from [get_ports {rst_core_n rst_aon_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_aon_n}]

@@ -303,6 +303,10 @@ Output             Reference event                             Bound
 ``pm_idle``        ``pm_wake_ack`` high                        low for as long as ``pm_wake_ack`` is high
 ``pm_wake_ack``    rise of ``pm_wake_req``                     rises within 8 clk_aon cycles
 ``pm_wake_ack``    fall of ``pm_wake_req``                     falls within 8 clk_aon cycles
+``pm_idle``,       the clk_aon edge that first samples         low from the second rising clk_aon edge after
+``pm_wake_ack``    ``rst_aon_n`` low                           it, so within 4 clk_aon cycles of the fall of
+                                                               ``rst_aon_n``, and low until the clk_aon
+                                                               domain leaves reset
 =================  ==========================================  ==========================================
 
 After the request falls, the gates follow their own rules again. The

@@ -13,6 +13,10 @@ set vt_flavors       {R L SL}
 set sram_master      fakeram_256x128
 set signal_layers    M2-M7
 
+# One layout serves both speed grades, so the flow times it against the
+# faster one (constraints/func.sdc).
+set core_grade       1200mhz
+
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
     DFFHQx4* DFFLQ* DFFASR* DHL* DLL* SDFL* ICG*

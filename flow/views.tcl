@@ -11,6 +11,11 @@ set corner [lindex $corners 0]
 set views  $::env(PNR_VIEWS)
 file mkdir $views
 
+# Each grade's views come from a session of their own. Those of the
+# 1.0625 GHz grade keep the names of earlier releases.
+set ::core_grade $::env(PNR_VIEW_GRADE)
+set view_name [expr {$::core_grade eq "1062mhz" ? $top : "${top}_$::core_grade"}]
+
 # ------------------------------------------------------------------
 # Constraints without input drivers
 # ------------------------------------------------------------------
@@ -22,7 +27,7 @@ foreach mode {func shift} {
     set file [open [dict get $sdc_files $mode]]
     set text [read $file]
     close $file
-    set copy $views/${mode}_undriven.sdc
+    set copy $views/${view_name}_${mode}_undriven.sdc
     set file [open $copy w]
     puts -nonewline $file [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
     close $file
@@ -73,10 +78,10 @@ regexp {nom_temperature\s*:\s*([-0-9.]+)} $cells -> temperature
 regexp {nom_voltage\s*:\s*([0-9.]+)} $cells -> voltage
 
 foreach mode {func shift} {
-    set model $views/${top}_${mode}_$corner.lib
+    set model $views/${view_name}_${mode}_$corner.lib
     write_timing_model \
         -scene        ${mode}_$corner \
-        -library_name ${top}_${mode}_$corner \
+        -library_name ${view_name}_${mode}_$corner \
         -cell_name    $top \
         $model
 
@@ -95,9 +100,10 @@ foreach mode {func shift} {
 # Abstract and supply netlist
 # ------------------------------------------------------------------
 
-# The abstract does not depend on the corner, so the slow session
-# writes it, and the netlist with supply connections beside it.
-if {$corner eq "ss"} {
+# The abstract depends on neither corner nor grade, so the slow session
+# of the 1.0625 GHz grade writes it, and the netlist with supply
+# connections beside it.
+if {$corner eq "ss" && $::core_grade eq "1062mhz"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
     # The abstract blocks M8 and M9 over the whole die and gives the

@@ -27,6 +27,7 @@ step() {
 # Model and function
 step model_tests       python3 -m pytest -q tests/test_model.py
 step function          make ci-function
+step grades            make check-grades
 step function_1200mhz  make ci-function-1200mhz
 step lag_bench         make lag-bench
 step unit_benches      make unit-benches

@@ -298,13 +298,13 @@ def power_part(args, report, work):
     if args.power_reports:
         workload_json, idle_json = args.power_reports
     else:
-        config = work.parent / "idle.toml"
+        config = work / "idle.toml"
         idle_config(args, config)
         routed = Path(args.routed_def)
         if not routed.is_file():
             raise gn.InputError(f"no routed design ({routed}); the idle ratio needs the final layout")
-        workload_json = signoff_power(args, args.config, work.parent / "power_workload", report)
-        idle_json = signoff_power(args, config, work.parent / "power_idle", report)
+        workload_json = signoff_power(args, args.config, work / "power_workload", report)
+        idle_json = signoff_power(args, config, work / "power_idle", report)
     workload, workload_total = standard_cell_power(workload_json)
     idle, idle_total = standard_cell_power(idle_json)
     if workload <= 0:

@@ -35,12 +35,13 @@ def session(args, work, name, environment):
 
 
 def mode_corner(args, work, mode, corner):
-    sdc = str(Path(args.sdc_dir) / f"{mode}.sdc")
+    suffix = f"_{args.grade}" if args.grade else ""
+    sdc = str(Path(args.sdc_dir) / f"{mode}{suffix}.sdc")
     flat_environment = dict(CHECK_CORNER=corner, CHECK_SDC=sdc, CHECK_SPEF=args.spef)
     if args.no_crpr:
         flat_environment["CHECK_NO_CRPR"] = "1"
     flat = session(args, work, f"flat_{mode}_{corner}", flat_environment)
-    model = Path(args.views) / f"{args.top}_{mode}_{corner}.lib"
+    model = Path(args.views) / f"{args.top}{suffix}_{mode}_{corner}.lib"
     if not model.is_file():
         raise InputError(f"no model {model}")
     through = session(args, work, f"model_{mode}_{corner}",
@@ -114,6 +115,8 @@ def main():
     parser.add_argument("--spef", required=True, help="parasitics of the final layout")
     parser.add_argument("--sdc-dir", default="constraints")
     parser.add_argument("--top", default="toliman_fec")
+    parser.add_argument("--grade", default="", help="speed grade in the names of views and constraints, "
+                        "none for the 1.0625 GHz grade")
     parser.add_argument("--platform", default=os.path.join(flow_home, "platforms", "asap7"))
     parser.add_argument("--timer", required=True, help="timer command line, to which the script is added")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])

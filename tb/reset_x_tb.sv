@@ -10,7 +10,7 @@ module reset_x_tb;
   // Lengths
   // ------------------------------------------------------------------
 
-  localparam real CORE_PERIOD_NS    = 0.941;
+  parameter  real CORE_PERIOD_NS    = 0.941;
   localparam real AON_PERIOD_NS     = 10.0;
   localparam real SCAN_PERIOD_NS    = 5.0;
   localparam int  CORE_RESET_CYCLES = 16;    // clk_core
