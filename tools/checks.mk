@@ -30,9 +30,9 @@ SCAN_CHAINS  ?= $(CHECKS_PNR)/scan_chains.txt
 
 CHECKS_ENV := FLOW_HOME=$(FLOW_HOME) CHECKS_BUILD=$(CHECKS)
 
-.PHONY: prove-mutant checks checks-bad check-gated check-vt clock-report check-reset-x check-scan check-bumps
+.PHONY: prove-mutant checks checks-bad check-gated check-vt clock-report clock-report-1200mhz check-reset-x check-scan check-bumps
 
-checks: check-bumps check-gated check-vt clock-report check-reset-x check-scan prove-mutant
+checks: check-bumps check-gated check-vt clock-report clock-report-1200mhz check-reset-x check-scan prove-mutant
 
 # ------------------------------------------------------------------
 # Checks
@@ -50,9 +50,19 @@ check-bumps:
 check-vt:
 	$(CHECKS_ENV) $(PYTHON) scripts/vt_share.py --netlist $(VT_NETLIST)
 
-clock-report:
-	$(CHECKS_ENV) $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
-	    --parasitics $(CLOCK_SPEF) --config $(CHECK_CONFIG)
+# Both grades: the gate enables have a cycle less time at 1.2 GHz, and
+# the idle ratio is that of the grade's own workload. Each report is made
+# again once the final layout is newer.
+clock-report: $(CHECKS)/clock_report.txt
+clock-report-1200mhz: $(CHECKS)/clock_report_1200mhz.txt
+
+$(CHECKS)/clock_report.txt: $(CLOCK_DEF) $(CHECK_FINAL) scripts/clock_report.py scripts/clock_report.tcl $(SDC)
+	$(CHECKS_ENV) CORE_GRADE=1062mhz $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
+	    --parasitics $(CLOCK_SPEF) --config $(CHECK_CONFIG) --work $(CHECKS)/clock --report $@
+
+$(CHECKS)/clock_report_1200mhz.txt: $(CLOCK_DEF) $(CHECK_FINAL) scripts/clock_report.py scripts/clock_report.tcl $(SDC)
+	$(CHECKS_ENV) CORE_GRADE=1200mhz $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
+	    --parasitics $(CLOCK_SPEF) --config signoff/$(TOP)_1200mhz.toml --work $(CHECKS)/clock_1200mhz --report $@
 
 # The one surviving mutant, proved equivalent under the reset length
 prove-mutant:
@@ -61,6 +71,8 @@ prove-mutant:
 check-reset-x:
 	$(CHECKS_ENV) tools/reset_x.sh rtl
 	$(CHECKS_ENV) tools/reset_x.sh netlist $(CHECK_SYNTH) synth
+	$(CHECKS_ENV) RESET_X_PERIOD=0.833 RESET_X_SUFFIX=_1200mhz tools/reset_x.sh rtl
+	$(CHECKS_ENV) RESET_X_PERIOD=0.833 RESET_X_SUFFIX=_1200mhz tools/reset_x.sh netlist $(CHECK_SYNTH) synth
 
 check-scan:
 	$(CHECKS_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
@@ -113,6 +125,8 @@ checks-bad:
 	    --work $(BAD_LOGS)/scan --report $(BAD_LOGS)/scan_shift.txt,^FAIL chain,1) \
 	$(call bad_case,bump_sources,$(PYTHON) scripts/bump_sources.py \
 	    $(BAD)/bumps/final.def --check $(BAD)/bumps/stale.toml,^FAIL bump_sources,2) \
+	$(call bad_case,grade_config,scripts/grade_config.py \
+	    --check $(BAD)/grades/stale_1200mhz.toml,^GRADE FAIL,1) \
 	if [ $$status -ne 0 ]; then echo "checks-bad: a check passed or failed for the wrong reason"; fi; \
 	exit $$status
 

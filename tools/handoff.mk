@@ -3,9 +3,11 @@
 # ------------------------------------------------------------------
 
 HANDOFF       := $(BUILD)/handoff
-HANDOFF_LIBS  := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(HANDOFF_LIBS) $(TOP).v $(TOP)_supplies.v \
-                 $(TOP).spef func.sdc shift.sdc clock_report.txt)
+HANDOFF_LIBS      := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_LIBS_1200 := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(TOP)_1200mhz_$(mode)_$(corner).lib))
+HANDOFF_FILES     := $(addprefix $(HANDOFF)/,$(TOP).gds $(TOP).lef $(HANDOFF_LIBS) $(HANDOFF_LIBS_1200) \
+                     $(TOP).v $(TOP)_supplies.v $(TOP).spef func.sdc shift.sdc func_1200mhz.sdc shift_1200mhz.sdc \
+                     clock_report.txt clock_report_1200mhz.txt)
 
 .PHONY: handoff check-abstract check-models
 
@@ -28,22 +30,19 @@ $(HANDOFF)/$(TOP).spef: $(PNR)/11_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_supplies.v $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)): $(HANDOFF)/%: $(VIEWS)/%
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_supplies.v $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS) $(HANDOFF_LIBS_1200)) \
+$(addprefix $(HANDOFF)/,func.sdc shift.sdc func_1200mhz.sdc shift_1200mhz.sdc): $(HANDOFF)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The project's clock report, made again once the final layout is newer
+# The project's clock reports of both grades
 $(HANDOFF)/clock_report.txt: $(CHECKS)/clock_report.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(CHECKS)/clock_report.txt: $(CLOCK_DEF) $(CHECK_FINAL) scripts/clock_report.py scripts/clock_report.tcl $(SDC)
-	$(CHECKS_ENV) $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
-	    --parasitics $(CLOCK_SPEF) --config $(CHECK_CONFIG) --work $(CHECKS)/clock --report $@
+$(HANDOFF)/clock_report_1200mhz.txt: $(CHECKS)/clock_report_1200mhz.txt
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ------------------------------------------------------------------
 # Checks
@@ -58,7 +57,13 @@ check-abstract: $(HANDOFF)/$(TOP).lef $(PNR)/11_final.def $(PNR)/11_final.v
 
 # Each timing model against flat timing of the final netlist and SPEF,
 # port by port, one corner and mode a session.
-check-models: $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS) $(TOP).v $(TOP).spef)
-	$(PYTHON) scripts/model_check.py --timer "$(LAYPNR) -exit" --views $(HANDOFF) \
+check-models: $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS) $(HANDOFF_LIBS_1200) $(TOP).v $(TOP).spef) \
+        $(addprefix $(HANDOFF)/,func.sdc shift.sdc func_1200mhz.sdc shift_1200mhz.sdc)
+	status=0; \
+	$(PYTHON) scripts/model_check.py --timer "$(LAYPNR) -exit" --views $(HANDOFF) --sdc-dir $(HANDOFF) \
 	    --netlist $(HANDOFF)/$(TOP).v --spef $(HANDOFF)/$(TOP).spef --jobs $(THREADS) \
-	    --work $(CHECKS)/models --report $(CHECKS)/model_check.txt
+	    --work $(CHECKS)/models --report $(CHECKS)/model_check.txt || status=1; \
+	$(PYTHON) scripts/model_check.py --timer "$(LAYPNR) -exit" --views $(HANDOFF) --sdc-dir $(HANDOFF) --grade 1200mhz \
+	    --netlist $(HANDOFF)/$(TOP).v --spef $(HANDOFF)/$(TOP).spef --jobs $(THREADS) \
+	    --work $(CHECKS)/models_1200mhz --report $(CHECKS)/model_check_1200mhz.txt || status=1; \
+	exit $$status

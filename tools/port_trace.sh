@@ -5,6 +5,7 @@
 # Usage: tools/port_trace.sh SOURCE_DIR OUT_DIR [BENCH_DIR]
 # SOURCE_DIR holds rtl/ as design.json lists it. BENCH_DIR holds the
 # design.json and tb/ whose bench and runs are used (default: here).
+# TRACE_PERIOD sets the clk_core period in ns (default 0.941).
 set -u
 cd "$(dirname "$0")/.." || exit 1
 source_dir=$1
@@ -40,7 +41,7 @@ while read -r plusargs; do
   esac
   # shellcheck disable=SC2086
   ( poppy sim -f "$out_dir/files.f" --top toliman_fec_tb --threads 1 --seed 1 $start $plusargs \
-      +period_ns=0.941 +trace_file="$out_dir/run_$count.trace" > "$out_dir/run_$count.log" 2>&1
+      +period_ns="${TRACE_PERIOD:-0.941}" +trace_file="$out_dir/run_$count.trace" > "$out_dir/run_$count.log" 2>&1
     echo $? > "$out_dir/run_$count.status" ) &
   pids="$pids $!"
   if [ $((count % ${THREADS:-4})) -eq 0 ]; then

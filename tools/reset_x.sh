@@ -16,6 +16,10 @@ sources=()
 # scan_mode is high.
 options=(--no-assert)
 
+# RESET_X_PERIOD sets the clk_core period in ns for a speed grade, and
+# RESET_X_SUFFIX is added to the label of such a run.
+options+=(-G "CORE_PERIOD_NS=${RESET_X_PERIOD:-0.941}")
+
 fail() {
     echo "FAIL reset_x${label:+_$label}: $*"
     [ -n "${report:-}" ] && echo "FAIL reset_x${label:+_$label}: $*" >> "$report"
@@ -73,6 +77,7 @@ case $mode in
         exit 2
         ;;
 esac
+label=$label${RESET_X_SUFFIX:-}
 
 # ------------------------------------------------------------------
 # Run

@@ -15,10 +15,13 @@ ROUTE_ENV = THREADS=$(THREADS) PNR_BUILD=$(PNR) PNR_SDC=$(PNR_SDC) \
             PNR_SDC_SHIFT=$(PNR_SDC_SHIFT) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD)
 
 ROUTE_FINAL := $(PNR)/11_final.odb $(PNR)/11_final.def $(PNR)/11_final.v $(PNR)/11_final.spef
+# The 1.0625 GHz grade's views keep their names, and the 1.2 GHz
+# grade's carry it in theirs.
+VIEW_NAMES  := $(TOP) $(TOP)_1200mhz
 ROUTE_VIEWS := $(VIEWS)/$(TOP).lef \
-               $(foreach corner,ss tt ff,$(foreach mode,func shift,$(VIEWS)/$(TOP)_$(mode)_$(corner).lib)) \
+               $(foreach name,$(VIEW_NAMES),$(foreach corner,ss tt ff,$(foreach mode,func shift,$(VIEWS)/$(name)_$(mode)_$(corner).lib))) \
                $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_supplies.v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).gds \
-               $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+               $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/func_1200mhz.sdc $(VIEWS)/shift_1200mhz.sdc
 
 .PHONY: cts global_route route eco final gds views
 
@@ -98,14 +101,17 @@ $(PNR)/11_final.gds: $(PNR)/11_final.def $(STAMP)/route_gds.sha
 # The slow session also writes the abstract and the netlist with supply
 # connections.
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_supplies.v $(VIEWS)/$(TOP)_func_ss.lib $(VIEWS)/$(TOP)_shift_ss.lib &: \
-        $(ROUTE_FINAL) $(STAMP)/route_views.sha
-	$(call route_stage,views,views_ss,$(PNR)/11_final.odb,PNR_CORNERS=ss PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef)
+        $(ROUTE_FINAL) $(STAMP)/route_views.sha $(STAMP)/route_sdc.sha
+	$(call route_stage,views,views_ss,$(PNR)/11_final.odb,PNR_CORNERS=ss PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef PNR_VIEW_GRADE=1062mhz)
 
-$(VIEWS)/$(TOP)_func_tt.lib $(VIEWS)/$(TOP)_shift_tt.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha
-	$(call route_stage,views,views_tt,$(PNR)/11_final.odb,PNR_CORNERS=tt PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef)
+$(VIEWS)/$(TOP)_func_tt.lib $(VIEWS)/$(TOP)_shift_tt.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha $(STAMP)/route_sdc.sha
+	$(call route_stage,views,views_tt,$(PNR)/11_final.odb,PNR_CORNERS=tt PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef PNR_VIEW_GRADE=1062mhz)
 
-$(VIEWS)/$(TOP)_func_ff.lib $(VIEWS)/$(TOP)_shift_ff.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha
-	$(call route_stage,views,views_ff,$(PNR)/11_final.odb,PNR_CORNERS=ff PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef)
+$(VIEWS)/$(TOP)_func_ff.lib $(VIEWS)/$(TOP)_shift_ff.lib &: $(ROUTE_FINAL) $(STAMP)/route_views.sha $(STAMP)/route_sdc.sha
+	$(call route_stage,views,views_ff,$(PNR)/11_final.odb,PNR_CORNERS=ff PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef PNR_VIEW_GRADE=1062mhz)
+
+$(VIEWS)/$(TOP)_1200mhz_func_%.lib $(VIEWS)/$(TOP)_1200mhz_shift_%.lib: $(ROUTE_FINAL) $(STAMP)/route_views.sha $(STAMP)/route_sdc.sha
+	$(call route_stage,views,views_1200mhz_$*,$(PNR)/11_final.odb,PNR_CORNERS=$* PNR_VIEWS=$(VIEWS) PNR_SPEF=$(PNR)/11_final.spef PNR_VIEW_GRADE=1200mhz)
 
 $(VIEWS)/$(TOP).v: $(PNR)/11_final.v
 	@mkdir -p $(@D)
@@ -119,7 +125,17 @@ $(VIEWS)/$(TOP).gds: $(PNR)/11_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc
+# The constraints of each grade stand alone, with the grade set ahead
+# of the common source. Shift mode is the same in both grades.
+$(VIEWS)/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	scripts/grade_sdc.sh 1062mhz $< > $@
+
+$(VIEWS)/func_1200mhz.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	scripts/grade_sdc.sh 1200mhz $< > $@
+
+$(VIEWS)/shift.sdc $(VIEWS)/shift_1200mhz.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

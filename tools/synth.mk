@@ -9,6 +9,9 @@ SYNTH_VT      ?= RVT LVT SLVT
 SYNTH_EFFORT  ?= medium
 SYNTH_PARAMS  ?= BEAT_SYMBOLS=64
 
+# The netlist serves both grades and is mapped for the faster one
+SYNTH_GRADE   := 1200mhz
+
 # gatesyn settings shared by the full build and the unit probes
 SYNTH_ENV = FLOW_HOME=$(FLOW_HOME) SYNTH_THREADS=$(SYNTH_THREADS) \
             SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_RTL="$(RTL)"
@@ -28,7 +31,7 @@ $(SYNTH_DIR)/$(TOP).v: $(STAMP)/rtl.sha $(STAMP)/sdc.sha $(STAMP)/synth_script.s
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_PARAMS="$(SYNTH_PARAMS)" \
-	  SYNTH_SDC=constraints/func.sdc \
+	  SYNTH_SDC=constraints/func.sdc CORE_GRADE=$(SYNTH_GRADE) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -oE "^Warning: \[[A-Z]+-[0-9a-z/]+\]" $(SYNTH_DIR)/synth.log | sort | uniq -c || true

@@ -2,15 +2,14 @@
 # trace.mk    port traces of two committed sources compared
 # ------------------------------------------------------------------
 
-# The candidate is the commit of the power change of release 1.2 alone
-# (unit clock gates, gated delay line), before the tl_ack change, which
-# moves port cycles on purpose and is covered by the lag bench. The
-# reference is release 1.1's source. Both run the bench and the runs
-# of release 1.2, since the later bench adds the lag cases, which
-# release 1.1's transmit side fails on purpose.
-TRACE_REFERENCE ?= f7be010
-TRACE_CANDIDATE ?= e414c40
-TRACE_BENCH     ?= eaaaefc
+# Release 1.3 against release 1.2.1, whose sign-off bench both run:
+# every port in every cycle of every run line, the lag run included,
+# at the clk_core period of each grade. A candidate of . is the
+# working tree's rtl/.
+TRACE_REFERENCE ?= 64532b9
+TRACE_CANDIDATE ?= HEAD
+TRACE_BENCH     ?= 64532b9
+TRACE_PERIODS   ?= 0.941 0.833
 TRACE_DIR       := $(BUILD)/trace
 
 .PHONY: trace-compare
@@ -18,9 +17,14 @@ trace-compare:
 	rm -rf $(TRACE_DIR)
 	mkdir -p $(TRACE_DIR)/reference $(TRACE_DIR)/candidate $(TRACE_DIR)/bench
 	git archive $(TRACE_REFERENCE) rtl | tar -x -C $(TRACE_DIR)/reference
-	git archive $(TRACE_CANDIDATE) rtl | tar -x -C $(TRACE_DIR)/candidate
+	if [ "$(TRACE_CANDIDATE)" = . ]; then cp -r rtl $(TRACE_DIR)/candidate/; \
+	else git archive $(TRACE_CANDIDATE) rtl | tar -x -C $(TRACE_DIR)/candidate; fi
 	git archive $(TRACE_BENCH) tb design.json | tar -x -C $(TRACE_DIR)/bench
-	THREADS=$(THREADS) tools/port_trace.sh $(TRACE_DIR)/reference $(TRACE_DIR)/reference_runs $(TRACE_DIR)/bench
-	THREADS=$(THREADS) tools/port_trace.sh $(TRACE_DIR)/candidate $(TRACE_DIR)/candidate_runs $(TRACE_DIR)/bench
-	scripts/compare_traces.py $(TRACE_DIR)/reference_runs $(TRACE_DIR)/candidate_runs \
-	  --report $(BUILD)/checks/trace_compare.txt
+	status=0; for period in $(TRACE_PERIODS); do \
+	  THREADS=$(THREADS) TRACE_PERIOD=$$period tools/port_trace.sh $(TRACE_DIR)/reference \
+	    $(TRACE_DIR)/reference_$$period $(TRACE_DIR)/bench || status=1; \
+	  THREADS=$(THREADS) TRACE_PERIOD=$$period tools/port_trace.sh $(TRACE_DIR)/candidate \
+	    $(TRACE_DIR)/candidate_$$period $(TRACE_DIR)/bench || status=1; \
+	  scripts/compare_traces.py $(TRACE_DIR)/reference_$$period $(TRACE_DIR)/candidate_$$period \
+	    --report $(BUILD)/checks/trace_compare_$$period.txt || status=1; \
+	done; exit $$status
