@@ -22,6 +22,9 @@ STAMP := $(BUILD)/stamps
 .PHONY: FORCE
 FORCE:
 
+# A recipe that fails leaves no target behind for the next make to trust
+.DELETE_ON_ERROR:
+
 $(STAMP)/rtl.sha: FORCE
 	@scripts/content_stamp.sh $@ $(RTL) design.json
 
@@ -77,9 +80,12 @@ function-1200mhz: check-grades
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci_function
 
-# Both grades side by side, each on cores of its own
-SIGNOFF_CORES ?= 0-6
-GRADE_CORES   ?= 7-13
+# Both grades side by side, each on half of the cores that this make
+# may use, or both on the one core
+CORE_HALVES   := $(shell python3 -c 'import os; cores = sorted(os.sched_getaffinity(0)); half = max(1, len(cores) // 2); \
+                     print(",".join(map(str, cores[:half])), ",".join(map(str, cores[half:] or cores)))')
+SIGNOFF_CORES ?= $(word 1,$(CORE_HALVES))
+GRADE_CORES   ?= $(word 2,$(CORE_HALVES))
 
 ci-early: $(BUILD)/pnr/6_place.def
 	@mkdir -p $(BUILD)/signoff
@@ -95,7 +101,8 @@ ci-early: $(BUILD)/pnr/6_place.def
 .PHONY: lag-bench unit-benches
 
 lag-bench:
-	tools/lag_bench.sh
+	status=0; tools/lag_bench.sh || status=1; \
+	LAG_PERIOD=0.833 LAG_BUILD=$(BUILD)/lag_1200mhz tools/lag_bench.sh || status=1; exit $$status
 
 unit-benches:
 	status=0; tb/unit/link_units.sh || status=1; tb/unit/run_decoder.sh || status=1; exit $$status
