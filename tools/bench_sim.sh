@@ -3,6 +3,7 @@
 # bench_sim.sh    Top-level bench runs in the four-state simulator
 # ------------------------------------------------------------------
 # Usage: tools/bench_sim.sh [NAME ...]   (default: every run of design.json)
+# BENCH_PERIOD sets the clk_core period in ns (default 0.941).
 cd "$(dirname "$0")/.." || exit 1
 mkdir -p build/tb
 
@@ -37,7 +38,7 @@ while read -r plusargs; do
   esac
   log=build/tb/sim_${count}_$name.log
   # shellcheck disable=SC2086
-  poppy sim -f build/tb/files.f --top toliman_fec_tb --threads "${THREADS:-3}" --seed 1 $start $plusargs +period_ns=0.941 > "$log" 2>&1
+  poppy sim -f build/tb/files.f --top toliman_fec_tb --threads "${THREADS:-3}" --seed 1 $start $plusargs +period_ns="${BENCH_PERIOD:-0.941}" > "$log" 2>&1
   code=$?
   if [ $code -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ]; then
     echo "$plusargs: pass"

@@ -52,17 +52,16 @@ check-vt:
 
 # Both grades: the gate enables have a cycle less time at 1.2 GHz, and
 # the idle ratio is that of the grade's own workload. Each report is made
-# again once the final layout is newer.
-clock-report: $(CHECKS)/clock_report.txt
-clock-report-1200mhz: $(CHECKS)/clock_report_1200mhz.txt
-
-$(CHECKS)/clock_report.txt: $(CLOCK_DEF) $(CHECK_FINAL) scripts/clock_report.py scripts/clock_report.tcl $(SDC)
+# again at every call, since it rests on sign-off power runs whose
+# inputs make cannot see.
+clock-report:
 	$(CHECKS_ENV) CORE_GRADE=1062mhz $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
-	    --parasitics $(CLOCK_SPEF) --config $(CHECK_CONFIG) --work $(CHECKS)/clock --report $@
+	    --parasitics $(CLOCK_SPEF) --config $(CHECK_CONFIG) --work $(CHECKS)/clock --report $(CHECKS)/clock_report.txt
 
-$(CHECKS)/clock_report_1200mhz.txt: $(CLOCK_DEF) $(CHECK_FINAL) scripts/clock_report.py scripts/clock_report.tcl $(SDC)
+clock-report-1200mhz:
 	$(CHECKS_ENV) CORE_GRADE=1200mhz $(PYTHON) scripts/clock_report.py --def $(CLOCK_DEF) --routed-def $(CHECK_FINAL) \
-	    --parasitics $(CLOCK_SPEF) --config signoff/$(TOP)_1200mhz.toml --work $(CHECKS)/clock_1200mhz --report $@
+	    --parasitics $(CLOCK_SPEF) --config signoff/$(TOP)_1200mhz.toml --work $(CHECKS)/clock_1200mhz \
+	    --report $(CHECKS)/clock_report_1200mhz.txt
 
 # The one surviving mutant, proved equivalent under the reset length
 prove-mutant:

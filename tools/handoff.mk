@@ -35,14 +35,15 @@ $(addprefix $(HANDOFF)/,func.sdc shift.sdc func_1200mhz.sdc shift_1200mhz.sdc): 
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The project's clock reports of both grades
-$(HANDOFF)/clock_report.txt: $(CHECKS)/clock_report.txt
+# The project's clock reports of both grades, each from a run of its
+# check in the same make
+$(HANDOFF)/clock_report.txt: clock-report
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(CHECKS)/clock_report.txt $@
 
-$(HANDOFF)/clock_report_1200mhz.txt: $(CHECKS)/clock_report_1200mhz.txt
+$(HANDOFF)/clock_report_1200mhz.txt: clock-report-1200mhz
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(CHECKS)/clock_report_1200mhz.txt $@
 
 # ------------------------------------------------------------------
 # Checks

@@ -5,7 +5,8 @@
 # Usage: tools/lag_bench.sh [FILE.sv ...] [+PLUSARG ...]
 # A FILE.sv replaces the RTL file of the same name, such as the
 # replay_ctrl.sv of an earlier release. Plusargs go ahead of
-# +test=lag and +period_ns=0.941, so they can replace either.
+# +test=lag and +period_ns, so they can replace either. LAG_PERIOD sets
+# the clk_core period in ns (default 0.941).
 cd "$(dirname "$0")/.." || exit 1
 build=${LAG_BUILD:-build/lag}
 mkdir -p "$build"
@@ -46,7 +47,7 @@ PY
 
 log=$build/lag.log
 poppy sim -f "$build/files.f" --top toliman_fec_tb --threads "${THREADS:-3}" --seed 1 \
-  "$@" +test=lag +period_ns=0.941 > "$log" 2>&1
+  "$@" +test=lag +period_ns="${LAG_PERIOD:-0.941}" > "$log" 2>&1
 code=$?
 grep -E '^(lag [0-3] |lag cases|LAG |BENCH )' "$log"
 # The simulator's closing notes on warnings may follow the last line

@@ -127,11 +127,11 @@ $(VIEWS)/$(TOP).gds: $(PNR)/11_final.gds
 
 # The constraints of each grade stand alone, with the grade set ahead
 # of the common source. Shift mode is the same in both grades.
-$(VIEWS)/func.sdc: constraints/func.sdc
+$(VIEWS)/func.sdc: constraints/func.sdc scripts/grade_sdc.sh
 	@mkdir -p $(@D)
 	scripts/grade_sdc.sh 1062mhz $< > $@
 
-$(VIEWS)/func_1200mhz.sdc: constraints/func.sdc
+$(VIEWS)/func_1200mhz.sdc: constraints/func.sdc scripts/grade_sdc.sh
 	@mkdir -p $(@D)
 	scripts/grade_sdc.sh 1200mhz $< > $@
 

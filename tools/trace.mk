@@ -4,10 +4,10 @@
 
 # Release 1.3 against release 1.2.1, whose sign-off bench both run:
 # every port in every cycle of every run line, the lag run included,
-# at the clk_core period of each grade. A candidate of . is the
-# working tree's rtl/.
+# at the clk_core period of each grade. The candidate . is the working
+# tree's rtl/, which the layout is built from.
 TRACE_REFERENCE ?= 64532b9
-TRACE_CANDIDATE ?= HEAD
+TRACE_CANDIDATE ?= .
 TRACE_BENCH     ?= 64532b9
 TRACE_PERIODS   ?= 0.941 0.833
 TRACE_DIR       := $(BUILD)/trace
