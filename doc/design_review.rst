@@ -792,3 +792,82 @@ following table.
      - low
      - The command has ``-Wno-fatal``.
      - None needed.
+
+11 Findings on the speed grades of release 1.3
+==============================================
+
+Release 1.3 signs off one layout at clk_core periods of 0.941 and 0.833
+ns. The RTL is that of release 1.2.1. The change is in the constraints,
+which take the period and the edge budgets from the grade, in the flow
+settings, which time the layout at the faster grade, in the sign-off
+configuration of that grade and the checks and views of both, and in
+interface section 8. A reviewer with no part in the change read it
+against the specification and the interface. It confirmed that rtl/ is
+unchanged, evaluated func.sdc at both grades with every SDC command
+logged, read the hand-off constraints, diffed and validated both
+configurations, and worked the new bound of section 8 through the reset
+synchronizer and the pm output registers for a fall of ``rst_aon_n``
+before, at and after a clk_aon edge.
+
+The reviewer found the following. The fixes are in commits 91c8c0a and
+fad1bb6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The clock reports had become file targets, and the clock report
+       writes its report before it exits with 1 on a miss. A second
+       make after a failed report found it newer than its inputs, ran
+       no check, and the hand-off copied the failed report with exit 0.
+       A failed run of the hand-off constraint generator left an empty
+       file that the next make took as up to date.
+     - high
+     - The clock reports run at every call again, and the hand-off
+       copies them from the same make. The Makefile deletes the target
+       of a failed recipe, and the hand-off constraints depend on their
+       generator.
+     - Three calls of ``make clock-report`` on a layout that does not
+       exist each ran the report and failed.
+   * - G2
+     - The trace comparison took the candidate's RTL from the commit,
+       while the layout is built from the working tree, so an
+       uncommitted RTL edit was never compared.
+     - low
+     - The candidate is the working tree's rtl/.
+     - ``make -n trace-compare`` copies rtl/.
+   * - G3
+     - The four-state lag run and the four-state bench ran at 0.941 ns
+       only.
+     - low
+     - ``make lag-bench`` runs the lag cases at both periods, and the
+       four-state bench takes a period.
+     - The CI step lag_bench, 304 cases at each period.
+   * - G4
+     - The README and the integration notes described one grade, gave
+       only the budgets of 330 and 470 ps and the 1.93 us reset of both
+       domains at 0.941 ns, and listed no view of the 1.2 GHz grade.
+     - low
+     - README, integration notes sections 3, 4, 8 and 11, and the
+       specification, section 6.1.
+     - None needed.
+
+The reviewer also found the following correct. At the 1.0625 GHz grade
+the constraints give exactly the commands of release 1.2.1. At the 1.2
+GHz grade only the clk_core period (833 ps), the pcs and tl budgets (292
+and 416 ps) and the reset and crossing bounds (833 ps) differ. No
+exception was added, widened or made a blanket. Reading the constraints
+fails when the grade is unset or misspelled. The shift mode's reset
+bound of 833 ps holds for both grades and only tightens that of release
+1.2.1. The two configurations differ only in their limits, design file,
+grade and cell power goal. The new bound of section 8 is exact in its
+first part and about one clk_aon cycle loose in its bound of 4 cycles,
+which the specified reset length of 4 cycles covers. The locked bench
+drives ``rst_aon_n`` at falling clk_aon edges only, so the cases of a
+fall next to a rising edge were worked by hand and not simulated.

@@ -62,8 +62,9 @@ The clocks enter the block as the following table gives.
 =========  =================  ===================================================
 Clock      Pin                Requirement on the chip
 =========  =================  ===================================================
-clk_core   south edge centre  1.0625 GHz from the link PLL, the PCS word clock.
-                              The PCS beats on pcs_rx and pcs_tx and the
+clk_core   south edge centre  1.0625 GHz, or 1.2 GHz in the faster grade,
+                              from the link PLL, the PCS word clock. The PCS
+                              beats on pcs_rx and pcs_tx and the
                               transaction-layer beats are synchronous to it.
 clk_aon    west edge          100 MHz from the reference oscillator,
                               asynchronous to clk_core.
@@ -78,7 +79,8 @@ report, run signoff_05). The chip balances its own clk_core tree to the
 mean arrival at the block's port registers (236 ps at SS and 144 ps at
 FF, from sign-off run 5),
 because the PCS and transaction-layer budgets (330 ps and 470 ps of
-outside delay) count from that arrival. The clock report in the hand-off
+outside delay, 292 and 416 ps in the 1.2 GHz grade of section 11) count
+from that arrival. The clock report in the hand-off
 folder gives latency and skew per region at SS and FF.
 
 clk_scan reaches both clock roots through a mux that ``scan_mode``
@@ -103,7 +105,8 @@ Reset                            Minimum length                   Effect
 ``rst_aon_n`` alone              4 cycles of clk_aon              lowers pm_idle and pm_wake_ack and drops
                                                                   the wake request
 both together                    2,048 cycles of clk_core         both of the above, and the request tags
-                                 (1.93 us) with both low          restart at 0
+                                 (1.93 us, or 1.71 us at 1.2      restart at 0
+                                 GHz) with both low
 ===============================  ===============================  ==========================================
 
 The reset of both domains is long enough for every answer to an
@@ -239,13 +242,18 @@ toliman_fec_MODE_CORNER.lib       timing model of the func and shift modes at
                                   SS, TT and FF, each from a session that
                                   holds one corner, from constraints without
                                   input drivers
+toliman_fec_1200mhz_MODE_CORNER   the same for the 1.2 GHz grade
+.lib
 toliman_fec.v                     final netlist
 toliman_fec_supplies.v            final netlist with supply connections
 toliman_fec.spef                  extracted parasitics of the final layout
 func.sdc, shift.sdc               constraints of each mode as signed off
+func_1200mhz.sdc,                 the same for the 1.2 GHz grade
+shift_1200mhz.sdc
 clock_report.txt                  latency and skew per region at SS and FF,
                                   gate-enable slack, idle ratio, clk_scan in
                                   shift
+clock_report_1200mhz.txt          the same for the 1.2 GHz grade
 ================================  ============================================
 
 The timing models agree with flat timing within 2.3 ps on input hold.
@@ -413,3 +421,68 @@ west       20.1      92.1      west strip, power-state sideband
 =========  ========  ========  =================================
 
 The names, ties and use of the spare cells are as in section 9.3.
+
+11 Release 1.3
+==============
+
+Release 1.3 is one new layout of the unchanged RTL that serves two speed
+grades of clk_core. The pins, their order and shapes, and the outline
+are those of release 1.0, which sign-off's frozen check holds in both
+grades, so the block stays a drop-in replacement. Every output is the
+same in every cycle as in release 1.2.1 at either clock.
+
+11.1 Speed grades
+-----------------
+
+The chip selects the grade by the clock that it gives the block, and the
+views of that grade. The clocks, budgets and views of each grade are
+given in the following table. clk_aon, clk_scan, the sideband and scan
+budgets and every figure counted in cycles are the same in both.
+
+===================  ===============================  ===================================
+Item                 1.0625 GHz grade                 1.2 GHz grade
+===================  ===============================  ===================================
+clk_core period      0.941 ns                         0.833 ns
+pcs_* budget         330 ps input and output          292 ps input and output
+tl_* budget          470 ps input and output          416 ps input and output
+constraints          func.sdc, shift.sdc              func_1200mhz.sdc, shift_1200mhz.sdc
+timing models        toliman_fec_MODE_CORNER.lib      toliman_fec_1200mhz_MODE_CORNER.lib
+clock report         clock_report.txt                 clock_report_1200mhz.txt
+reset of both        2,048 cycles (1.93 us)           2,048 cycles (1.71 us)
+domains
+===================  ===============================  ===================================
+
+The budgets keep 35% of the cycle for the PCS on the south edge and 50%
+for the transaction layer on the north edge. The two grades' func
+constraints differ only in the period, these budgets and the bounds of
+one clk_core period on the resets and the clk_aon crossings. The shift
+constraints are the same file in both. The timing models of the two
+grades hold the same arcs, since a model's arcs do not depend on the
+period, and each is checked against flat timing with its own
+constraints. The SRAM's minimum cycle of 0.157 ns lies well inside
+either period.
+
+11.2 Clock and figures
+----------------------
+
+The clk_core insertion delay is 307.3 ps at SS and 194.8 ps at FF, and
+the skew over every register 26.1 ps at SS and 30.7 ps at FF (clock
+reports, run signoff_09). The mean clock arrival at the port registers,
+to which the chip balances its tree and from which the budgets count, is
+270.9 ps at SS and 161.5 ps at FF in both grades. These figures replace
+those of section 10.2. The worst gate-enable slack at SS is 259.5 ps at
+1.0625 GHz and 151.5 ps at 1.2 GHz.
+
+The timing models of both grades lie within their flat slack at every
+port, in func and shift at SS, TT and FF (``make check-models``). Power
+at the workload is 122.8 mW at 1.0625 GHz and 130.8 mW at 1.2 GHz, of it
+89.2 and 92.8 mW in the SRAMs (est.), and the static IR drop is 1.54% and
+1.72% on VDD and 1.91% and 2.13% on VSS (est.). The chip's own supply
+plan must allow for the 1.2 GHz figures where it uses that grade.
+
+11.3 Spare cells
+----------------
+
+The twelve spare groups of section 10.4 are placed by the same flow, at
+the centres given there, except the west group, whose centre is at 18.9
+um, 104.1 um in release 1.3 (spare stage report of the layout).

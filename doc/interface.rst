@@ -17,7 +17,7 @@ block.
 =================  =====  ======  ===========  ===============================================
 Port               Dir    Width   Clock        Function
 =================  =====  ======  ===========  ===============================================
-clk_core           in     1       (clock)      1.0625 GHz link clock, south edge centre
+clk_core           in     1       (clock)      link clock of 1.0625 or 1.2 GHz, south edge centre
 clk_aon            in     1       (clock)      100 MHz always-on clock, west edge
 clk_scan           in     1       (clock)      200 MHz scan shift clock, west edge
 rst_core_n         in     1       async        reset of the clk_core domain, active low

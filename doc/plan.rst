@@ -21,9 +21,11 @@ codeword on a NAK or a retry timeout.
 
 The block is one hardened level, ``toliman_fec``, implemented flat on
 ASAP7 with ten ``fakeram_256x128`` SRAMs. Its clock, ``clk_core``, runs at
-1.0625 GHz (0.941 ns). Every received and transmitted beat is 640 bits
-(64 symbols), and the decoder accepts one codeword every two cycles, which
-is 531 M codewords/s against the link's 332 M codewords/s.
+1.0625 GHz (0.941 ns), or at 1.2 GHz (0.833 ns) in the faster speed grade,
+from the same layout. Every received and transmitted beat is 640 bits (64
+symbols), and the decoder accepts one codeword every two cycles, which is
+531 M codewords/s against the link's 332 M codewords/s, and 600 M
+codewords/s at 1.2 GHz.
 
 The reference model in ``model/`` is bit-exact with this document and is
 the arbiter wherever a table below leaves a bit open.
@@ -570,8 +572,8 @@ The block has three clocks, listed below.
 =========  ==========  ========================  ================================
 Clock      Period      Source                    Registers
 =========  ==========  ========================  ================================
-clk_core   0.941 ns    link PLL, south centre    every data interface, decoder,
-                                                 replay, transmit
+clk_core   0.941 or    link PLL, south centre    every data interface, decoder,
+           0.833 ns                              replay, transmit
 clk_aon    10 ns       reference oscillator,     power-state sideband
                        west edge
 clk_scan   5 ns        tester, west edge         every register in scan shift
@@ -579,6 +581,23 @@ clk_scan   5 ns        tester, west edge         every register in scan shift
 
 clk_aon is asynchronous to clk_core. A clock mux at each root selects
 clk_scan while ``scan_mode`` is high.
+
+One layout serves two speed grades of clk_core, given in the following
+table. Every figure counted in cycles (latency, lengths of resets,
+timers, windows) is the same in both, and so is the behaviour at the
+ports in every cycle. The neighbours on the south and north edges keep
+35% and 50% of the cycle, so the budgets of the edges follow the period.
+The layout is built and repaired for the 1.2 GHz grade, which then holds
+at 1.0625 GHz with the margin of the longer cycle.
+
+============  ==========  ============  ============  ===================
+Grade         Period      pcs_* budget  tl_* budget   Least decode rate
+============  ==========  ============  ============  ===================
+1.0625 GHz    0.941 ns    330 ps        470 ps        354 M codewords/s
+1.2 GHz       0.833 ns    292 ps        416 ps        400 M codewords/s
+============  ==========  ============  ============  ===================
+
+The least decode rate is one codeword every three cycles in each grade.
 
 6.2 Regional clock gates
 ------------------------
@@ -828,16 +847,19 @@ with the registers of their channel. The insertion budget is the
 specification's 350 ps, and the tree builder is bounded to 40 ps of
 skew. The unit gates of section 6.5 are placed with their registers,
 and the tree builder builds a tree below each of them. The measured
-figures, from the clock report on the final layout of release 1.2 (run
-signoff_06), are given in the following table.
+figures, from the clock reports of both grades on the final layout of
+release 1.3 (run signoff_09), are given in the following table. The
+tree is the same in both grades, and the gate enables have 108 ps less
+time at 1.2 GHz.
 
-=============================  ==========  ==========
-Figure                         SS          FF
-=============================  ==========  ==========
-insertion, clk_core            326 ps      203 ps
-skew over every region         33 ps       30 ps
-gate-enable slack, worst gate  193 ps      387 ps
-=============================  ==========  ==========
+=====================================  ==========  ==========
+Figure                                 SS          FF
+=====================================  ==========  ==========
+insertion, clk_core                    307 ps      195 ps
+skew over every region                 26 ps       31 ps
+gate-enable slack, worst, 1.0625 GHz   260 ps      406 ps
+gate-enable slack, worst, 1.2 GHz      152 ps      336 ps
+=====================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port
 registers, so the insertion delay does not eat into them, and the chip
@@ -861,8 +883,10 @@ the drop lay below M9 and the block dropped 6.1% on VDD (runs/ir_01).
 The 3% budget of the specification is 21 mV of the 0.7 V supply. The
 block uses 11.4 mV on VDD and 11.0 mV on VSS at the workload in release
 1.2 (run signoff_06; 13.1 and 12.3 mV in release 1.0, run signoff_04),
-with each bump fed as its 16 um pad on the M9 straps. The
-figure rests on the assumed 6 mW of each SRAM and is an estimate.
+with each bump fed as its 16 um pad on the M9 straps. The layout of
+release 1.3 uses 10.8 and 13.4 mV at 1.0625 GHz, and 12.0 and 14.9 mV at
+the power of the 1.2 GHz workload (run signoff_09). The figures rest on
+the assumed 6 mW of each SRAM and are estimates.
 
 8.3 Standard-cell power
 -----------------------
@@ -894,4 +918,7 @@ total                       49.8          about 31.6
 The scaling takes a register's power as proportional to its clock edges,
 which overstates the saving where data toggles dominate, so the budget
 is held with a margin of about 10 mW rather than at the derived figure.
-The measured figures are in the run records.
+The measured figures are in the run records. Release 1.3 uses 33.7 mW
+at 1.0625 GHz and 38.0 mW at the 1.2 GHz workload (run signoff_09). The
+faster grade is held to 47.8 mW, the budget above scaled with the clock,
+since the switching and internal power of the cells follow it.

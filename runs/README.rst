@@ -55,6 +55,12 @@ release_04                 release run     +53.9    0      +10.5   0         0  
 function_1200mhz_01        function        -        -      -       -         -            -
 signoff_08                 sign-off run    +53.9    0      +10.5   0         0            25,029
 release_05                 release run     +53.9    0      +10.5   0         0            25,029
+route_08 (1.2.1 at 0.833)  timing run      -21.2    -251   +10.5   -         -            25,029
+route_08 (1.3 layout)      final (ECO)     +34.4    0      +10.7   0         0 (router)   24,821
+signoff_09 (1.0625 GHz)    sign-off run    +88.4    0      +10.7   0         0            24,821
+signoff_09 (1.2 GHz)       sign-off run    +34.4    0      +10.7   0         0            24,821
+release_06 (1.0625 GHz)    release run     +88.4    0      +10.7   0         0            24,821
+release_06 (1.2 GHz)       release run     +34.4    0      +10.7   0         0            24,821
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -104,3 +110,11 @@ clk_aon phases. ``signoff_07``, ``release_04`` and
 whose ``make signoff`` stopped at the clock report. ``signoff_08`` and
 ``release_05`` repeat them at commit 8c11671, and that ``make signoff``
 exited with 0.
+
+Release 1.3 starts at ``route_08``, which times the layout of release
+1.2.1 at 0.833 ns and builds the unchanged RTL against the 1.2 GHz grade.
+From there the setup column of a row marked 1.2 GHz or 0.833 is at 0.833
+ns, and the flow's own figures of the new layout are those at that
+period. ``signoff_09`` and ``release_06`` judge the layout of commit
+fad1bb6 from a clean checkout at both grades; their area is sign-off's
+standard-cell area plus that of the ten SRAMs (10,776 and 14,045 um2).
