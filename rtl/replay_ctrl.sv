@@ -65,6 +65,8 @@ module replay_ctrl (
   logic [11:0] read_seq_q;
   logic [11:0] read_stop_q;
   logic        read_second_q;
+  logic        replay_end;
+  logic        replay_active;
 
   assign count = next_q - oldest_q;
 
@@ -134,7 +136,7 @@ module replay_ctrl (
   logic timer_restart;
   logic timer_expired;
 
-  assign timer_runs    = waiting || ((count != '0) && !replaying_q && !request_q);
+  assign timer_runs    = waiting || ((count != '0) && !replay_active && !request_q);
   assign timer_restart = ack_retires || nak_retires;
   assign timer_expired = timer_runs && !timer_restart && ({1'b0, timer_q} + 17'd1 >= {1'b0, retry_timeout});
 
@@ -208,14 +210,13 @@ module replay_ctrl (
   logic       replay_start;
   logic       reading;
   logic       read_credit;
-  logic       replay_end;
   logic [3:0] held_q;
   logic       held_long;
 
   // Flits hold a wanted replay back for at most 15 cycles. A stream of
   // duplicate ACKs, one every L + 1 cycles or closer at a lag of L,
   // would otherwise hold it for as long as the far end replays.
-  assign replay_wanted = request_q && !hold_q && !replaying_q;
+  assign replay_wanted = request_q && !hold_q && !replay_active;
   assign held_long     = held_q == 4'd15;
 
   always_ff @(posedge clk) begin
@@ -240,8 +241,12 @@ module replay_ctrl (
   assign read_first         = !read_second_q;
   assign read_slot          = read_seq_q[7:0];
 
-  // The replay lasts until the PCS has taken its last beat
-  assign replay_end = replaying_q && !reading && (pending_q == '0);
+  // The replay ends in the cycle in which the PCS takes its last beat.
+  // taken shows that take one cycle later, so the end is acted on in
+  // that cycle, which already counts as after the replay: a NAK there
+  // is held and the retry timer counts from zero.
+  assign replay_end    = replaying_q && !reading && (pending_after_take == '0);
+  assign replay_active = replaying_q && !replay_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -255,7 +260,7 @@ module replay_ctrl (
     else begin
       if (replay_start)
         request_q <= 1'b0;
-      else if ((timer_expired && !waiting) || (nak_leaves_entries && !replaying_q))
+      else if ((timer_expired && !waiting) || (nak_leaves_entries && !replay_active))
         request_q <= 1'b1;
 
       if (replay_start && count != '0) begin
@@ -321,7 +326,7 @@ module replay_ctrl (
     else begin
       pending_q <= pending_next;
       ready_q   <= in_transfer_next
-                || (!replay_due && !replay_start && !replaying_q && !closing && (pending_next <= CREDITS - 3'd2));
+                || (!replay_due && !replay_start && !replay_active && !closing && (pending_next <= CREDITS - 3'd2));
       open_q    <= !waiting && (count < {3'b000, window_limit});
     end
   end
