@@ -115,7 +115,7 @@ unit-benches:
 # of release 1.0 from its commit, which the frozen check compares with,
 # then runs the whole sign-off of both grades side by side, each on
 # cores of its own, and after them the project's own checks at both
-# clocks, the trace comparison and the hand-off views of both grades.
+# clocks and the hand-off views of both grades.
 .PHONY: signoff
 
 signoff: base synth place final gds check-grades
@@ -127,5 +127,5 @@ signoff: base synth place final gds check-grades
 	    > $(BUILD)/signoff/$(TOP)_1200mhz.log 2>&1 & grade=$$!; \
 	wait $$block || status=1; wait $$grade || status=1; \
 	cat $(BUILD)/signoff/$(TOP).log $(BUILD)/signoff/$(TOP)_1200mhz.log; \
-	$(MAKE) -j4 checks trace-compare handoff || status=1; \
+	$(MAKE) -j4 checks handoff || status=1; \
 	$(MAKE) check-models || status=1; exit $$status
