@@ -2,11 +2,12 @@
 # trace.mk    port traces of two committed sources compared
 # ------------------------------------------------------------------
 
-# Release 1.3 against release 1.2.1, whose sign-off bench both run:
-# every port in every cycle of every run line, the lag run included,
-# at the clk_core period of each grade. The candidate . is the working
-# tree's rtl/, which the layout is built from.
-TRACE_REFERENCE ?= 64532b9
+# Two sources under one sign-off bench: every port in every cycle of
+# every run line, the lag run included, at the clk_core period of each
+# grade. The candidate . is the working tree's rtl/, which the layout is
+# built from. Release 1.3.1 changes the ports after a replay, so this is
+# no longer part of make signoff; it compares with release 1.3.
+TRACE_REFERENCE ?= 14a56d4
 TRACE_CANDIDATE ?= .
 TRACE_BENCH     ?= 64532b9
 TRACE_PERIODS   ?= 0.941 0.833
