@@ -216,7 +216,7 @@ module replay_ctrl (
   // Flits hold a wanted replay back for at most 15 cycles. A stream of
   // duplicate ACKs, one every L + 1 cycles or closer at a lag of L,
   // would otherwise hold it for as long as the far end replays.
-  assign replay_wanted = request_q && !hold_q && !replay_active;
+  assign replay_wanted = request_q && !hold_q && !replaying_q;
   assign held_long     = held_q == 4'd15;
 
   always_ff @(posedge clk) begin
@@ -241,10 +241,11 @@ module replay_ctrl (
   assign read_first         = !read_second_q;
   assign read_slot          = read_seq_q[7:0];
 
-  // The replay ends in the cycle in which the PCS takes its last beat.
-  // taken shows that take one cycle later, so the end is acted on in
-  // that cycle, which already counts as after the replay: a NAK there
-  // is held and the retry timer counts from zero.
+  // The replay ends in the cycle e in which the PCS takes its last beat,
+  // and taken shows that take in e + 1. From then on a NAK is held, the
+  // retry timer counts from zero and the hold has begun. replaying_q
+  // falls once pending_q is empty, in e + 3, and keeps tl_tx_ready low
+  // until e + 4, which bounds how closely replays can follow each other.
   assign replay_end    = replaying_q && !reading && (pending_after_take == '0);
   assign replay_active = replaying_q && !replay_end;
 
@@ -269,7 +270,7 @@ module replay_ctrl (
         read_stop_q   <= next_q;
         read_second_q <= 1'b0;
       end
-      else if (replay_end)
+      else if (replay_end && (pending_q == '0))
         replaying_q <= 1'b0;
       else if (read_enable) begin
         read_second_q <= !read_second_q;
@@ -326,7 +327,7 @@ module replay_ctrl (
     else begin
       pending_q <= pending_next;
       ready_q   <= in_transfer_next
-                || (!replay_due && !replay_start && !replay_active && !closing && (pending_next <= CREDITS - 3'd2));
+                || (!replay_due && !replay_start && !replaying_q && !closing && (pending_next <= CREDITS - 3'd2));
       open_q    <= !waiting && (count < {3'b000, window_limit});
     end
   end
