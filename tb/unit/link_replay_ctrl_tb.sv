@@ -425,15 +425,22 @@ module link_replay_ctrl_tb;
       oldest_at_start <= u_ctrl.oldest_q;
 
   // Acknowledgments back into the block, at most one every two cycles.
-  // A directed case can place a NAK of the oldest entry in cycle nak_at.
+  // A directed case can place a NAK of the oldest entry in cycle nak_at,
+  // and an ACK of it in cycle ack_at.
   longint last_ack;
   longint nak_at;
+  longint ack_at;
 
   always @(negedge clk) begin
     received_ack_valid = 1'b0;
     if (cycle == nak_at) begin
       received_ack_valid = 1'b1;
       received_ack_nak   = 1'b1;
+      received_ack_seq   = oldest_seq;
+    end
+    else if (cycle == ack_at) begin
+      received_ack_valid = 1'b1;
+      received_ack_nak   = 1'b0;
       received_ack_seq   = oldest_seq;
     end
     else if (ack_queue.size() != 0 && ack_due[0] <= cycle && cycle >= last_ack + 2) begin
@@ -894,6 +901,283 @@ module link_replay_ctrl_tb;
     group_report();
   endtask
 
+  // ----------------------------------------------------------------
+  // Directed cases around the end of a replay
+  // ----------------------------------------------------------------
+  // A replay ends in cycle e, in which the PCS takes the last beat of its
+  // last codeword. Each case stores sequenced codewords k, k + 1 and so
+  // on in base + 2, + 4 and + 6, which the far end never acknowledges,
+  // and places a NAK or an ACK of k in base + 30. tl_tx_valid stays low
+  // and pcs_tx_ready high, so the hold after a replay ends in e + 4, the
+  // first cycle with tl_tx_ready high again.
+
+  typedef struct {
+    longint      first_at;
+    longint      last_at;
+    logic [11:0] seq;
+    logic        intact;
+  } sent_t;
+
+  typedef sent_t sent_list_t [$];
+
+  sent_t        sent_log [$];
+  logic [639:0] sent_beat0;
+  longint       sent_beat0_at;
+  logic [11:0]  case_seq;
+  longint       end_offset;
+
+  // sequenced codewords taken by the PCS
+  always @(posedge clk)
+    if (!reset && pcs_tx_valid && pcs_tx_ready) begin
+      if (pcs_tx_first) begin
+        sent_beat0    = pcs_tx_data;
+        sent_beat0_at = cycle;
+      end
+      else begin
+        logic [1279:0] codeword;
+        codeword = {pcs_tx_data, sent_beat0};
+        if (codeword[1:0] == KIND_SEQUENCED)
+          sent_log.push_back('{sent_beat0_at, cycle, codeword[13:2], codeword == window[codeword[13:2]]});
+      end
+    end
+
+  function automatic sent_list_t sent_between(longint from, longint to);
+    sent_list_t list;
+    foreach (sent_log[i])
+      if (sent_log[i].first_at >= from && sent_log[i].first_at <= to)
+        list.push_back(sent_log[i]);
+    return list;
+  endfunction
+
+  function automatic string relative_to(longint t, longint reference, string name);
+    return $sformatf("%0d (%s %s %0d)", t, name, t < reference ? "-" : "+",
+                     t < reference ? reference - t : t - reference);
+  endfunction
+
+  function automatic longint first_ready(longint from, longint to, logic level);
+    for (longint t = from; t <= to; t++)
+      if (ready_in.exists(t) && ready_in[t] == level)
+        return t;
+    return -1;
+  endfunction
+
+  task automatic end_begin(string name, int count, longint timeout);
+    case_name          = {case_group, " ", name};
+    case_errors        = errors;
+    case_base          = cycle;
+    case_seq           = tl_tx_seq;
+    ready_in.delete();
+    moved_in.delete();
+    sent_log.delete();
+    loss_per_mille     = 0;
+    ack_loss_per_mille = 1000;
+    pcs_mode           = 0;
+    retry_timeout      = 16'(timeout);
+    for (int i = 0; i < count; i++)
+      transfer_plan.push_back('{case_base + 2 + 2 * i, KIND_SEQUENCED});
+  endtask
+
+  task automatic end_drain(int count);
+    retry_timeout = 16'd40;
+    drain(case_name, 1'b0);
+    nak_at = -1;
+    ack_at = -1;
+    for (int i = 0; i < count; i++)
+      if (!moved_in.exists(case_base + 2 + 2 * i))
+        case_fail($sformatf("set-up: codeword %0d not stored in its cycle", i));
+    if (tl_tx_seq != case_seq + 12'(count))
+      case_fail($sformatf("set-up: %0d codewords stored, expected %0d", tl_tx_seq - case_seq, count));
+  endtask
+
+  // tl_tx_ready low from e to e + 3, high in e + 4
+  task automatic check_end_ready(string pass, longint e);
+    string level;
+    for (longint t = e; t <= e + 4; t++) begin
+      level = t == e + 4 ? "low" : "high";
+      if (!ready_in.exists(t) || ready_in[t] != (t == e + 4))
+        case_fail($sformatf("%s ends in %0d, tl_tx_ready %s in %s", pass, e, level, relative_to(t, e, "e")));
+    end
+  endtask
+
+  // count codewords from seq on, in order and intact
+  task automatic check_pass(string pass, sent_list_t sent, int first, int count, logic [11:0] seq);
+    string state;
+    for (int i = 0; i < count; i++) begin
+      if (first + i >= sent.size()) begin
+        case_fail($sformatf("%s sends %0d of %0d codewords", pass, i, count));
+        return;
+      end
+      state = sent[first + i].intact ? "intact" : "corrupted";
+      if (sent[first + i].seq != seq + 12'(i) || !sent[first + i].intact)
+        case_fail($sformatf("%s sends %0d %s in %0d, expected %0d", pass, sent[first + i].seq, state,
+                            sent[first + i].first_at, seq + 12'(i)));
+    end
+  endtask
+
+  // A second NAK of k acts in e + delay. From e + 1 on the replay is
+  // over, so the NAK is held until e + 4 and a second replay of k and
+  // k + 1 follows. In e itself it falls inside the replay and is
+  // ignored, so nothing more is sent before the timer expires. A delay
+  // below 0 places no second NAK. It measures the time from the first
+  // NAK to e, from which the later cases place their second NAK.
+  task automatic nak_end_case(longint delay);
+    longint     nak;
+    longint     second_nak;
+    longint     watch_end;
+    longint     e;
+    sent_list_t sent;
+
+    end_begin(delay < 0 ? "pair" : $sformatf("pair nak e+%0d", delay), 2, 2048);
+    nak       = case_base + 30;
+    watch_end = nak + 200;
+    nak_at    = nak;
+    cycles(int'(nak + 1 - cycle));
+    second_nak = nak + end_offset + delay;
+    if (delay >= 0)
+      nak_at = second_nak;
+    cycles(int'(watch_end - cycle));
+    end_drain(2);
+
+    sent = sent_between(nak + 1, watch_end);
+    if (sent.size() < 2) begin
+      case_fail($sformatf("no replay after the NAK in %0d", nak));
+      return;
+    end
+    e = sent[1].last_at;
+    if (delay < 0)
+      end_offset = e - nak;
+    else if (e != second_nak - delay)
+      case_fail($sformatf("set-up: replay ends in %0d, expected %0d", e, second_nak - delay));
+
+    // held NAK
+    if (delay >= 1) begin
+      if (sent.size() < 4)
+        case_fail($sformatf("NAK in %s not replayed by %0d", relative_to(second_nak, e, "e"), watch_end));
+      else begin
+        longint high;
+        longint fall;
+        longint second_end;
+        second_end = sent[3].last_at;
+        high       = first_ready(e, sent[2].first_at, 1'b1);
+        fall       = high < 0 ? -1 : first_ready(high, sent[2].first_at, 1'b0);
+        if (high < 0)
+          case_fail($sformatf("second replay inside the hold, tl_tx_ready low from e = %0d to its first beat in %s",
+                              e, relative_to(sent[2].first_at, e, "e")));
+        else if (fall < 0)
+          case_fail($sformatf("tl_tx_ready not lowered for the second replay, first beat in %s",
+                              relative_to(sent[2].first_at, e, "e")));
+        else
+          for (longint t = fall; t <= second_end + 1; t++)
+            if (ready_in[t]) begin
+              case_fail($sformatf("tl_tx_ready high in %s during the second replay from %s",
+                                  relative_to(t, e, "e"), relative_to(fall, e, "e")));
+              break;
+            end
+        check_pass("second replay", sent, 2, 2, case_seq);
+        check_end_ready("second replay", second_end);
+        if (sent.size() > 4)
+          case_fail($sformatf("third replay from %s", relative_to(sent[4].first_at, e, "e")));
+      end
+    end
+
+    // no second replay
+    else begin
+      if (sent.size() > 2)
+        case_fail($sformatf("replay again from %s before the timer expires", relative_to(sent[2].first_at, e, "e")));
+      for (longint t = e + 4; t <= watch_end; t++)
+        if (!ready_in[t]) begin
+          case_fail($sformatf("tl_tx_ready low in %s with no replay due", relative_to(t, e, "e")));
+          break;
+        end
+    end
+
+    check_end_ready("replay", e);
+    check_pass("replay", sent, 0, 2, case_seq);
+  endtask
+
+  // With no acknowledgment after a replay, the timer runs from its end,
+  // and tl_tx_ready falls for the timeout replay in e + timeout + 2. An
+  // ACK that retires an entry in cycle a, with no replay, gives a fall
+  // in a + timeout + 2.
+  task automatic timeout_end_case(longint timeout, bit acknowledged);
+    string       name;
+    string       kind;
+    longint      reference;
+    longint      high;
+    longint      fall;
+    longint      expected;
+    longint      watch_end;
+    logic [11:0] oldest;
+    sent_list_t  sent;
+
+    name = acknowledged ? "a" : "e";
+    kind = acknowledged ? "ack" : "triple";
+    end_begin($sformatf("%s rt%0d", kind, timeout), 3, timeout);
+    reference = case_base + 30;
+    if (acknowledged)
+      ack_at = reference;
+    else
+      nak_at = reference;
+    cycles(int'(reference + 2 - cycle));
+    oldest = oldest_seq;
+    if (!acknowledged) begin
+      while (sent_between(reference + 1, cycle).size() < 3 && cycle < reference + 100)
+        cycles(1);
+      sent = sent_between(reference + 1, cycle);
+      if (sent.size() < 3) begin
+        end_drain(3);
+        case_fail($sformatf("no replay after the NAK in %0d", reference));
+        return;
+      end
+      reference = sent[2].last_at;
+    end
+    watch_end = reference + timeout + 30;
+    cycles(int'(watch_end - cycle));
+    end_drain(3);
+    if (acknowledged && oldest != case_seq + 12'd1)
+      case_fail($sformatf("set-up: oldest %0d after the ACK in %0d, expected %0d", oldest, reference,
+                          case_seq + 12'd1));
+
+    // timeout replay
+    expected = reference + timeout + 2;
+    high     = acknowledged ? reference + 1 : first_ready(reference, watch_end, 1'b1);
+    fall     = high < 0 ? -1 : first_ready(high, watch_end, 1'b0);
+    if (fall < 0)
+      case_fail($sformatf("no timeout replay by %0d, expected in %s", watch_end,
+                          relative_to(expected, reference, {name, " + rt"})));
+    else if (fall != expected)
+      case_fail($sformatf("tl_tx_ready falls for the timeout replay in %s, expected %s",
+                          relative_to(fall, reference + timeout, {name, " + rt"}),
+                          relative_to(expected, reference + timeout, {name, " + rt"})));
+    sent = sent_between(reference + 1, watch_end);
+    check_pass("timeout replay", sent, 0, acknowledged ? 2 : 3, case_seq + (acknowledged ? 12'd1 : 12'd0));
+    if (sent.size() != 0)
+      check_end_ready("timeout replay", sent[sent.size() - 1].last_at);
+
+    // replay after the NAK
+    if (!acknowledged) begin
+      sent = sent_between(case_base + 31, reference);
+      check_end_ready("replay", reference);
+      check_pass("replay", sent, 0, 3, case_seq);
+    end
+  endtask
+
+  task automatic end_group();
+    case_group = "replay end";
+    end_offset = 0;
+    for (longint delay = -1; delay <= 3; delay++) begin
+      nak_end_case(delay);
+      case_close();
+    end
+    for (int acknowledged = 0; acknowledged <= 1; acknowledged++) begin
+      timeout_end_case(171, acknowledged[0]);
+      case_close();
+      timeout_end_case(40, acknowledged[0]);
+      case_close();
+    end
+    group_report();
+  endtask
+
   initial begin
     errors             = 0;
     cycle              = 0;
@@ -943,6 +1227,7 @@ module link_replay_ctrl_tb;
     flits              = 0;
     withdrawn          = 0;
     nak_at             = -1;
+    ack_at             = -1;
     stall_from         = 0;
     stall_to           = -1;
     beat0_at           = 0;
@@ -1062,6 +1347,7 @@ module link_replay_ctrl_tb;
     stream_group();
     zero_group();
     stall_group();
+    end_group();
 
     if (discarded == 0)
       fail("no sequenced codeword was discarded");
