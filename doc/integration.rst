@@ -123,9 +123,12 @@ The sequence at power-up is:
 1. Hold ``rst_core_n`` and ``rst_aon_n`` low together, with both clocks
    running, for at least 2,048 cycles of clk_core.
 2. Release them in either order. The core leaves reset at the third rising
-   edge of clk_core after ``rst_core_n`` rises.
-3. The block then raises an initialization request on ``tl_ack``, which the
-   local transmit path must send as an initialization flit.
+   edge of clk_core after ``rst_core_n`` rises, and that edge already
+   takes the inputs.
+3. The first initialization request is on ``tl_ack`` in the cycle that
+   this edge begins, and the local transmit path must send it as an
+   initialization flit. The block repeats it until an answer arrives
+   (specification, section 4.4).
 
 No port accepts a transfer while the logic behind it is in reset, and the
 valid, ready and acknowledgment outputs are low.
@@ -371,7 +374,8 @@ a stream of duplicate ACKs while the far end replays. In those cases
 ``tl_tx_ready`` stays high for a few more cycles, and the replay starts
 later by as much. A transaction layer that meets the rules of release
 1.1 needs no change. ``tl_rx_data`` and ``pcs_tx_data`` still change
-only with a beat.
+only with a beat. A reset of clk_core's domain can change them once, in
+the cycle in which the reset acts.
 
 10.2 Clock
 ----------

@@ -76,7 +76,8 @@ Only good, in-order sequenced flits appear on ``tl_rx``. Beat 0, with
 on ``pcs_rx_data``, and beat 1 follows in the next cycle. The data is the
 corrected codeword, parity included. There is no flow control.
 ``tl_rx_data`` holds its last beat while ``tl_rx_valid`` is low, so the
-bus does not toggle between flits. After a
+bus does not toggle between flits. A reset of clk_core's domain can
+change it once, in the cycle in which the reset acts. After a
 reset of clk_core's domain, ``tl_rx`` can deliver again up to
 ``window_limit`` flits that it delivered before the reset and that were
 not yet acknowledged (specification, section 4.4).
@@ -94,13 +95,21 @@ the regional gates open, so ``pm_idle`` stays low until beat 1 moves.
 
 ``tl_tx_ready``, ``tl_tx_open`` and ``tl_tx_seq`` are driven from
 registers, with no combinational path from the tl_tx inputs. The next value
-of ``tl_tx_ready`` depends on whether beat 0 moved in the current cycle. ``tl_tx_ready`` is low while the replay
-gate is closed, during reset, during a replay, and when the transmit
-buffers are full. It also falls for a replay that is due, in the cycle
-after one in which no beat 0 moved, unless a flit from ``tl_ack`` can
-wait (section 4.1).
-After ``tl_tx_valid`` rises while the replay gate is
-closed, ``tl_tx_ready`` rises in the second cycle.
+of ``tl_tx_ready`` depends on whether beat 0 moved in the current cycle.
+``tl_tx_ready`` is low while the replay gate is closed, during reset,
+during a replay, when the transmit buffers are full, and for two cycles,
+with nothing sent, for a due replay whose entries acknowledgments have
+retired before it began. It also falls for a replay that is due, in the
+cycle after one in which no beat 0 moved, unless a flit from ``tl_ack``
+can wait (section 4.1). After a replay it rises in the fourth cycle
+after the one in which the PCS takes the last replayed beat, unless
+another rule holds it low. After ``tl_tx_valid`` rises while the replay
+gate is closed, ``tl_tx_ready`` rises in the second cycle.
+
+The transmit buffers hold five beats. Outside a transfer,
+``tl_tx_ready`` is low for them in cycle m when, of the beats to be sent
+that moved on ``tl_tx`` up to cycle m - 1, more than three had not been
+taken by the PCS up to cycle m - 2.
 
 ``tl_tx_open`` must be sampled with beat 0 of a sequenced codeword. The
 transaction layer puts ``tl_tx_seq`` into that codeword's header, and
@@ -221,25 +230,30 @@ flit's ``tl_ack_valid`` (section 4.1).
 A flit waits behind a replay only when its ``tl_ack_valid`` falls while
 that replay runs or in the cycle in which it starts, or when flits have
 held the replay back for 15 cycles (section 4.1), in a stream or behind
-full transmit buffers. For a transaction layer within the supported
-lag the flit then waits for that replay alone. A replay of ``N``
-codewords that starts in cycle ``s`` ends when the PCS takes its last
-beat, and with ``pcs_tx_ready`` high the flit's beat 0 is on ``pcs_tx`` in
-cycle ``s + 2N + 10``. For ``tl_ack_valid`` in ``s + 1`` this is ``2N + 9``
-cycles, or 521 cycles for a replay of 256 codewords, the window limit.
-At the link rate of one codeword in 3.2 cycles the same replay takes about
+full transmit buffers. For a transaction layer within the supported lag
+the flit then waits for that replay alone. A replay of ``N`` codewords
+that starts in cycle ``s`` ends when the PCS takes its last beat, which
+with ``pcs_tx_ready`` high is in cycle ``s + 2N + 4``. ``tl_tx_ready``
+rises in ``s + 2N + 8``, and the flit's beat 0 is on ``pcs_tx`` in cycle
+``s + 2N + 10``. For ``tl_ack_valid`` in ``s + 1`` this is ``2N + 9``
+cycles, or 521 cycles for a replay of 256 codewords, the window limit. At
+the link rate of one codeword in 3.2 cycles the same replay takes about
 3.2 ``N`` + 9 cycles, or 828 cycles. Each flit queued ahead of it adds two
 cycles. Without a replay, a flit of lag ``L`` offered with the buffers
 empty is on ``pcs_tx`` in cycle ``c + L + 2``.
 
 A transaction layer beyond the supported lag can let a replay start
 ahead of the flit once its count has been cleared. Replays start at
-least 12 cycles apart, the first no earlier than ``c + 5``, and the
-post-replay hold lets the flit out ahead of the next replay once it is
-offered. A flit of lag ``L`` above 3 can therefore wait behind at most
-``ceil((L - 4) / 12)`` replays, which is one replay up to a lag of 16
-cycles. Each of these replays sends at most 256 codewords, so each adds
-at most 522 cycles with ``pcs_tx_ready`` high.
+least 12 cycles apart, and the post-replay hold lets the flit out ahead
+of the next replay once it is offered. For a flit that waits alone the
+first replay starts no earlier than ``c + 5``, so a flit of lag ``L``
+above 3 can wait behind at most ``ceil((L - 4) / 12)`` replays, which is
+one replay up to a lag of 16 cycles. A flit raised while another flit
+still waits can meet a replay from ``c + 2``, because the control beat 0
+of the flit ahead counts it down (section 4.1), so it can wait behind at
+most ``ceil((L - 1) / 12)`` replays. Each of these replays sends at most
+256 codewords, so each adds at most 522 cycles with ``pcs_tx_ready``
+high.
 
 While the block waits for initialization it repeats its request each
 time the retry timer expires. The cycle after the expiry is the repeat
@@ -273,14 +287,15 @@ below counts edges of the clock that receives the crossing and holds at
 every phase between clk_core and clk_aon.
 
 The core is idle while every regional gate is closed. It enters the
-idle state one cycle after the gates close, which is ``idle_timer`` + 2
+idle state one cycle after the gates close, which is ``idle_timer`` + 3
 cycles after the last cycle with work (specification, section 6.2). It
 leaves the idle state at the second rising clk_core edge after a cycle
 in which ``pcs_rx_early`` or ``tl_tx_valid`` is high at the pin. A wake
 request passes a clk_aon input register and then the two-flop
 synchronizer into clk_core, and opens the gates at the edge after it.
-The core therefore leaves the idle state at the fourth rising clk_core
-edge after the clk_aon edge that first samples ``pm_wake_req`` high, or
+The core therefore leaves the idle state, and ``tl_tx_ready`` rises
+unless another rule holds it low, at the fourth rising clk_core edge
+after the clk_aon edge that first samples ``pm_wake_req`` high, or
 at the fifth when a clk_core edge falls together with that clk_aon edge.
 
 The bounds of the sideband and the event that each one counts from are
@@ -303,6 +318,8 @@ Output             Reference event                             Bound
 ``pm_idle``        ``pm_wake_ack`` high                        low for as long as ``pm_wake_ack`` is high
 ``pm_wake_ack``    rise of ``pm_wake_req``                     rises within 8 clk_aon cycles
 ``pm_wake_ack``    fall of ``pm_wake_req``                     falls within 8 clk_aon cycles
+``pm_wake_ack``    the core or the clk_aon domain leaves       rises within 8 clk_aon cycles
+                   reset with ``pm_wake_req`` high
 ``pm_idle``,       the clk_aon edge that first samples         low from the second rising clk_aon edge after
 ``pm_wake_ack``    ``rst_aon_n`` low                           it, so within 4 clk_aon cycles of the fall of
                                                                ``rst_aon_n``, and low until the clk_aon
@@ -344,8 +361,8 @@ uncovered flits and idle-timer close          an uncovered flit counts as work o
 ACK, NAK and initialization kinds due on      one per cycle, by the priority of the
 tl_ack together                               specification's section 4.5; none is lost,
                                               except an ACK replaced by a newer ACK
-NAK during a replay                           retires entries before its number and
-                                              starts no second replay
+NAK during a replay, up to the cycle in       retires entries before its number and
+which the PCS takes the last replayed beat    starts no second replay
 ACK during a replay                           retires entries; the replay goes on
 retry timeout and an ACK in one cycle         the ACK is applied first; if it retires an
                                               entry the timer restarts and no replay
@@ -383,8 +400,9 @@ initialization answer to the superseded       ignored, as an answer with an old 
 request, verdict after the repeat cycle
 initialization request received with an       the pending ACK and NAK are cleared and
 ACK or NAK pending                            the answer is raised
-NAK or retry timeout during the post-replay   held; the replay begins when the hold
-hold                                          ends, if entries remain
+NAK or retry timeout from the cycle after     held; the replay begins when the hold
+the PCS takes the last replayed beat until    ends, if entries remain
+the post-replay hold ends
 NAK or retry timeout while a flit from        held while the count of section 4.1 is
 tl_ack can wait, or in the cycle of           not 0, for at most 15 cycles;
 tl_ack_valid                                  tl_tx_ready is not lowered for it then

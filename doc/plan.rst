@@ -229,9 +229,10 @@ previous codeword. Beat 0 is the beat with ``pcs_rx_valid`` high in the
 cycle after ``pcs_rx_early``, and beat 1 the beat with ``pcs_rx_valid``
 high in the cycle after beat 0. If ``pcs_rx_valid`` is low in either of
 these cycles the codeword is discarded and handled as an uncorrectable
-flit. A valid beat outside this framing is ignored. An early-valid in the
-cycle of beat 0 marks no new codeword, and the PCS must never drive one
-there.
+flit, whose cycle counts start in the second cycle after ``pcs_rx_early``,
+whichever beat is missing. A valid beat outside this framing is ignored.
+An early-valid in the cycle of beat 0 marks no new codeword, and the PCS
+must never drive one there.
 
 4 Link protocol
 ===============
@@ -294,7 +295,9 @@ accepted and discarded.
 An ACK ``n`` with ``n`` in ``oldest`` to ``next - 1`` retires every entry
 up to and including ``n``. A NAK ``n`` with ``n`` in ``oldest`` to
 ``next`` retires every entry before ``n`` and, if entries remain, starts
-a replay. Acknowledgments outside these ranges are stale and ignored.
+a replay. Acknowledgments outside these ranges are stale and ignored. An
+ACK or NAK acts on the window in the cycle after its verdict, before a
+sequenced codeword whose beat 0 moves in that cycle is stored.
 
 4.3 Replay and retry timer
 --------------------------
@@ -317,7 +320,8 @@ longest replay, which holds the acknowledgment flit back (256 codewords at
 A replay begins at the next codeword boundary on ``tl_tx``. It drops
 ``tl_tx_ready``, reads the window from ``oldest`` to the value of
 ``next - 1`` at its start, and sends each codeword again. The replay ends
-when the PCS has taken the last beat of its last codeword. Acknowledgments
+in the cycle in which the PCS takes the last beat of its last codeword.
+A NAK in that cycle still falls in the replay. Acknowledgments
 that arrive during a replay retire entries but do not change the replay,
 so retired entries are still resent, and a NAK during a replay starts no
 second one. New beats are refused
@@ -350,10 +354,12 @@ configuration beat 0, or by an idle cycle from ``c + 3`` on. During that
 time ``tl_tx_ready`` is not lowered for the replay, so the flit moves
 first and the replay begins after its beat 1. A flit therefore waits
 behind a replay only when it is raised while that replay runs or in the
-cycle in which it starts, and then behind that one replay alone, which is at most 256 codewords (521 cycles
-with ``pcs_tx_ready`` high, about 828 at the link rate). A transaction
-layer slower than 3 cycles loses this order, and each of its flits can
-wait behind one replay for every 12 cycles of lag beyond 4.
+cycle in which it starts, and then behind that one replay alone, which
+is at most 256 codewords (521 cycles with ``pcs_tx_ready`` high, about
+828 at the link rate). A transaction layer slower than 3 cycles loses
+this order. A flit that waits alone can then wait behind one replay for
+every 12 cycles of lag beyond 4, and a flit queued behind another for
+every 12 cycles of lag beyond 1 (interface, section 6).
 
 4.4 Link initialization
 -----------------------
@@ -361,9 +367,13 @@ wait behind one replay for every 12 cycles of lag beyond 4.
 After a reset of ``clk_core``'s domain the block is waiting for
 initialization. It raises an initialization request carrying its next
 sequence number on ``tl_ack``, and raises it again each time the retry
-timeout passes without an answer. While waiting, ``tl_tx_open`` is low,
-received sequenced flits are dropped without acknowledgment, received
-ACK and NAK are ignored, and no NAK is raised.
+timeout passes without an answer. The first request is on ``tl_ack`` in
+the cycle that the third rising clk_core edge after ``rst_core_n`` rises
+begins (section 6.4). The first repeat cycle is ``retry_timeout - 1``
+cycles after that request, and later ones are ``retry_timeout`` cycles
+apart. While waiting, ``tl_tx_open`` is low, received sequenced flits are
+dropped without acknowledgment, received ACK and NAK are ignored, and no
+NAK is raised.
 
 Each request carries a request tag in its acknowledged-number field (flit
 bits 27:16). The block counts its requests in a 12-bit tag counter that a
@@ -392,10 +402,10 @@ an overlap must last the full 2,048 cycles. A reset of both domains is
 allowed at any time, also while the far end runs.
 
 A good initialization answer received while waiting, whose tag equals the
-tag of the latest request, sets the expected number to the answer's number
-and ends the wait. Every other answer is ignored. The tag keeps an answer
-to an earlier request, still in flight after a repeat, from loading a
-number that the far end has since moved past.
+tag of the latest request, sets the expected number to the answer's
+number, clears NAK-sent and ends the wait. Every other answer is ignored.
+The tag keeps an answer to an earlier request, still in flight after a
+repeat, from loading a number that the far end has since moved past.
 
 An answer's verdict cycle, at the end of which stage 11 takes its
 verdict, is the tenth cycle after the one in which its beat 1 is on
@@ -612,13 +622,15 @@ branch. Each gate's test enable is ``scan_en``.
 
 The gate control counts cycles in which no region holds work. A cycle in
 which ``tl_tx_valid`` is high at the pin counts as a cycle with work, so
-the gates never start to close in a cycle in which a transfer can begin. The cycle
-after the count reaches the idle timer is a drain cycle. If it still has no
-work, ``tl_tx_ready`` falls at its end and the gates pass no further edge,
-so the gates close ``idle_timer + 2`` cycles after the last cycle with
-work. Work in the drain cycle cancels the close. The rx outputs need no
-action, because a valid output register counts as work. The
-gates reopen as follows:
+the gates never start to close in a cycle in which a transfer can begin.
+The cycle after the count reaches the idle timer is a drain cycle. If it
+still has no work, ``tl_tx_ready`` falls at its end and the gates pass no
+further edge, so the drain cycle is ``idle_timer + 2`` and the gates close
+``idle_timer + 3`` cycles after the last cycle with work
+(``idle_timer + 1`` and ``+ 2`` after the last cycle of the synchronized
+wake request). Work in the drain cycle cancels the close. The rx outputs
+need no action, because a valid output register counts as work. The gates
+reopen as follows:
 
 - the registered ``pcs_rx_early`` opens the rx gate, so the input registers
   get the edge that captures beat 0;
@@ -666,8 +678,11 @@ registers have no reset. The minimum lengths are:
   to a request from before the reset arrives after it (section 4.4).
 
 The core leaves reset at the third rising edge of clk_core after
-``rst_core_n`` rises. While a domain is in reset its ports accept nothing
-and its valid, ready and acknowledgment outputs are low.
+``rst_core_n`` rises, and that edge already takes the inputs. While a
+domain is in reset its ports accept nothing and its valid, ready and
+acknowledgment outputs are low. ``tl_tx_open`` is low and ``tl_tx_seq``
+is 0 from the cycle in which the reset acts, or one cycle later if the
+gates were closed.
 
 A reset of clk_core's domain alone empties the window, discards every flit
 in flight, sets ``next`` and ``oldest`` to 0, loads the configuration reset
@@ -724,7 +739,8 @@ slots that frame a codeword, and the register holds the last beat between
 codewords. The syndrome and CRC trees then see no change between
 codewords. The data registers of the corrector, seq_check and tx_mux
 load only with a beat, as they did before through enables, so
-``tl_rx_data`` and ``pcs_tx_data`` still change only with a beat.
+``tl_rx_data`` and ``pcs_tx_data`` still change only with a beat, or
+once in the cycle in which a reset of clk_core's domain acts.
 
 The enables of the unit gates meet the clock at the gate, 159 to 233 ps
 after the pin at SS, and not near the root as those of the regional
