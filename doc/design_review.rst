@@ -871,3 +871,61 @@ first part and about one clk_aon cycle loose in its bound of 4 cycles,
 which the specified reset length of 4 cycles covers. The locked bench
 drives ``rst_aon_n`` at falling clk_aon edges only, so the cases of a
 fall next to a rising edge were worked by hand and not simulated.
+
+12 Findings on the replay end of release 1.3.1
+==============================================
+
+Release 1.3.1 changes replay_ctrl so that a replay ends, for NAKs, the
+retry timer and the post-replay hold, in the cycle e in which the PCS
+takes its last beat, while ``tl_tx_ready`` keeps its rise in e + 4. A
+reviewer with no part in the change read it against the specification
+and the interface. It ran the unit testbenches, the sign-off bench with
+a port trace of every run line against release 1.3, and a probe
+testbench of its own that connects replay_ctrl, replay_store, tx_mux,
+gate_ctrl and link_config as the top level does and finds e from its own
+copy of the transmit queue. The probe ran 127 directed cases and 200
+random runs of 6,000 cycles with no error, and 413 directed and 5,428
+random errors on the replay_ctrl of release 1.3.
+
+The reviewer found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The README and the integration notes still said that every
+       output is the same in every cycle as in release 1.2.1. Three of
+       the twelve bench runs (errors, replay and dual_replay) differ
+       from release 1.3, each first at a retry-timer expiry two cycles
+       earlier after a replay.
+     - low
+     - README section 1 and integration notes section 12 give the
+       cycles in which the ports differ.
+     - The trace comparison against release 1.3 (runs/signoff_10).
+
+The reviewer also found the following correct. tl_tx_ready is low from
+e to e + 3 and high in e + 4, also with ``pcs_tx_ready`` stalls of 1 to
+5 cycles on the last beats and with new beats still in the transmit
+buffers when the replay starts. A NAK in e - 1 or e starts no second
+replay, a NAK from e + 1 to e + 4 is held and its replay starts in
+e + 6, and a NAK of ``next`` in e + 1 retires every entry with no
+replay. A held replay whose entries an ACK retires before the hold ends
+is dropped, with ``tl_tx_ready`` low for two cycles, as interface
+section 4 states. A timeout after a replay lowers ``tl_tx_ready`` in
+e + rt + 2 for a retry timeout of 5 or more, and a shorter one falls in
+the hold and is held. Flits of ``tl_ack`` at lags 0 to 3 raised from
+e - 2 to e + 5 all leave ahead of the held replay, a configuration,
+control or sequenced transfer in the hold ends it, a replay of the full
+window ends in s + 516, and the gates stay open while a held request is
+pending. No rule that the specification ties to the end of a replay
+still uses the later fall of ``replaying_q``, which gates only
+``tl_tx_ready``, a wanted replay, busy and one assertion, where the
+hold covers the difference. The reviewer did not run synthesis, layout,
+the four-state simulator or the Murphi models, and placed no reset of
+clk_core's domain between e + 1 and e + 4.

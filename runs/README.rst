@@ -61,6 +61,8 @@ signoff_09 (1.0625 GHz)    sign-off run    +88.4    0      +10.7   0         0  
 signoff_09 (1.2 GHz)       sign-off run    +34.4    0      +10.7   0         0            24,821
 release_06 (1.0625 GHz)    release run     +88.4    0      +10.7   0         0            24,821
 release_06 (1.2 GHz)       release run     +34.4    0      +10.7   0         0            24,821
+signoff_10 (1.0625 GHz)    sign-off run    +75.7    0      +9.7    0         0            24,916
+signoff_10 (1.2 GHz)       sign-off run    +21.7    0      +9.7    0         0            24,916
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -118,3 +120,8 @@ ns, and the flow's own figures of the new layout are those at that
 period. ``signoff_09`` and ``release_06`` judge the layout of commit
 fad1bb6 from a clean checkout at both grades; their area is sign-off's
 standard-cell area plus that of the ten SRAMs (10,776 and 14,045 um2).
+
+Release 1.3.1 mends the end of a replay in replay_ctrl and is laid out
+afresh. ``signoff_10`` holds the cause, the fix, the clean ``make
+signoff`` of commit 6f8915e at both grades and the ports against
+release 1.3, and ``release_07`` the release runs on the same build.
