@@ -490,3 +490,54 @@ plan must allow for the 1.2 GHz figures where it uses that grade.
 The twelve spare groups of section 10.4 are placed by the same flow, at
 the centres given there, except the west group, whose centre is at 18.9
 um, 104.1 um in release 1.3 (spare stage report of the layout).
+
+12 Release 1.3.1
+================
+
+Release 1.3.1 is a new layout of both grades with one mend in
+replay_ctrl. The pins, their order and shapes, and the outline are
+those of release 1.0, which sign-off's frozen check holds in both
+grades, so the block stays a drop-in replacement. The views, their
+names and the constraints are those of section 11.1.
+
+12.1 Behaviour at the ports
+---------------------------
+
+A replay now ends, for NAKs, the retry timer and the post-replay hold,
+in the cycle e in which the PCS takes its last beat (specification,
+section 4.3). The ports differ from release 1.3 only in the following
+cases.
+
+- A NAK that acts in e + 1 or e + 2 is held, and its replay begins when
+  the hold ends. Release 1.3 ignored it, so the replay came only with
+  the retry timeout.
+- With no acknowledgment after a replay, the timeout replay lowers
+  ``tl_tx_ready`` in e + rt + 2, two cycles earlier than in release 1.3.
+
+``tl_tx_ready`` rises in e + 4 as before, so the replay spacing and
+every delay of interface section 6 are unchanged. A transaction layer
+that meets the rules of release 1.3 needs no change.
+
+12.2 Clock and figures
+----------------------
+
+The clk_core insertion delay is 303.9 ps at SS and 193.3 ps at FF, and
+the skew over every register 25.3 ps at SS and 27.8 ps at FF (clock
+reports, run signoff_10). The mean clock arrival at the port registers,
+to which the chip balances its tree and from which the budgets count, is
+268.5 ps at SS and 162.6 ps at FF in both grades. The worst gate-enable
+slack at SS is 227.1 ps at 1.0625 GHz and 157.1 ps at 1.2 GHz. These
+figures replace those of section 11.2.
+
+The timing models of both grades lie within their flat slack at every
+port, in func and shift at SS, TT and FF (``make check-models``). Power
+at the workload is 122.7 mW at 1.0625 GHz and 130.6 mW at 1.2 GHz, of it
+89.2 and 92.8 mW in the SRAMs (est.), and the static IR drop is 1.61%
+and 1.80% on VDD and 1.60% and 1.78% on VSS (est.).
+
+12.3 Spare cells
+----------------
+
+The twelve spare groups are placed by the same flow at the centres of
+section 10.4, except the west group, whose centre is at 19.9 um,
+109.7 um in release 1.3.1 (spare stage report of the layout).

@@ -864,17 +864,18 @@ specification's 350 ps, and the tree builder is bounded to 40 ps of
 skew. The unit gates of section 6.5 are placed with their registers,
 and the tree builder builds a tree below each of them. The measured
 figures, from the clock reports of both grades on the final layout of
-release 1.3 (run signoff_09), are given in the following table. The
-tree is the same in both grades, and the gate enables have 108 ps less
-time at 1.2 GHz.
+release 1.3.1 (run signoff_10), are given in the following table. The
+tree is the same in both grades. The worst enable, that of the tx_mux
+output gate, starts at ``pcs_tx_ready``, whose budget shrinks with the
+period, so it has 70 ps less at 1.2 GHz.
 
 =====================================  ==========  ==========
 Figure                                 SS          FF
 =====================================  ==========  ==========
-insertion, clk_core                    307 ps      195 ps
-skew over every region                 26 ps       31 ps
-gate-enable slack, worst, 1.0625 GHz   260 ps      406 ps
-gate-enable slack, worst, 1.2 GHz      152 ps      336 ps
+insertion, clk_core                    304 ps      193 ps
+skew over every region                 25 ps       28 ps
+gate-enable slack, worst, 1.0625 GHz   227 ps      400 ps
+gate-enable slack, worst, 1.2 GHz      157 ps      330 ps
 =====================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port
@@ -900,8 +901,8 @@ The 3% budget of the specification is 21 mV of the 0.7 V supply. The
 block uses 11.4 mV on VDD and 11.0 mV on VSS at the workload in release
 1.2 (run signoff_06; 13.1 and 12.3 mV in release 1.0, run signoff_04),
 with each bump fed as its 16 um pad on the M9 straps. The layout of
-release 1.3 uses 10.8 and 13.4 mV at 1.0625 GHz, and 12.0 and 14.9 mV at
-the power of the 1.2 GHz workload (run signoff_09). The figures rest on
+release 1.3.1 uses 11.3 and 11.2 mV at 1.0625 GHz, and 12.6 and 12.5 mV
+at the power of the 1.2 GHz workload (run signoff_10). The figures rest on
 the assumed 6 mW of each SRAM and are estimates.
 
 8.3 Standard-cell power
@@ -934,7 +935,7 @@ total                       49.8          about 31.6
 The scaling takes a register's power as proportional to its clock edges,
 which overstates the saving where data toggles dominate, so the budget
 is held with a margin of about 10 mW rather than at the derived figure.
-The measured figures are in the run records. Release 1.3 uses 33.7 mW
-at 1.0625 GHz and 38.0 mW at the 1.2 GHz workload (run signoff_09). The
+The measured figures are in the run records. Release 1.3.1 uses 33.5
+mW at 1.0625 GHz and 37.9 mW at the 1.2 GHz workload (run signoff_10). The
 faster grade is held to 47.8 mW, the budget above scaled with the clock,
 since the switching and internal power of the cells follow it.
