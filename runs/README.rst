@@ -63,6 +63,8 @@ release_06 (1.0625 GHz)    release run     +88.4    0      +10.7   0         0  
 release_06 (1.2 GHz)       release run     +34.4    0      +10.7   0         0            24,821
 signoff_10 (1.0625 GHz)    sign-off run    +75.7    0      +9.7    0         0            24,916
 signoff_10 (1.2 GHz)       sign-off run    +21.7    0      +9.7    0         0            24,916
+release_07 (1.0625 GHz)    release run     +75.7    0      +9.7    0         0            24,916
+release_07 (1.2 GHz)       release run     +21.7    0      +9.7    0         0            24,916
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
