@@ -53,7 +53,8 @@ at both clocks and the hand-off views with four jobs and the model
 checks. The trace comparison is no longer part of the command, because
 the ports now differ from release 1.3 after a replay (section 4). The
 sign-off command was version 1.6d. The commits after 6f8915e change
-only the unit bench, documents and records.
+only the unit bench, documents, records and the kept files of the
+release 1.1 ECO, which the build does not read.
 
 ::
 
