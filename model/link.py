@@ -119,6 +119,7 @@ class LinkEnd:
         self.timer = 0
         self.replay_left = 0
         self.replay_request = False
+        self.replay_stop = 0
         self.replay_hold = False
         self.pcs = deque()
 
@@ -314,6 +315,7 @@ class LinkEnd:
             return False
         self.oldest = (seq + 1) % SEQUENCE_MODULUS
         self.timer = 0
+        self._drop_retired_request()
         return True
 
     def negative_acknowledge(self, seq):
@@ -322,6 +324,7 @@ class LinkEnd:
         if seq != self.oldest:
             self.oldest = seq
             self.timer = 0
+            self._drop_retired_request()
         if self.outstanding and not self.replaying:
             self._request_replay()
         return True
@@ -413,18 +416,22 @@ class LinkEnd:
 
     def _request_replay(self):
         self.replay_request = True
+        self.replay_stop = self.next
         self.timer = 0
         self._start_replay()
+
+    def _drop_retired_request(self):
+        # A request covers the entries outstanding when it was raised. It
+        # is dropped once they are all retired, whatever was stored since.
+        remaining = (self.replay_stop - self.oldest) % SEQUENCE_MODULUS
+        if not 0 < remaining <= self.outstanding:
+            self.replay_request = False
 
     def _start_replay(self):
         if not self.replay_request or self.replaying or self.replay_hold:
             return
 
-        # A request that waited out the hold is dropped if ACKs have
-        # emptied the window meanwhile.
         self.replay_request = False
-        if not self.outstanding:
-            return
 
         # Every entry is queued at the start, so acknowledgments during the
         # replay retire entries without shortening it.

@@ -58,6 +58,7 @@ module replay_ctrl (
   logic [15:0] timer_q;
   logic        init_retry_q;
   logic        request_q;
+  logic [11:0] request_last_q;
   logic        replaying_q;
   logic        hold_q;
   logic [1:0]  flit_count_q;
@@ -205,13 +206,25 @@ module replay_ctrl (
   // Replay
   // ----------------------------------------------------------------
 
-  logic       replay_wanted;
-  logic       replay_due;
-  logic       replay_start;
-  logic       reading;
-  logic       read_credit;
-  logic [3:0] held_q;
-  logic       held_long;
+  logic        request_set;
+  logic [11:0] request_span;
+  logic        request_retired;
+  logic        replay_wanted;
+  logic        replay_due;
+  logic        replay_start;
+  logic        reading;
+  logic        read_credit;
+  logic [3:0]  held_q;
+  logic        held_long;
+
+  // A request covers the entries outstanding when it is raised. Once
+  // acknowledgments retire all of them before its replay begins, it is
+  // dropped, and codewords stored meanwhile wait for their own
+  // acknowledgment or timeout.
+  assign request_set     = (timer_expired && !waiting) || (nak_leaves_entries && !replay_active);
+  assign request_span    = request_last_q - oldest_q;
+  assign request_retired = (ack_retires && (ack_distance >= request_span))
+                        || (nak_retires && (ack_distance > request_span));
 
   // Flits hold a wanted replay back for at most 15 cycles. A stream of
   // duplicate ACKs, one every L + 1 cycles or closer at a lag of L,
@@ -251,18 +264,24 @@ module replay_ctrl (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_q     <= 1'b0;
-      replaying_q   <= 1'b0;
-      hold_q        <= 1'b0;
-      read_seq_q    <= '0;
-      read_stop_q   <= '0;
-      read_second_q <= 1'b0;
+      request_q      <= 1'b0;
+      request_last_q <= '0;
+      replaying_q    <= 1'b0;
+      hold_q         <= 1'b0;
+      read_seq_q     <= '0;
+      read_stop_q    <= '0;
+      read_second_q  <= 1'b0;
     end
     else begin
       if (replay_start)
         request_q <= 1'b0;
-      else if ((timer_expired && !waiting) || (nak_leaves_entries && !replay_active))
+      else if (request_set)
         request_q <= 1'b1;
+      else if (request_retired)
+        request_q <= 1'b0;
+
+      if (request_set)
+        request_last_q <= next_q - 12'd1;
 
       if (replay_start && count != '0) begin
         replaying_q   <= 1'b1;

@@ -990,6 +990,41 @@ def check_hold(end_class):
     return problems
 
 
+def check_dropped_replay(end_class):
+    problems = []
+    end = initialized(end_class)
+    timeout = end.retry_timeout
+    send(end, range(2))
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 0))
+    drain(end)
+
+    # NAK held, both entries retired, a codeword stored as the hold ends
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 0))
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 1))
+    end.offer(link.TX_SEQUENCED, link.data_flit(end.tx_seq))
+    order = drain(end)
+    if order != [("new", 2)]:
+        problems.append("dropped NAK replay, sent %s" % order)
+
+    # timeout held, its entry retired, the next codeword on its own timer
+    end.receive(link.acknowledgment_flit(link.TL_NAK, 2))
+    drain(end)
+    end.elapse(timeout)
+    end.receive(link.acknowledgment_flit(link.TL_ACK, 2))
+    end.offer(link.TX_SEQUENCED, link.data_flit(end.tx_seq))
+    order = drain(end)
+    if order != [("new", 3)]:
+        problems.append("dropped timeout replay, sent %s" % order)
+    end.elapse(timeout - 1)
+    if end.pcs:
+        problems.append("replay before the timeout of the new codeword")
+    end.elapse(1)
+    order = drain(end)
+    if order != [("replay", 3)]:
+        problems.append("timeout of the new codeword, sent %s" % order)
+    return problems
+
+
 def check_retired_during_replay(end_class):
     problems = []
     end = initialized(end_class)
@@ -1301,6 +1336,11 @@ class HoldWaitsForSentTransfer(link.LinkEnd):
         return result
 
 
+class RequestJudgedAtStart(link.LinkEnd):
+    def _drop_retired_request(self):
+        pass
+
+
 class ReplaySkipsRetired(link.LinkEnd):
     def pcs_take(self):
         while (self.replay_left > 1 and self.pcs[0].source == "replay"
@@ -1375,6 +1415,7 @@ LINK_CASES = [
     (check_replay,                NoHold),
     (check_retry_timer,           AckKeepsTimer),
     (check_hold,                  HoldWaitsForSentTransfer),
+    (check_dropped_replay,        RequestJudgedAtStart),
     (check_retired_during_replay, ReplaySkipsRetired),
     (check_redelivery,            AnswersWithNext),
     (check_ack_count,             AckEveryFlit),
