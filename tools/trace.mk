@@ -5,9 +5,9 @@
 # Two sources under one sign-off bench: every port in every cycle of
 # every run line, the lag run included, at the clk_core period of each
 # grade. The candidate . is the working tree's rtl/, which the layout is
-# built from. Release 1.3.1 changes the ports after a replay, so this is
-# no longer part of make signoff; it compares with release 1.3.
-TRACE_REFERENCE ?= 14a56d4
+# built from. Releases change the ports on purpose, so this is not part
+# of make signoff. It compares with release 1.3.1.
+TRACE_REFERENCE ?= 4b7f3d7
 TRACE_CANDIDATE ?= .
 TRACE_BENCH     ?= 64532b9
 TRACE_PERIODS   ?= 0.941 0.833
