@@ -426,14 +426,31 @@ module link_replay_ctrl_tb;
 
   // Acknowledgments back into the block, at most one every two cycles.
   // A directed case can place a NAK of the oldest entry in cycle nak_at,
-  // and an ACK of it in cycle ack_at.
-  longint last_ack;
-  longint nak_at;
-  longint ack_at;
+  // and an ACK of it in cycle ack_at. received_plan places NAKs and ACKs
+  // of any number, ahead of both.
+  typedef struct {
+    longint      at;
+    logic        nak;
+    logic [11:0] seq;
+  } received_t;
+
+  longint    last_ack;
+  longint    nak_at;
+  longint    ack_at;
+  received_t received_plan [$];
 
   always @(negedge clk) begin
     received_ack_valid = 1'b0;
-    if (cycle == nak_at) begin
+    if (received_plan.size() != 0 && received_plan[0].at <= cycle) begin
+      received_t planned;
+      planned = received_plan.pop_front();
+      if (planned.at != cycle)
+        fail("set-up: acknowledgment planned for a past cycle");
+      received_ack_valid = 1'b1;
+      received_ack_nak   = planned.nak;
+      received_ack_seq   = planned.seq;
+    end
+    else if (cycle == nak_at) begin
       received_ack_valid = 1'b1;
       received_ack_nak   = 1'b1;
       received_ack_seq   = oldest_seq;
@@ -491,6 +508,15 @@ module link_replay_ctrl_tb;
       end
     end
   end
+
+  // no replay of an empty window, in any phase
+  always @(posedge clk)
+    if (!reset && u_ctrl.replay_start && u_ctrl.count == '0) begin
+      if (case_name != "")
+        case_fail("replay started with an empty window");
+      else
+        fail("replay started with an empty window");
+    end
 
   always @(negedge clk)
     if (closing_seen) begin
@@ -977,16 +1003,21 @@ module link_replay_ctrl_tb;
       transfer_plan.push_back('{case_base + 2 + 2 * i, KIND_SEQUENCED});
   endtask
 
-  task automatic end_drain(int count);
+  // later counts codewords that the case stores after the first count
+  task automatic end_drain(int count, int later = 0);
     retry_timeout = 16'd40;
     drain(case_name, 1'b0);
     nak_at = -1;
     ack_at = -1;
+    if (received_plan.size() != 0) begin
+      case_fail($sformatf("set-up: acknowledgment planned for %0d not placed", received_plan[0].at));
+      received_plan.delete();
+    end
     for (int i = 0; i < count; i++)
       if (!moved_in.exists(case_base + 2 + 2 * i))
         case_fail($sformatf("set-up: codeword %0d not stored in its cycle", i));
-    if (tl_tx_seq != case_seq + 12'(count))
-      case_fail($sformatf("set-up: %0d codewords stored, expected %0d", tl_tx_seq - case_seq, count));
+    if (tl_tx_seq != case_seq + 12'(count + later))
+      case_fail($sformatf("set-up: %0d codewords stored, expected %0d", tl_tx_seq - case_seq, count + later));
   endtask
 
   // tl_tx_ready low from e to e + 3, high in e + 4
@@ -1178,6 +1209,396 @@ module link_replay_ctrl_tb;
     group_report();
   endtask
 
+  // ----------------------------------------------------------------
+  // Directed cases around dropped replays
+  // ----------------------------------------------------------------
+  // A replay request covers the entries outstanding when it is raised,
+  // and is dropped once acknowledgments retire all of them before its
+  // replay begins. Each case stores k and k + 1 in base + 2 and + 4,
+  // which the far end never acknowledges. Most also offer a sequenced
+  // codeword from e - 5, which moves as k + 2 in e + 4, the first cycle
+  // with tl_tx_ready high after the replay, and ends the hold with its
+  // beat 1 in e + 5. It reaches pcs_tx in e + 6.
+
+  localparam int ANSWER_ALL   = 0;
+  localparam int ANSWER_FIRST = 1;
+  localparam int ANSWER_NEXT  = 2;
+
+  logic due_in [longint];
+  logic expired_in [longint];
+  logic read_in [longint];
+
+  always @(posedge clk)
+    if (!reset && case_group == "replay drop") begin
+      due_in[cycle]     = u_ctrl.replay_due;
+      expired_in[cycle] = u_ctrl.timer_expired && !waiting;
+      read_in[cycle]    = read_enable;
+    end
+
+  task automatic drop_begin(string name, longint timeout);
+    end_begin(name, 2, timeout);
+    due_in.delete();
+    expired_in.delete();
+    read_in.delete();
+  endtask
+
+  // replay of k and k + 1 ending in e, then k + 2 stored in e + 4
+  task automatic check_first_replay(longint from, longint e);
+    sent_list_t sent;
+    sent = sent_between(from, e);
+    check_pass("replay", sent, 0, 2, case_seq);
+    if (sent.size() >= 2 && sent[1].last_at != e)
+      case_fail($sformatf("set-up: replay ends in %0d, expected %0d", sent[1].last_at, e));
+    check_end_ready("replay", e);
+    if (!moved_in.exists(e + 4))
+      case_fail("set-up: beat 0 of k + 2 did not move in e + 4");
+  endtask
+
+  // Nothing is resent after e. k + 2 leaves once, as a new codeword, and
+  // tl_tx_ready stays high from e + 4 until it falls in fall_expected for
+  // the next replay, which resends k + 2 alone. A replay dropped in its
+  // due cycle still lowers tl_tx_ready in the cycle after dropped_due.
+  task automatic check_dropped(longint e, longint fall_expected, string next_pass, longint watch_end,
+                               longint dropped_due = -1);
+    longint     from;
+    longint     fall;
+    sent_list_t sent;
+
+    // dropped in its due cycle
+    from = e + 4;
+    if (dropped_due >= 0) begin
+      fall = first_ready(from, watch_end, 1'b0);
+      if (fall != dropped_due + 1)
+        case_fail($sformatf("tl_tx_ready falls in %s, expected %s for the replay due in %s",
+                            fall < 0 ? "none" : relative_to(fall, e, "e"), relative_to(dropped_due + 1, e, "e"),
+                            relative_to(dropped_due, e, "e")));
+      from = dropped_due + 2;
+    end
+
+    // fall for the next replay
+    fall = first_ready(from, watch_end, 1'b0);
+    if (fall < 0)
+      case_fail($sformatf("tl_tx_ready high up to %0d, expected to fall in %s for the %s", watch_end,
+                          relative_to(fall_expected, e, "e"), next_pass));
+    else if (fall != fall_expected)
+      case_fail($sformatf("tl_tx_ready falls in %s, expected %s for the %s", relative_to(fall, e, "e"),
+                          relative_to(fall_expected, e, "e"), next_pass));
+
+    // nothing resent
+    for (longint t = e + 1; t <= fall_expected; t++)
+      if (read_in.exists(t) && read_in[t]) begin
+        case_fail($sformatf("replay read in %s after the drop", relative_to(t, e, "e")));
+        break;
+      end
+    sent = sent_between(e + 1, fall_expected);
+    check_pass("new codeword", sent, 0, 1, case_seq + 12'd2);
+    if (sent.size() != 0 && sent[0].first_at != e + 6)
+      case_fail($sformatf("%0d on pcs_tx in %s, expected e + 6", sent[0].seq, relative_to(sent[0].first_at, e, "e")));
+    if (sent.size() > 1)
+      case_fail($sformatf("%0d resent in %s after the drop", sent[1].seq, relative_to(sent[1].first_at, e, "e")));
+
+    // next replay
+    sent = sent_between(fall_expected + 1, watch_end);
+    check_pass(next_pass, sent, 0, 1, case_seq + 12'd2);
+    if (sent.size() != 0)
+      check_end_ready(next_pass, sent[0].last_at);
+  endtask
+
+  // A NAK of k in base + 30 starts the replay of k and k + 1 that ends
+  // in e. A second NAK of k in e + delay falls in the hold and is held,
+  // and the answer follows in e + delay + 2:
+  //   ACK k + 1   retires both covered entries, so the held replay is
+  //               dropped and k + 2 waits for its own timeout
+  //   ACK k       leaves k + 1, so tl_tx_ready falls by e + 7, once the
+  //               hold is over, and the held replay resends k + 1 and k + 2
+  //   NAK k + 2   names next, retires both and requests nothing, so the
+  //               replay is dropped as for ACK k + 1
+  // After a drop, tl_tx_ready falls for the timeout of k + 2 in
+  // max(e + delay + 2, e + 4) + rt + 2, at an rt of 100. A NAK of k + 2
+  // in e + late, when late is above 0, replays it as usual with
+  // tl_tx_ready low from e + late + 2.
+  task automatic drop_nak_case(longint delay, int answer, longint late = 0);
+    string       answer_name;
+    longint      timeout;
+    longint      nak;
+    longint      e;
+    longint      answer_at;
+    longint      watch_end;
+    logic [11:0] answer_seq;
+    sent_list_t  sent;
+
+    answer_name = answer == ANSWER_ALL ? "ack k+1" : answer == ANSWER_FIRST ? "ack k" : "nak k+2";
+    if (late > 0)
+      answer_name = $sformatf("%s nak k+2 e+%0d", answer_name, late);
+    timeout     = 100;
+    drop_begin($sformatf("nak e+%0d %s", delay, answer_name), timeout);
+    answer_seq  = case_seq + (answer == ANSWER_ALL ? 12'd1 : answer == ANSWER_FIRST ? 12'd0 : 12'd2);
+    nak         = case_base + 30;
+    e           = nak + end_offset;
+    answer_at   = e + delay + 2;
+    watch_end   = e + 160;
+    transfer_plan.push_back('{e - 5, KIND_SEQUENCED});
+    received_plan.push_back('{nak, 1'b1, case_seq});
+    received_plan.push_back('{e + delay, 1'b1, case_seq});
+    received_plan.push_back('{answer_at, answer == ANSWER_NEXT, answer_seq});
+    if (late > 0)
+      received_plan.push_back('{e + late, 1'b1, case_seq + 12'd2});
+    cycles(int'(watch_end - cycle));
+    end_drain(2, 1);
+
+    check_first_replay(nak + 1, e);
+    if (late > 0) begin
+      check_dropped(e, e + late + 2, "NAK replay", watch_end);
+      return;
+    end
+    if (answer != ANSWER_FIRST) begin
+      check_dropped(e, (answer_at > e + 4 ? answer_at : e + 4) + timeout + 2, "timeout replay", watch_end);
+      return;
+    end
+
+    // held replay
+    sent = sent_between(e + 1, watch_end);
+    check_pass("new codeword", sent, 0, 1, case_seq + 12'd2);
+    check_pass("held replay", sent, 1, 2, case_seq + 12'd1);
+    if (sent.size() >= 3) begin
+      longint fall;
+      longint held_end;
+      held_end = sent[2].last_at;
+      fall     = first_ready(e + 4, held_end, 1'b0);
+      if (fall < 0 || fall > e + 7)
+        case_fail($sformatf("tl_tx_ready falls in %s, expected by e + 7 for the held replay",
+                            fall < 0 ? "none" : relative_to(fall, e, "e")));
+      else
+        for (longint t = fall; t < held_end; t++)
+          if (ready_in[t]) begin
+            case_fail($sformatf("tl_tx_ready high in %s during the held replay", relative_to(t, e, "e")));
+            break;
+          end
+      check_end_ready("held replay", held_end);
+      if (sent.size() > 3 && sent[3].first_at <= held_end + timeout)
+        case_fail($sformatf("replay again from %s before the timer expires", relative_to(sent[3].first_at, e, "e")));
+    end
+  endtask
+
+  // At an rt of 3 the timer expires in base + 5, and its replay of k and
+  // k + 1 ends in e. Counting again from e + 1, it expires in e + 3, in
+  // the hold, ahead of the store of k + 2. ACK k + 1 in e + delay retires
+  // both covered entries, so nothing is resent, and the timeout replay
+  // of k + 2 falls in e + delay + 5.
+  task automatic drop_timeout_case(longint delay);
+    longint e;
+    longint watch_end;
+
+    drop_begin($sformatf("timeout ack k+1 e+%0d", delay), 3);
+    e         = case_base + 5 + end_offset;
+    watch_end = e + 40;
+    transfer_plan.push_back('{e - 5, KIND_SEQUENCED});
+    received_plan.push_back('{e + delay, 1'b0, case_seq + 12'd1});
+    cycles(int'(watch_end - cycle));
+    end_drain(2, 1);
+
+    if (!expired_in.exists(case_base + 5) || !expired_in[case_base + 5])
+      case_fail("set-up: timer did not expire in base + 5");
+    if (!expired_in.exists(e + 3) || !expired_in[e + 3])
+      case_fail("set-up: timer did not expire in e + 3");
+    check_first_replay(case_base + 7, e);
+    check_dropped(e, e + delay + 5, "timeout replay", watch_end);
+  endtask
+
+  // At an rt of 4 the timer expires in base + 6, and its replay of k and
+  // k + 1 ends in e. Counting again from e + 1, it expires in e + 4, in
+  // the cycle in which beat 0 of k + 2 moves, so the new request covers
+  // k and k + 1 alone. Beat 1 ends the hold in e + 5, and the replay is
+  // due in e + 6. The answer acts in e + delay:
+  //   ACK k + 1   drops the replay, in the hold at a delay of 5 and in
+  //               its due cycle at 6, where tl_tx_ready is still low in
+  //               e + 7. k + 2 waits for its own timeout, and tl_tx_ready
+  //               falls for it in e + delay + 6.
+  //   ACK k       leaves k + 1, so tl_tx_ready falls in e + 7 and the
+  //               replay resends k + 1 and k + 2
+  task automatic drop_store_case(longint delay, int answer);
+    string      answer_name;
+    longint     timeout;
+    longint     e;
+    longint     watch_end;
+    longint     fall;
+    sent_list_t sent;
+
+    answer_name = answer == ANSWER_ALL ? "ack k+1" : "ack k";
+    timeout     = 4;
+    drop_begin($sformatf("store timeout %s e+%0d", answer_name, delay), timeout);
+    e         = case_base + 6 + end_offset;
+    watch_end = e + 40;
+    transfer_plan.push_back('{e - 5, KIND_SEQUENCED});
+    received_plan.push_back('{e + delay, 1'b0, answer == ANSWER_ALL ? case_seq + 12'd1 : case_seq});
+    cycles(int'(watch_end - cycle));
+    end_drain(2, 1);
+
+    // set-up
+    if (!expired_in.exists(case_base + 6) || !expired_in[case_base + 6])
+      case_fail("set-up: timer did not expire in base + 6");
+    if (!expired_in.exists(e + 4) || !expired_in[e + 4])
+      case_fail("set-up: timer did not expire in e + 4, with beat 0 of k + 2");
+    if (due_in.exists(e + 5) && due_in[e + 5])
+      case_fail("set-up: replay due in e + 5, inside the hold");
+    if ((delay == 6 || answer == ANSWER_FIRST) && (!due_in.exists(e + 6) || !due_in[e + 6]))
+      case_fail("set-up: replay not due in e + 6");
+    check_first_replay(case_base + 7, e);
+
+    if (answer == ANSWER_ALL) begin
+      check_dropped(e, e + delay + timeout + 2, "timeout replay", watch_end, delay == 6 ? e + 6 : -1);
+      return;
+    end
+
+    // replay of k + 1 and k + 2
+    sent = sent_between(e + 1, watch_end);
+    check_pass("new codeword", sent, 0, 1, case_seq + 12'd2);
+    check_pass("replay of k + 1", sent, 1, 2, case_seq + 12'd1);
+    fall = first_ready(e + 4, watch_end, 1'b0);
+    if (fall != e + 7)
+      case_fail($sformatf("tl_tx_ready falls in %s, expected e + 7 for the replay",
+                          fall < 0 ? "none" : relative_to(fall, e, "e")));
+    if (!read_in.exists(e + 8) || !read_in[e + 8])
+      case_fail("first replay read not in e + 8");
+    if (sent.size() >= 3) begin
+      for (longint t = e + 7; t < sent[2].last_at; t++)
+        if (ready_in[t]) begin
+          case_fail($sformatf("tl_tx_ready high in %s during the replay of k + 1", relative_to(t, e, "e")));
+          break;
+        end
+      check_end_ready("replay of k + 1", sent[2].last_at);
+    end
+  endtask
+
+  // A NAK of k in t - 1, or the timer expiring in t - 1, makes a replay
+  // of k and k + 1 due in t with nothing to hold it. ACK k + 1 in t
+  // drops it, so tl_tx_ready is low in t + 1 alone and nothing is sent.
+  // ACK k + 1 in t + 1 meets the start of the replay, which is sent in
+  // full with tl_tx_ready low from t + 1. With a flit_lag of 0 or more, a
+  // flit is raised on tl_ack in c = t + 1 and offered at that lag. Its
+  // beat 0 moves in t + 2, and it is on pcs_tx in t + 4, or c + 3, which
+  // at lag 0 is one cycle later than c + L + 2.
+  task automatic drop_due_case(int cause, longint delay, longint flit_lag = -1);
+    string      cause_name;
+    string      name;
+    longint     t;
+    longint     watch_end;
+    int         flit;
+    sent_list_t sent;
+
+    cause_name = cause == CAUSE_NAK ? "nak" : "timeout";
+    name       = $sformatf("due %s ack k+1 t+%0d", cause_name, delay);
+    if (flit_lag >= 0)
+      name = $sformatf("%s flit L%0d", name, flit_lag);
+    drop_begin(name, cause == CAUSE_NAK ? 100 : 27);
+    t         = case_base + 30;
+    watch_end = t + 60;
+    flit      = flits;
+    if (cause == CAUSE_NAK)
+      received_plan.push_back('{t - 1, 1'b1, case_seq});
+    received_plan.push_back('{t + delay, 1'b0, case_seq + 12'd1});
+    if (flit_lag >= 0) begin
+      ack_lag = flit_lag;
+      ack_plan.push_back(t + 1);
+    end
+    cycles(int'(watch_end - cycle));
+    end_drain(2);
+
+    if (!due_in.exists(t) || !due_in[t] || due_in[t - 1])
+      case_fail("set-up: replay not due first in t");
+    if (!ready_in.exists(t) || !ready_in[t])
+      case_fail("set-up: tl_tx_ready low in t");
+    sent = sent_between(t, watch_end);
+
+    // dropped
+    if (delay == 0) begin
+      longint fall;
+      if (ready_in[t + 1])
+        case_fail($sformatf("tl_tx_ready high in %s, expected low", relative_to(t + 1, t, "t")));
+      fall = first_ready(t + 2, watch_end, 1'b0);
+      if (fall >= 0)
+        case_fail($sformatf("tl_tx_ready low in %s, expected high from t + 2", relative_to(fall, t, "t")));
+      for (longint u = t; u <= watch_end; u++)
+        if (read_in.exists(u) && read_in[u]) begin
+          case_fail($sformatf("replay read in %s after the drop", relative_to(u, t, "t")));
+          break;
+        end
+      if (sent.size() != 0)
+        case_fail($sformatf("%0d sent in %s after the drop", sent[0].seq, relative_to(sent[0].first_at, t, "t")));
+
+      // flit raised while tl_tx_ready is low
+      if (flit_lag >= 0) begin
+        if (flits != flit + 1 || raised_at[flit] != t + 1)
+          case_fail("set-up: flit not raised in t + 1 alone");
+        else if (!moved_at.exists(flit) || !sent_at.exists(flit))
+          case_fail("flit of t + 1 never sent");
+        else begin
+          if (offered_at[flit] != t + 1 + flit_lag)
+            case_fail($sformatf("set-up: flit offered in %s", relative_to(offered_at[flit], t, "t")));
+          if (moved_at[flit] != t + 2)
+            case_fail($sformatf("flit of t + 1 moves in %s, expected t + 2", relative_to(moved_at[flit], t, "t")));
+          if (sent_at[flit] != t + 4)
+            case_fail($sformatf("flit of t + 1 on pcs_tx in %s, expected t + 4 (c + 3)",
+                                relative_to(sent_at[flit], t, "t")));
+        end
+      end
+      return;
+    end
+
+    // sent in full
+    check_pass("replay", sent, 0, 2, case_seq);
+    if (sent.size() >= 2) begin
+      longint last;
+      longint fall;
+      last = sent[1].last_at;
+      for (longint u = t + 1; u < last; u++)
+        if (ready_in[u]) begin
+          case_fail($sformatf("tl_tx_ready high in %s during the replay", relative_to(u, t, "t")));
+          break;
+        end
+      check_end_ready("replay", last);
+      fall = first_ready(last + 4, watch_end, 1'b0);
+      if (fall >= 0)
+        case_fail($sformatf("tl_tx_ready low in %s after the replay", relative_to(fall, t, "t")));
+      if (sent.size() > 2)
+        case_fail($sformatf("%0d sent again in %s", sent[2].seq, relative_to(sent[2].first_at, t, "t")));
+    end
+  endtask
+
+  task automatic drop_group();
+    case_group = "replay drop";
+    for (int answer = ANSWER_ALL; answer <= ANSWER_NEXT; answer++)
+      for (longint delay = 1; delay <= 3; delay++) begin
+        // k + 2 is stored by e + 5, so a NAK of it would leave it outstanding
+        if (answer == ANSWER_NEXT && delay == 3)
+          continue;
+        drop_nak_case(delay, answer);
+        case_close();
+      end
+    drop_nak_case(2, ANSWER_ALL, 20);
+    case_close();
+    for (longint delay = 4; delay <= 5; delay++) begin
+      drop_timeout_case(delay);
+      case_close();
+    end
+    for (longint delay = 5; delay <= 6; delay++)
+      for (int answer = ANSWER_ALL; answer <= ANSWER_FIRST; answer++) begin
+        drop_store_case(delay, answer);
+        case_close();
+      end
+    for (int cause = CAUSE_NAK; cause <= CAUSE_TIMEOUT; cause++) begin
+      for (longint delay = 0; delay <= 1; delay++) begin
+        drop_due_case(cause, delay);
+        case_close();
+      end
+      for (longint lag = 0; lag <= 1; lag++) begin
+        drop_due_case(cause, 0, lag);
+        case_close();
+      end
+    end
+    group_report();
+  endtask
+
   initial begin
     errors             = 0;
     cycle              = 0;
@@ -1348,6 +1769,7 @@ module link_replay_ctrl_tb;
     zero_group();
     stall_group();
     end_group();
+    drop_group();
 
     if (discarded == 0)
       fail("no sequenced codeword was discarded");
