@@ -929,3 +929,93 @@ still uses the later fall of ``replaying_q``, which gates only
 hold covers the difference. The reviewer did not run synthesis, layout,
 the four-state simulator or the Murphi models, and placed no reset of
 clk_core's domain between e + 1 and e + 4.
+
+13 Findings on the dropped replay of release 1.3.2
+==================================================
+
+Release 1.3.2 changes replay_ctrl so that a replay request covers the
+entries outstanding when its NAK or retry timeout acts
+(``request_last_q``), and is dropped once acknowledgments retire all of
+them before the replay begins, whatever is stored meanwhile. A reviewer
+with no part in the change read it against the specification and the
+interface, ran the unit testbenches, and built a probe testbench of its
+own that connects replay_ctrl, replay_store and tx_mux as the top level
+does and drives the acknowledgments, ``tl_ack_valid`` and the
+configuration into replay_ctrl directly. Its checker predicts
+``tl_tx_ready``, the window pointers and every beat on ``pcs_tx`` from
+the documents. The probe ran 48 directed cases and 412 random runs with
+no error on the new RTL, and failed 20 cases and 389 runs on the
+replay_ctrl of release 1.3.1.
+
+The reviewer found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A retry timeout in the cycle in which beat 0 of codeword 2 moves,
+       with 0 and 1 outstanding, then ACK 1 in the next cycle. The block
+       drops the replay and does not resend 2, but only an ACK or NAK
+       was said to act before a store in its cycle.
+     - low
+     - Specification section 4.3 and interface section 9 state that a
+       NAK or timeout acts before a store in its cycle, and that the
+       codeword stored then is not covered.
+     - Unit bench, group "replay drop", cases ``store timeout ack k+1
+       e+5`` and ``e+6`` and their controls with ACK k.
+   * - D2
+     - A replay dropped in its due cycle t lowers ``tl_tx_ready`` in
+       t + 1, so a flit of lag 0 raised in t + 1 is on ``pcs_tx`` in
+       c + 3, not c + L + 2 as interface section 6 gave without a
+       replay (c + 4 with release 1.3.1's two low cycles).
+     - low
+     - Interface section 6 states the one cycle.
+     - Unit bench, group "replay drop", cases ``due nak ack k+1 t+0
+       flit L0`` and ``L1`` and the same with a timeout.
+   * - D3
+     - Design review section 12 says that a held replay dropped by an
+       ACK keeps ``tl_tx_ready`` low for two cycles. The new block does
+       not lower it for a replay dropped while held, and lowers it for
+       one cycle for one dropped in its due cycle.
+     - low
+     - This section replaces that sentence of section 12, which
+       describes release 1.3.1.
+     - Unit bench, group "replay drop", due and held cases.
+   * - D4
+     - When the review began, the committed interface section 4 still
+       gave two cycles for a dropped replay and section 9 "if entries
+       remain", against which the new RTL fails.
+     - low
+     - The documents are committed with the release, and integration
+       notes section 13 gives the change at the ports.
+     - None needed.
+   * - D5
+     - The guard ``count != '0`` on ``replay_start`` can no longer be
+       false, since a pending request always has a covered entry
+       outstanding. It is not a fault.
+     - low
+     - None in this layout, which is built from the reviewed RTL.
+     - Unit bench check that no replay starts with an empty window.
+
+The reviewer also found the following correct. ``request_last_q`` is
+taken before a store in the same cycle, and a later NAK renews it, in
+the hold and while flits hold the replay back. The request is dropped
+exactly when an ACK retires up to ``request_last_q`` or beyond, or a
+NAK passes it, and a partial ACK leaves the replay to start from the
+oldest entry still outstanding. An ACK or NAK in the start cycle leaves
+the replay whole and starts no second one. After a drop the timer
+restarts at the acknowledgment, and the next timeout replay starts
+exactly rt + 2 cycles after it. The flit count, the 15-cycle bound and
+sequence numbers that wrap behave as documented, and 2N + 9 (521 cycles
+for 256 codewords), the replay spacing of 12 cycles and c + L + 2 for
+lags 0 to 3 without a replay are those of release 1.3.1. The reviewer
+did not run the top level with seq_check, the gates, initialization or
+configuration packets, resets in mid-traffic, lags beyond 3, the
+522-cycle figure, c + 5 and c + 2, synthesis, layout, the four-state
+simulator or the Murphi models.

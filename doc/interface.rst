@@ -97,14 +97,16 @@ the regional gates open, so ``pm_idle`` stays low until beat 1 moves.
 registers, with no combinational path from the tl_tx inputs. The next value
 of ``tl_tx_ready`` depends on whether beat 0 moved in the current cycle.
 ``tl_tx_ready`` is low while the replay gate is closed, during reset,
-during a replay, when the transmit buffers are full, and for two cycles,
-with nothing sent, for a due replay whose entries acknowledgments have
-retired before it began. It also falls for a replay that is due, in the
-cycle after one in which no beat 0 moved, unless a flit from ``tl_ack``
-can wait (section 4.1). After a replay it rises in the fourth cycle
-after the one in which the PCS takes the last replayed beat, unless
-another rule holds it low. After ``tl_tx_valid`` rises while the replay
-gate is closed, ``tl_tx_ready`` rises in the second cycle.
+during a replay and when the transmit buffers are full. It also falls for
+a replay that is due, in the cycle after one in which no beat 0 moved,
+unless a flit from ``tl_ack`` can wait (section 4.1). This holds also when
+an acknowledgment drops the replay in that cycle (specification, section
+4.3). ``tl_tx_ready`` then rises again in the next cycle, with nothing
+sent, unless another rule holds it low. A replay dropped while it is held
+does not lower it. After a replay it rises in the fourth cycle after the
+one in which the PCS takes the last replayed beat, unless another rule
+holds it low. After ``tl_tx_valid`` rises while the replay gate is closed,
+``tl_tx_ready`` rises in the second cycle.
 
 The transmit buffers hold five beats. Outside a transfer,
 ``tl_tx_ready`` is low for them in cycle m when, of the beats to be sent
@@ -240,7 +242,9 @@ cycles, or 521 cycles for a replay of 256 codewords, the window limit. At
 the link rate of one codeword in 3.2 cycles the same replay takes about
 3.2 ``N`` + 9 cycles, or 828 cycles. Each flit queued ahead of it adds two
 cycles. Without a replay, a flit of lag ``L`` offered with the buffers
-empty is on ``pcs_tx`` in cycle ``c + L + 2``.
+empty is on ``pcs_tx`` in cycle ``c + L + 2``. A flit of lag 0 raised in
+the cycle in which ``tl_tx_ready`` is low for a dropped replay (section
+4) is on ``pcs_tx`` one cycle later.
 
 A transaction layer beyond the supported lag can let a replay start
 ahead of the flit once its count has been cleared. Replays start at
@@ -369,6 +373,10 @@ retry timeout and an ACK in one cycle         the ACK is applied first; if it re
                                               starts
 retry timeout and a NAK in one cycle          one replay, from the oldest entry after the
                                               NAK's retirement
+NAK or retry timeout and a sequenced beat 0   the NAK or timeout acts first; the
+in one cycle                                  codeword is not among the entries that its
+                                              replay covers, but is resent if that
+                                              replay begins
 NAK with the timer stopped by a replay        as NAK during a replay
 configuration packet during traffic           applies in the second cycle after its beat
                                               0 moves; a codeword in progress is not
@@ -401,8 +409,14 @@ request, verdict after the repeat cycle
 initialization request received with an       the pending ACK and NAK are cleared and
 ACK or NAK pending                            the answer is raised
 NAK or retry timeout from the cycle after     held; the replay begins when the hold
-the PCS takes the last replayed beat until    ends, if entries remain
+the PCS takes the last replayed beat until    ends, unless it is dropped
 the post-replay hold ends
+acknowledgment that retires every entry       the replay is dropped and resends nothing,
+covered by a held or due replay that has      also codewords stored since, which wait
+not begun                                     for their own acknowledgment or timeout;
+                                              see section 4 for ``tl_tx_ready``
+ACK or NAK in the cycle in which a replay     as ACK or NAK during a replay; the replay
+starts                                        is sent in full
 NAK or retry timeout while a flit from        held while the count of section 4.1 is
 tl_ack can wait, or in the cycle of           not 0, for at most 15 cycles;
 tl_ack_valid                                  tl_tx_ready is not lowered for it then

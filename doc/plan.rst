@@ -334,11 +334,19 @@ and a configuration packet count as completed transfers. During this time
 ``tl_tx_ready`` is not lowered for a replay, but it still falls while the
 transmit buffers are full. A NAK or a retry timeout during this time is
 held, and its replay begins when the time ends, from the oldest entry at
-that point, if entries remain. A replay that has not begun when
-acknowledgments retire every entry is dropped. Because the transaction
-layer offers a waiting control flit before anything else (interface,
-section 4), such a flit always goes out between two replays, and two ends
-that replay together still exchange their ACKs.
+that point. Because the transaction layer offers a waiting control flit
+before anything else (interface, section 4), such a flit always goes out
+between two replays, and two ends that replay together still exchange
+their ACKs.
+
+A replay covers the entries that are outstanding when the latest NAK or
+retry timeout that asks for it acts, which leaves out a codeword whose
+beat 0 moves in that cycle. One that has not begun when
+acknowledgments have retired all of them is dropped and resends nothing,
+also when codewords are stored before it would have begun. Those
+codewords wait for their own acknowledgment or retry timeout. An
+acknowledgment that acts in the cycle in which a replay starts counts as
+one during the replay and does not drop it.
 
 A flit raised on ``tl_ack`` in cycle ``c`` waits from cycle ``c + 1``, and
 the transaction layer may take up to 3 cycles to offer it, or longer

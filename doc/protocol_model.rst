@@ -46,7 +46,8 @@ State              Contents
 =================  ==========================================================
 transmit window    next, oldest, two slots with number and life of the
                    stored codeword, replay read and stop pointers, replay
-                   request held during the post-replay hold, the hold itself
+                   request held during the post-replay hold with the end
+                   of the entries that it covers, the hold itself
 receiver           waiting for initialization, expected number, NAK-sent,
                    uncovered flits
 pending flits      answer (number, tag), request (tag), NAK (number),
@@ -304,7 +305,8 @@ outstanding or the link waits. It restarts when an acknowledgment retires
 an entry and when a replay ends, and it expires in the same cycle as an
 ACK only if the ACK retires nothing. A NAK during a replay retires entries
 and starts nothing. A NAK or timeout during the hold is held and starts
-its replay when the hold ends, if entries remain.
+its replay when the hold ends, unless acknowledgments have retired every
+entry that it covers by then.
 
 The environment delivers at most one verdict every second cycle, with ACK
 and NAK numbers from oldest - 1 to the end of the window. An answer with
@@ -523,7 +525,9 @@ F5    the retry timer is stopped while waiting,    the timer runs while
       yet repeats the request while waiting        waiting and raises the
                                                    request on expiry
 F6    a NAK or timeout during the hold             held, and started when the
-                                                   hold ends if entries remain
+                                                   hold ends unless every
+                                                   entry that it covers is
+                                                   retired
 F7    a number 2048 from expected is neither       such a number is ahead
       behind nor ahead
 F8    the idle close is decided in the cycle in    tl_tx_valid at the pin
@@ -536,8 +540,10 @@ F9    a reset of the receiving end                 codewords delivered but not
 F10   an ACK retires entries that the running      the replay still resends
       replay has not read yet                      them from the unchanged
                                                    SRAM
-F11   a held replay whose entries are all          dropped
-      retired before it starts
+F11   a held replay whose entries are all          dropped, also when codewords
+      retired before it starts                     were stored since, which
+                                                   wait for their own
+                                                   acknowledgment or timeout
 F12   the registered tl_tx_ready must rise for     its next value depends on
       beat 1                                       the handshake of the cycle,
                                                    with no path from the

@@ -76,6 +76,7 @@ type
     replay_read   : sequence;
     replay_stop   : sequence;
     replay_wanted : boolean;
+    wanted_stop   : sequence;
     hold          : boolean;
     expected      : sequence;
     nak_sent      : boolean;
@@ -351,6 +352,7 @@ begin
   assert !ends[e].replaying & !ends[e].hold "replay start outside a boundary";
   assert !ends[e].starved "replay starts before the flit that waited for the last one";
   ends[e].replay_wanted := false;
+  undefine ends[e].wanted_stop;
   if outstanding(e) > 0 then
     ends[e].replaying := true;
     ends[e].replay_read := ends[e].oldest;
@@ -365,6 +367,7 @@ begin
   end;
   if ends[e].hold then
     ends[e].replay_wanted := true;
+    ends[e].wanted_stop := ends[e].next;
   else
     start_replay(e);
   end;
@@ -389,6 +392,12 @@ begin
   while ends[e].oldest != n do
     release(e, ends[e].oldest);
     ends[e].oldest := plus(ends[e].oldest, 1);
+
+    -- a held replay is dropped with the last entry that it covers
+    if ends[e].replay_wanted & ends[e].oldest = ends[e].wanted_stop then
+      ends[e].replay_wanted := false;
+      undefine ends[e].wanted_stop;
+    end;
   end;
 end;
 
@@ -608,6 +617,7 @@ begin
     undefine x.replay_read;
     undefine x.replay_stop;
     x.replay_wanted := false;
+    undefine x.wanted_stop;
     x.hold := false;
     undefine x.expected;
     x.nak_sent := false;

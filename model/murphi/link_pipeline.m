@@ -83,6 +83,7 @@ var
   read_pointer  : sequence;
   read_beat     : beat;
   read_stop     : sequence;
+  request_stop  : sequence;
   hold          : boolean;
   flit_count    : 0 .. FLIT_LIMIT;
   flit_settle   : 0 .. FLIT_SETTLE;
@@ -189,6 +190,7 @@ begin
   undefine read_pointer;
   undefine read_beat;
   undefine read_stop;
+  undefine request_stop;
   hold := false;
   flit_count := 0;
   flit_settle := 0;
@@ -507,6 +509,14 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
     count := distance(new_oldest, new_next);
     if clocked then
       want := phase = PENDING | (phase = IDLE & (nak_replay | (expire & !waiting)));
+
+      -- A pending replay is dropped once every entry that it covers is
+      -- retired, and a NAK that leaves entries renews it.
+      if phase = PENDING & !nak_replay & distance(oldest, new_oldest) >= distance(oldest, request_stop) then
+        cover "pending replay dropped with a codeword stored since" count > 0;
+        want := false;
+      end;
+
       if phase = ACTIVE then
         room := buffer + (input_valid & input_send ? 1 : 0) + (read_valid ? 1 : 0) + 1 <= BUFFER_BEATS;
         if room then
@@ -515,6 +525,9 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
       elsif phase = DRAINING then
         new_phase := DRAINING;
       elsif want & count > 0 then
+        if phase = IDLE | nak_replay then
+          request_stop := next;
+        end;
         cover "replay kept back for a flit" flit_expected & !new_hold & !moved_first;
         if !new_hold & !moved_first & !flit_expected then
           assert !starved "replay starts before the control flit that waited for the last one";
@@ -525,11 +538,13 @@ ruleset verdict : verdict_kind; number : amount; offer : offer_kind;
           read_pointer := new_oldest;
           read_beat := 0;
           read_stop := new_next;
+          undefine request_stop;
         else
           new_phase := PENDING;
         end;
       else
         new_phase := IDLE;
+        undefine request_stop;
       end;
     end;
 
