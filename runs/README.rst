@@ -65,6 +65,8 @@ signoff_10 (1.0625 GHz)    sign-off run    +75.7    0      +9.7    0         0  
 signoff_10 (1.2 GHz)       sign-off run    +21.7    0      +9.7    0         0            24,916
 release_07 (1.0625 GHz)    release run     +75.7    0      +9.7    0         0            24,916
 release_07 (1.2 GHz)       release run     +21.7    0      +9.7    0         0            24,916
+signoff_11 (1.0625 GHz)    sign-off run    +94.1    0      +10.2   0         0            24,906
+signoff_11 (1.2 GHz)       sign-off run    +40.1    0      +10.2   0         0            24,906
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
@@ -127,3 +129,9 @@ Release 1.3.1 mends the end of a replay in replay_ctrl and is laid out
 afresh. ``signoff_10`` holds the cause, the fix, the clean ``make
 signoff`` of commit 6f8915e at both grades and the ports against
 release 1.3, and ``release_07`` the release runs on the same build.
+
+Release 1.3.2 drops a replay whose covered entries acknowledgments have
+retired before it begins, and is laid out afresh. ``signoff_11`` holds
+the cause, the fix, the clean ``make signoff`` of commit a6083fb at both
+grades, the ports against release 1.3.1 and the protocol models, and
+``release_08`` the release runs on the same build.
