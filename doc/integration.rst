@@ -541,3 +541,58 @@ and 1.80% on VDD and 1.60% and 1.78% on VSS (est.).
 The twelve spare groups are placed by the same flow at the centres of
 section 10.4, except the west group, whose centre is at 19.9 um,
 109.7 um in release 1.3.1 (spare stage report of the layout).
+
+13 Release 1.3.2
+================
+
+Release 1.3.2 is a new layout of both grades with one mend in
+replay_ctrl. The pins, their order and shapes, and the outline are
+those of release 1.0, which sign-off's frozen check holds in both
+grades, so the block stays a drop-in replacement. The views, their
+names and the constraints are those of section 11.1.
+
+13.1 Behaviour at the ports
+---------------------------
+
+A replay now covers the entries outstanding when its NAK or retry
+timeout acts, and is dropped once acknowledgments retire all of them
+before it begins (specification, section 4.3). The ports differ from
+release 1.3.1 only in the following cases.
+
+- A replay held by the post-replay hold or by flits from ``tl_ack``
+  whose covered entries are all acknowledged no longer resends the
+  codewords stored after its request. Those wait for their own
+  acknowledgment or retry timeout.
+- A replay dropped in the cycle in which it is due lowers
+  ``tl_tx_ready`` for one cycle, against two in release 1.3.1, and one
+  dropped while it is held does not lower it.
+
+No cycle figure of interface section 6 is longer than in release 1.3.1,
+and a transaction layer that meets its rules needs no change. The
+twelve runs of the sign-off bench do not meet these cases, and every
+port of every run is identical to release 1.3.1 in every cycle at both
+periods (``make trace-compare``, run signoff_11).
+
+13.2 Clock and figures
+----------------------
+
+The clk_core insertion delay is 312.9 ps at SS and 202.4 ps at FF, and
+the skew over every register 32.3 ps at SS and 37.4 ps at FF (clock
+reports, run signoff_11). The mean clock arrival at the port registers,
+to which the chip balances its tree and from which the budgets count, is
+277.1 ps at SS and 166.3 ps at FF in both grades. The worst gate-enable
+slack at SS is 210.7 ps at 1.0625 GHz and 102.7 ps at 1.2 GHz. These
+figures replace those of section 12.2.
+
+The timing models of both grades lie within their flat slack at every
+port, in func and shift at SS, TT and FF (``make check-models``). Power
+at the workload is 122.8 mW at 1.0625 GHz and 130.8 mW at 1.2 GHz, of it
+89.2 and 92.8 mW in the SRAMs (est.), and the static IR drop is 1.69%
+and 1.89% on VDD and 1.86% and 2.07% on VSS (est.).
+
+13.3 Spare cells
+----------------
+
+The twelve spare groups are placed by the same flow at the centres of
+section 10.4, except the west group, whose centre is at 19.7 um,
+103.5 um in release 1.3.2 (spare stage report of the layout).

@@ -872,18 +872,20 @@ specification's 350 ps, and the tree builder is bounded to 40 ps of
 skew. The unit gates of section 6.5 are placed with their registers,
 and the tree builder builds a tree below each of them. The measured
 figures, from the clock reports of both grades on the final layout of
-release 1.3.1 (run signoff_10), are given in the following table. The
-tree is the same in both grades. The worst enable, that of the tx_mux
-output gate, starts at ``pcs_tx_ready``, whose budget shrinks with the
-period, so it has 70 ps less at 1.2 GHz.
+release 1.3.2 (run signoff_11), are given in the following table. The
+tree is the same in both grades. The worst enable at SS, that of the rx
+gate, starts at a register, so it has the whole 108 ps less at 1.2 GHz.
+At FF the worst is that of the tx_mux output gate, which starts at
+``pcs_tx_ready``, whose budget shrinks with the period, so it has 70 ps
+less.
 
 =====================================  ==========  ==========
 Figure                                 SS          FF
 =====================================  ==========  ==========
-insertion, clk_core                    304 ps      193 ps
-skew over every region                 25 ps       28 ps
-gate-enable slack, worst, 1.0625 GHz   227 ps      400 ps
-gate-enable slack, worst, 1.2 GHz      157 ps      330 ps
+insertion, clk_core                    313 ps      202 ps
+skew over every region                 32 ps       37 ps
+gate-enable slack, worst, 1.0625 GHz   211 ps      394 ps
+gate-enable slack, worst, 1.2 GHz      103 ps      324 ps
 =====================================  ==========  ==========
 
 The port budgets count from the mean clock arrival at the port
@@ -909,8 +911,8 @@ The 3% budget of the specification is 21 mV of the 0.7 V supply. The
 block uses 11.4 mV on VDD and 11.0 mV on VSS at the workload in release
 1.2 (run signoff_06; 13.1 and 12.3 mV in release 1.0, run signoff_04),
 with each bump fed as its 16 um pad on the M9 straps. The layout of
-release 1.3.1 uses 11.3 and 11.2 mV at 1.0625 GHz, and 12.6 and 12.5 mV
-at the power of the 1.2 GHz workload (run signoff_10). The figures rest on
+release 1.3.2 uses 11.9 and 13.0 mV at 1.0625 GHz, and 13.2 and 14.5 mV
+at the power of the 1.2 GHz workload (run signoff_11). The figures rest on
 the assumed 6 mW of each SRAM and are estimates.
 
 8.3 Standard-cell power
@@ -943,7 +945,7 @@ total                       49.8          about 31.6
 The scaling takes a register's power as proportional to its clock edges,
 which overstates the saving where data toggles dominate, so the budget
 is held with a margin of about 10 mW rather than at the derived figure.
-The measured figures are in the run records. Release 1.3.1 uses 33.5
-mW at 1.0625 GHz and 37.9 mW at the 1.2 GHz workload (run signoff_10). The
+The measured figures are in the run records. Release 1.3.2 uses 33.6
+mW at 1.0625 GHz and 38.0 mW at the 1.2 GHz workload (run signoff_11). The
 faster grade is held to 47.8 mW, the budget above scaled with the clock,
 since the switching and internal power of the cells follow it.

@@ -401,7 +401,8 @@ both ends of the hold, a codeword stored as the gate opens, an ACK raised
 by the count and by the delay, the delay ending with an in-order verdict,
 with a request and in the cycle of a NAK, a duplicate with uncovered
 flits, an answer in the cycle in which the timer expires and in the
-repeat cycle, a replay kept back for a counted flit, and, with lag 1, a
+repeat cycle, a replay kept back for a counted flit, a pending replay
+dropped with a codeword stored since, and, with lag 1, a
 sequenced codeword in the cycle in which a flit is on tl_ack. The check
 on a sequenced codeword ahead of a waiting flit holds by the transaction
 layer's rule, and it confirms that the lag-1 queue keeps the rule from
@@ -454,27 +455,29 @@ last run of ``make model`` are given below.
 =======================  ===========  =======  ===============================
 Run                      States       Seconds  Configuration
 =======================  ===========  =======  ===============================
-link_messages_core_low   5,671,587    210      one flit per direction, faults,
+link_messages_core_low   6,056,176    224      one flit per direction, faults,
                                                one reset of one end's
                                                clk_core, distances 0 to 3
-link_messages_core_high  5,695,884    209      as above, distances 4 to 7
-link_messages_both       6,579,097    205      one flit per direction, faults,
+link_messages_core_high  6,080,473    220      as above, distances 4 to 7
+link_messages_both       7,047,031    209      one flit per direction, faults,
                                                one reset of both ends or of
                                                both domains of one end
-link_messages_resets2    4,683,822    118      one flit per direction, no
+link_messages_resets2    4,728,280    117      one flit per direction, no
                                                fault, two resets of any kind
-link_messages_depth2     944,008      18       two flits per direction, no
+link_messages_depth2     945,932      17       two flits per direction, no
                                                fault, no reset
-link_pipeline            602,145      251      one block, including the
+link_pipeline            691,072      271      one block, including the
                                                liveness proof, lag 0
-link_pipeline_lag1       552,151      243      as above, lag 1, coalescing
+link_pipeline_lag1       630,492      260      as above, lag 1, coalescing
                                                delay of 3 steps
 =======================  ===========  =======  ===============================
 
-The rows come from one run of ``make model`` (11.4 minutes, with a
-sign-off run on the machine at the same time). The flit count raised the
-pipeline model from 238,084 states in 93 seconds, so both pipeline runs
-use most of the limit. At lag 1 with the coalescing delay of 4 steps the
+The rows come from one run of ``make model`` (12 minutes, beside the
+project's checks of a ``make signoff``, run signoff_11). The flit count
+raised the pipeline model from 238,084 states in 93 seconds, and the
+covered end of a pending replay from 602,145 states, so both pipeline
+runs use most of the limit. Beside two sign-off runs they passed it,
+and ended with no error after 312 seconds when run without it. At lag 1 with the coalescing delay of 4 steps the
 run passed the limit on the loaded machine, so the lag-1 run takes a
 delay of 3 steps. Its cover "ACK by delay" is still hit, and a
 delay of 4 is covered at lag 0.
