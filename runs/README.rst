@@ -67,6 +67,8 @@ release_07 (1.0625 GHz)    release run     +75.7    0      +9.7    0         0  
 release_07 (1.2 GHz)       release run     +21.7    0      +9.7    0         0            24,916
 signoff_11 (1.0625 GHz)    sign-off run    +94.1    0      +10.2   0         0            24,906
 signoff_11 (1.2 GHz)       sign-off run    +40.1    0      +10.2   0         0            24,906
+release_08 (1.0625 GHz)    release run     +94.1    0      +10.2   0         0            24,906
+release_08 (1.2 GHz)       release run     +40.1    0      +10.2   0         0            24,906
 =========================  ==============  =======  =====  ======  ========  ===========  ========
 
 The records ``route_02`` and ``route_03`` describe one sequence of runs,
