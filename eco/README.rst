@@ -40,5 +40,5 @@ toliman_fec_eco.toml    signoff/toliman_fec_eco.toml
 ======================  ===================================================
 
 The ECO stage flow/eco.tcl of that commit is the same file as the one in
-the main flow today. Release 1.3.1 is a new layout of its own RTL and
+the main flow today. Release 1.3.2 is a new layout of its own RTL and
 uses no ECO of this folder.
